@@ -1,0 +1,12 @@
+# omuran_prs, scan shift mode (ps, fF)
+source /opt/signoff/sdc.tcl
+
+# clock
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# mode
+set_case_analysis 1 [get_ports scan_en]
+
+source constraints/omuran_prs_ports.sdc
