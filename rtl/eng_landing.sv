@@ -1,0 +1,228 @@
+// Landing buffer: the hb_ input register and two header entries of four beats each.
+// A header takes a free entry at beat 0 and becomes ready for binding once beat 1 is in.
+// The thread that binds it copies the beats into the header store in its first two steps
+// and takes its window from here meanwhile; it frees the entry afterwards. The entry that a
+// thread can bind in the next cycle is given one cycle ahead, for the S0 context register.
+module eng_landing
+  import eng_pkg::*;
+(
+  input  logic                clk,
+  input  logic                reset,
+  input  logic                scan_en,
+
+  // Header beats (partition ports)
+  input  logic                hb_valid,
+  input  logic [1:0]          hb_beat,
+  input  logic [BEAT_W-1:0]   hb_data,
+  input  logic [META_W-1:0]   hb_meta,
+  input  logic [TAG_W-1:0]    hb_tag,
+
+  // Next bindable entry, bound entry
+  output logic                next_ready,
+  output logic                next_entry,
+  output logic [5:0]          next_tenant,
+  output logic [15:0]         next_length,
+  input  logic                binding,
+  output logic [META_W-1:0]   bind_meta,
+  output logic [TAG_W-1:0]    bind_tag,
+
+  // S0 thread's entry
+  input  logic                s0_entry,
+
+  // Store write words (S0)
+  input  logic                store_second,
+  output logic [BEAT_W-1:0]   store_even,
+  output logic [BEAT_W-1:0]   store_odd,
+
+  // Window words (S1)
+  input  logic                window_entry,
+  input  logic                window_upper,
+  output logic [BEAT_W-1:0]   window_even,
+  output logic [BEAT_W-1:0]   window_odd,
+
+  // Entry release
+  input  logic                release_valid,
+  input  logic                release_entry,
+  output logic                cr_landing
+);
+
+  logic                hb_valid_q;
+  logic [1:0]          hb_beat_q;
+  logic [BEAT_W-1:0]   hb_data_q;
+  logic [META_W-1:0]   hb_meta_q;
+  logic [TAG_W-1:0]    hb_tag_q;
+
+  logic                       first_used;
+  logic [LANDING_ENTRIES-1:0] ready;
+  logic [LANDING_ENTRIES-1:0] bound;
+  logic                       fill_entry;
+  logic                       younger;
+
+  logic                       first_used_next;
+  logic [LANDING_ENTRIES-1:0] ready_next;
+  logic [LANDING_ENTRIES-1:0] bound_next;
+  logic                       fill_entry_next;
+  logic                       younger_next;
+
+  logic                       new_entry;
+  logic                       target_entry;
+  logic [LANDING_ENTRIES-1:0] bindable;
+
+  logic [BEAT_W-1:0]   beat_bus;
+  logic [META_W-1:0]   meta_bus;
+  logic [TAG_W-1:0]    tag_bus;
+
+  logic [BEAT_W-1:0]   beat  [LANDING_ENTRIES][4];
+  logic [META_W-1:0]   meta  [LANDING_ENTRIES];
+  logic [TAG_W-1:0]    tag   [LANDING_ENTRIES];
+
+  // Input register
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      hb_valid_q <= 1'b0;
+      hb_beat_q <= '0;
+      hb_data_q <= '0;
+      hb_meta_q <= '0;
+      hb_tag_q <= '0;
+    end else begin
+      hb_valid_q <= hb_valid;
+      hb_beat_q <= hb_beat;
+      hb_data_q <= hb_data;
+      hb_meta_q <= hb_meta;
+      hb_tag_q <= hb_tag;
+    end
+  end
+
+  // Entry 0 if free
+  assign new_entry = first_used;
+  assign target_entry = (hb_beat_q == 2'd0) ? new_entry : fill_entry;
+
+  // Entry status after this edge
+  always_comb begin
+    first_used_next = first_used;
+    ready_next = ready;
+    bound_next = bound;
+    fill_entry_next = fill_entry;
+    younger_next = younger;
+    if (release_valid) begin
+      if (!release_entry) begin
+        first_used_next = 1'b0;
+      end
+      ready_next[release_entry] = 1'b0;
+      bound_next[release_entry] = 1'b0;
+    end
+    if (binding) begin
+      bound_next[s0_entry] = 1'b1;
+    end
+    if (hb_valid_q && hb_beat_q == 2'd0) begin
+      if (!new_entry) begin
+        first_used_next = 1'b1;
+      end
+      fill_entry_next = new_entry;
+      younger_next = new_entry;
+    end
+    if (hb_valid_q && hb_beat_q == 2'd1) begin
+      ready_next[fill_entry] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      first_used <= 1'b0;
+      ready <= '0;
+      bound <= '0;
+      fill_entry <= 1'b0;
+      younger <= 1'b0;
+      cr_landing <= 1'b0;
+    end else begin
+      first_used <= first_used_next;
+      ready <= ready_next;
+      bound <= bound_next;
+      fill_entry <= fill_entry_next;
+      younger <= younger_next;
+      cr_landing <= release_valid;
+    end
+  end
+
+  // Next binding, oldest first
+  assign bindable = ready_next & ~bound_next;
+  assign next_ready = bindable != '0 && !reset;
+  assign next_entry = (bindable[0] && bindable[1]) ? ~younger_next : bindable[1];
+  assign next_tenant = meta[next_entry][META_TENANT_LSB +: 6];
+  assign next_length = meta[next_entry][META_LENGTH_LSB +: 16];
+  assign bind_meta = meta[s0_entry];
+  assign bind_tag = tag[s0_entry];
+
+  // Beat data, zero in reset
+  assign beat_bus = reset ? '0 : hb_data_q;
+  assign meta_bus = reset ? '0 : hb_meta_q;
+  assign tag_bus = reset ? '0 : hb_tag_q;
+
+  // Beat registers, gated
+  for (genvar e = 0; e < LANDING_ENTRIES; e++) begin : g_entry
+    for (genvar k = 0; k < 4; k++) begin : g_beat
+      logic load;
+      logic beat_clk;
+      logic [BEAT_W-1:0] beat_q;
+
+      assign load = hb_valid_q && hb_beat_q == k[1:0] && target_entry == e[0];
+
+      prs_icg u_clock_gate (
+        .clk     (clk),
+        .en      (load | reset),
+        .test_en (scan_en),
+        .gclk    (beat_clk)
+      );
+
+      always_ff @(posedge beat_clk) begin
+        beat_q <= beat_bus;
+      end
+
+      assign beat[e][k] = beat_q;
+
+      // Metadata, tag with beat 0
+      if (k == 0) begin : g_meta
+        logic [META_W-1:0] meta_q;
+        logic [TAG_W-1:0] tag_q;
+
+        always_ff @(posedge beat_clk) begin
+          meta_q <= meta_bus;
+          tag_q <= tag_bus;
+        end
+
+        assign meta[e] = meta_q;
+        assign tag[e] = tag_q;
+      end
+    end
+  end
+
+  // Store words by step
+  always_comb begin
+    store_even = '0;
+    store_odd = '0;
+    for (int e = 0; e < LANDING_ENTRIES; e++) begin
+      logic first;
+      logic second;
+      first = s0_entry == e[0] && !store_second;
+      second = s0_entry == e[0] && store_second;
+      store_even |= first ? beat[e][0] : '0;
+      store_even |= second ? beat[e][2] : '0;
+      store_odd |= first ? beat[e][1] : '0;
+      store_odd |= second ? beat[e][3] : '0;
+    end
+  end
+
+  // Window words: the offset is below 64 while the entry is held
+  always_comb begin
+    window_even = '0;
+    window_odd = '0;
+    for (int e = 0; e < LANDING_ENTRIES; e++) begin
+      logic chosen;
+      chosen = window_entry == e[0];
+      window_even |= (chosen && !window_upper) ? beat[e][0] : '0;
+      window_even |= (chosen && window_upper) ? beat[e][2] : '0;
+      window_odd |= chosen ? beat[e][1] : '0;
+    end
+  end
+
+endmodule
