@@ -38,6 +38,7 @@
       "sim/fakeram7_64x256.sv",
       "sim/fakeram_256x64.sv",
       "model/prs_model_pkg.sv",
+      "tb/prs_engine_tb_pkg.sv",
       "tb/prs_engine_tb.sv"
     ],
     "inc": [],
@@ -49,8 +50,10 @@
       "+test=config +seed=3",
       "+test=conflict +seed=4",
       "+test=errors +seed=5",
-      "+test=random +seed=6",
-      "+test=reset +seed=7"
+      "+test=reset +seed=6",
+      "+test=random +seed=7",
+      "+test=random +seed=8 +order=any",
+      "+test=random +seed=9"
     ]
   },
   "spec": "doc/plan.rst",

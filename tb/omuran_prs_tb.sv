@@ -1,0 +1,1766 @@
+// Self-checking top-level bench of omuran_prs: drives both links, checks outputs against prs_model.
+//
+// Plusargs: +test=workload|latency|config|conflict|stalls|reset|order|errors|random, +seed=N,
+// +period_ns=P (clock period in ns, default 1.0). A run passes when its last line is BENCH PASS.
+
+module omuran_prs_tb;
+
+  import prs_model_pkg::*;
+
+  // Specification figures
+  localparam int PORTS = 16;
+  localparam int TENANTS = 64;
+  localparam int ENTRIES = 16;
+  localparam int PARTITIONS = 8;
+  localparam int RESET_LENGTH = 4;
+  localparam int RESET_LAST_TRANSFER = 6;
+  localparam int RESET_FIRST_TAKE = 7;
+  localparam int LATENCY_SPEC = 37;
+  localparam int LATENCY_LIMIT = 40;
+
+  // Read response bound (conflict run): see read_bound
+  localparam int READ_PATH = 50;
+  localparam int PORT_ROUND = 16;
+  localparam int OPERATION_SERVICE = 10;
+
+  // Bench limits
+  localparam int MAX_ERRORS = 20;
+  localparam longint DRAIN_LIMIT = 5000;
+  localparam int QUIET_TAIL = 64;
+  localparam longint MEASURE_SKIP = 500;
+  localparam longint MEASURE_LENGTH = 1000;
+
+  // Vector ready modes
+  localparam int READY_ALWAYS = 0;
+  localparam int READY_RANDOM = 1;
+  localparam int READY_STALLS = 2;
+
+  // Program kinds
+  localparam int PROGRAM_LAYERED = 0;
+  localparam int PROGRAM_RANDOM = 1;
+  localparam int PROGRAM_CONFLICT = 2;
+  localparam int PROGRAM_EXAMPLE = 3;
+  localparam int PROGRAM_LOOP = 4;
+  localparam int PROGRAM_ONE_STEP = 5;
+  localparam int PROGRAM_CHAIN = 6;
+  localparam int PROGRAM_KINDS = 7;
+
+  // Packet on the header link
+  typedef struct {
+    logic [1023:0] data;
+    logic [63:0] meta;
+    int gap;
+    int bound;
+  } packet_t;
+
+  // Expected output
+  typedef struct {
+    logic [383:0] data;
+    logic [63:0] meta;
+    logic [1:0] kind;
+    longint accept_cycle;
+    int steps;
+    int bound;
+    int partition;
+  } expect_t;
+
+  // Ports
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic hdr_valid = 1'b0;
+  logic hdr_ready;
+  logic [1023:0] hdr_data = '0;
+  logic [63:0] hdr_meta = '0;
+  logic vec_valid;
+  logic vec_ready = 1'b0;
+  logic [383:0] vec_data;
+  logic [63:0] vec_meta;
+  logic [1:0] vec_kind;
+  logic scan_en = 1'b0;
+  logic [39:0] scan_in = '0;
+  logic [39:0] scan_out;
+
+  omuran_prs dut (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .hdr_valid (hdr_valid),
+    .hdr_ready (hdr_ready),
+    .hdr_data  (hdr_data),
+    .hdr_meta  (hdr_meta),
+    .vec_valid (vec_valid),
+    .vec_ready (vec_ready),
+    .vec_data  (vec_data),
+    .vec_meta  (vec_meta),
+    .vec_kind  (vec_kind),
+    .scan_en   (scan_en),
+    .scan_in   (scan_in),
+    .scan_out  (scan_out)
+  );
+
+  // Run settings
+  real period_ns = 1.0;
+  string test_name = "workload";
+  int seed = 1;
+  prs_model model;
+
+  // Run state
+  longint cycle = 0;
+  longint cycle_limit = 20000;
+  int errors = 0;
+  bit finished = 1'b0;
+
+  // Reset tracking
+  bit reset_active = 1'b0;
+  int reset_edge = 0;
+  int release_edge = 0;
+  bit judging = 1'b0;
+  int reset_count = 0;
+  int discarded_headers = 0;
+  int discarded_expects = 0;
+  int reset_window_outputs = 0;
+  int first_take_count = 0;
+
+  // Header link driver
+  packet_t send_queue [$];
+  packet_t priority_queue [$];
+  packet_t offered;
+  bit offering = 1'b0;
+  bit hdr_pause = 1'b0;
+  int gap_left = -1;
+
+  // Vector link driver
+  int ready_mode = READY_ALWAYS;
+  bit ready_hold_low = 1'b1;
+  bit ready_level = 1'b0;
+  int ready_run = 0;
+
+  // Vector link previous sample
+  bit previous_valid = 1'b0;
+  bit previous_ready = 1'b0;
+  logic [383:0] previous_data;
+  logic [63:0] previous_meta;
+  logic [1:0] previous_kind;
+
+  // Scoreboard
+  expect_t port_queue [PORTS][$];
+  int outstanding = 0;
+  int pending_reads = 0;
+  int inflight_tenant [TENANTS];
+  longint last_write_cycle [TENANTS];
+  longint confirmed_cycle [PARTITIONS];
+  bit entry_written [TENANTS][ENTRIES];
+  int headers_accepted = 0;
+  int writes_accepted = 0;
+  int reads_accepted = 0;
+  int noops_accepted = 0;
+  int vectors_checked = 0;
+  int responses_checked = 0;
+  int kind_count [4];
+
+  // Figures
+  bit measure_enable = 1'b0;
+  longint measure_first = -1;
+  longint measure_last = -1;
+  int measure_count = 0;
+  int latency_min = 1 << 30;
+  int latency_max = 0;
+  int latency_last = 0;
+  int latency_over_limit = 0;
+  int latency_histogram [64];
+  int read_latency_max = 0;
+  bit stall_seen = 1'b0;
+  int stall_cycles = 0;
+  int stall_longest = 0;
+  int stall_current = 0;
+  longint last_header_cycle = -1;
+
+  // Table images (what the bench programs)
+  logic [63:0] table_image [TENANTS][ENTRIES];
+  int program_kind [TENANTS];
+
+  // Random numbers (xorshift, one stream per run)
+  longint unsigned random_state = 64'h9E37_79B9_7F4A_7C15;
+  longint unsigned sequence_number = 0;
+
+  function automatic int unsigned random_word();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 7);
+    random_state = random_state ^ (random_state << 17);
+    return random_state[31:0] ^ random_state[63:32];
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    int unsigned span;
+    span = int'(high - low + 1);
+    return low + int'(random_word() % span);
+  endfunction
+
+  function automatic bit random_chance(int percent);
+    return (random_word() % 100) < percent;
+  endfunction
+
+  function automatic logic [1023:0] random_data();
+    logic [1023:0] data;
+    for (int i = 0; i < 32; i++) begin
+      data[32 * i +: 32] = random_word();
+    end
+    return data;
+  endfunction
+
+  function automatic logic [63:0] random_word64();
+    return {random_word(), random_word()};
+  endfunction
+
+  // Messages
+
+  function automatic void fail(string message);
+    errors++;
+    if (!finished) begin
+      $display("ERROR cycle %0d: %s", cycle, message);
+    end
+  endfunction
+
+  function automatic void note(string message);
+    if (!finished) begin
+      $display("%s", message);
+    end
+  endfunction
+
+  function automatic string describe_expect(expect_t item);
+    return $sformatf("port %0d tenant %0d seq %0d kind %0d steps %0d accepted at cycle %0d",
+                     item.meta[3:0], item.meta[9:4], item.meta[63:32], item.kind, item.steps,
+                     item.accept_cycle);
+  endfunction
+
+  function automatic void dump_outstanding();
+    for (int port = 0; port < PORTS; port++) begin
+      for (int i = 0; i < port_queue[port].size() && i < 4; i++) begin
+        note($sformatf("  outstanding: %s", describe_expect(port_queue[port][i])));
+      end
+    end
+  endfunction
+
+  function automatic void finish_run();
+    if (finished) begin
+      return;
+    end
+    note($sformatf("SUMMARY test %s seed %0d cycles %0d headers %0d writes %0d reads %0d noops %0d",
+                   test_name, seed, cycle, headers_accepted, writes_accepted, reads_accepted,
+                   noops_accepted));
+    note($sformatf("SUMMARY vectors %0d (parsed %0d, error %0d) responses %0d resets %0d",
+                   vectors_checked, kind_count[0], kind_count[1], responses_checked, reset_count));
+    note($sformatf("SUMMARY errors %0d", errors));
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    finished = 1'b1;
+    $finish;
+  endfunction
+
+  // Packet builders
+
+  function automatic logic [63:0] make_meta(int port, int tenant, bit configuration, int length);
+    logic [63:0] meta;
+    logic [4:0] reserved;
+    meta = meta_word(port, tenant, configuration, length, sequence_number[31:0]);
+    reserved = 5'(random_word());
+    meta[15:11] = reserved;
+    sequence_number++;
+    return meta;
+  endfunction
+
+  function automatic int random_length();
+    int choice;
+    choice = random_range(0, 99);
+    if (choice < 10) begin
+      return 128;
+    end
+    if (choice < 75) begin
+      return random_range(64, 1518);
+    end
+    return random_range(129, 9216);
+  endfunction
+
+  function automatic packet_t write_packet(int port, int bank, int row, logic [63:0] value);
+    packet_t packet;
+    logic [1023:0] ignored;
+    ignored = random_data();
+    ignored[1:0] = 2'b00;
+    ignored[3:2] = 2'b00;
+    ignored[15:8] = 8'h00;
+    ignored[127:64] = 64'h0;
+    packet.data = cfg_write_packet(bank, row, value) | ignored;
+    packet.meta = make_meta(port, random_range(0, TENANTS - 1), 1'b1, random_range(0, 1518));
+    packet.gap = 0;
+    packet.bound = 0;
+    return packet;
+  endfunction
+
+  function automatic packet_t read_packet(int port, int bank, int row, int partition, int bound);
+    packet_t packet;
+    logic [1023:0] ignored;
+    ignored = random_data();
+    ignored[1:0] = 2'b00;
+    ignored[3:2] = 2'b00;
+    ignored[15:8] = 8'h00;
+    ignored[18:16] = 3'b000;
+    packet.data = cfg_read_packet(bank, row, partition) | ignored;
+    packet.meta = make_meta(port, random_range(0, TENANTS - 1), 1'b1, random_range(0, 1518));
+    packet.gap = 0;
+    packet.bound = bound;
+    return packet;
+  endfunction
+
+  function automatic packet_t noop_packet(int port, bit [1:0] operation);
+    packet_t packet;
+    packet.data = random_data();
+    packet.data[1:0] = operation;
+    packet.meta = make_meta(port, random_range(0, TENANTS - 1), 1'b1, random_range(0, 1518));
+    packet.gap = 0;
+    packet.bound = 0;
+    return packet;
+  endfunction
+
+  function automatic packet_t tenant_read(int port, int tenant, int entry, int partition,
+                                          int bound);
+    return read_packet(port, entry_bank(entry), entry_row(tenant, entry), partition, bound);
+  endfunction
+
+  // Header shaping: keys of layered programs, Ethernet/IPv4/UDP fields of the example
+
+  function automatic logic [1023:0] steer_header(int tenant, logic [1023:0] data);
+    int state;
+    int offset;
+    int position;
+    int choice;
+    logic [63:0] word;
+    logic [15:0] key;
+    int next_state;
+    state = 0;
+    offset = 0;
+    for (int step = 0; step < 16; step++) begin
+      word = table_image[tenant][state];
+      if (word[50]) begin
+        break;
+      end
+      position = offset + int'(word[48:44]);
+      choice = random_range(0, 2);
+      key = (choice == 0) ? word[15:0] : word[31:16];
+      if (choice < 2 && position < 127) begin
+        data[8 * position +: 8] = key[15:8];
+        if (!word[49]) begin
+          data[8 * (position + 1) +: 8] = key[7:0];
+        end
+      end
+      if (choice == 0) begin
+        next_state = int'(word[35:32]);
+      end else if (choice == 1) begin
+        next_state = int'(word[39:36]);
+      end else begin
+        next_state = int'(word[43:40]);
+      end
+      if (next_state == 0) begin
+        break;
+      end
+      offset = offset + int'(word[56:51]);
+      state = next_state;
+    end
+    return data;
+  endfunction
+
+  function automatic logic [1023:0] shape_example(logic [1023:0] data, int header_words, bit udp,
+                                                  bit ipv4);
+    logic [3:0] words;
+    words = header_words[3:0];
+    if (ipv4) begin
+      data[8 * 12 +: 8] = 8'h08;
+      data[8 * 13 +: 8] = 8'h00;
+    end
+    data[8 * 14 +: 8] = {4'h4, words};
+    data[8 * 23 +: 8] = udp ? 8'h11 : 8'h06;
+    return data;
+  endfunction
+
+  function automatic packet_t make_header(int port, int tenant, int length);
+    packet_t packet;
+    int header_words;
+    packet.data = random_data();
+    if (program_kind[tenant] == PROGRAM_LAYERED) begin
+      packet.data = steer_header(tenant, packet.data);
+    end
+    if (program_kind[tenant] == PROGRAM_EXAMPLE) begin
+      header_words = random_chance(70) ? 5 : random_range(5, 15);
+      packet.data = shape_example(packet.data, header_words, random_chance(70), random_chance(85));
+    end
+    packet.meta = make_meta(port, tenant, 1'b0, length);
+    packet.gap = 0;
+    packet.bound = 0;
+    return packet;
+  endfunction
+
+  // Table programs (all sixteen entries of a tenant)
+
+  function automatic int random_key();
+    return int'(random_word() & 32'hFFFF);
+  endfunction
+
+  // Transition entry from whole numbers
+  function automatic logic [63:0] transition(int arm0_key, int arm0_next, int arm1_key,
+                                             int arm1_next, int default_next, int key_offset,
+                                             bit key_byte, bit length_mode, int length,
+                                             int extract_index, bit extract_en);
+    return transition_entry(16'(arm0_key), 4'(arm0_next), 16'(arm1_key), 4'(arm1_next),
+                            4'(default_next), key_offset, key_byte, length_mode, 6'(length),
+                            4'(extract_index), extract_en);
+  endfunction
+
+  function automatic logic [63:0] random_extract_entry();
+    logic [15:0] fields [4];
+    for (int f = 0; f < 4; f++) begin
+      fields[f] = extract_field(random_range(0, 31), random_range(0, 3),
+                                random_chance(20) ? random_range(40, 47) : random_range(0, 47));
+      fields[f][15:13] = 3'(random_word());
+    end
+    return extract_entry(fields[0], fields[1], fields[2], fields[3]);
+  endfunction
+
+  function automatic void fill_extracts(int tenant);
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      table_image[tenant][entry] = random_extract_entry();
+    end
+  endfunction
+
+  // Five steps in banks 0 and 1: layers {0}, {1,4}, {5,8}, {9,12}, {13}; extracts in banks 2 and 3
+  function automatic void layered_program(int tenant);
+    int first [5] = '{0, 1, 5, 9, 13};
+    int second [5] = '{0, 4, 8, 12, 13};
+    int extract_choice [4] = '{2, 6, 10, 14};
+    int length;
+    int state;
+    int next [2];
+    bit key_byte;
+    int key_offset;
+    logic [15:0] arm0_key;
+    logic [15:0] arm1_key;
+    fill_extracts(tenant);
+    for (int layer = 0; layer < 5; layer++) begin
+      length = (layer < 4) ? random_range(4, 14) : random_range(0, 63);
+      next[0] = (layer < 4) ? first[layer + 1] : 0;
+      next[1] = (layer < 4) ? second[layer + 1] : 0;
+      for (int k = 0; k < 2; k++) begin
+        state = (k == 0) ? first[layer] : second[layer];
+        if (k == 1 && second[layer] == first[layer]) begin
+          continue;
+        end
+        key_byte = random_chance(30);
+        if (layer < 4) begin
+          key_offset = random_range(0, length - (key_byte ? 1 : 2));
+        end else begin
+          key_offset = random_range(0, 31);
+        end
+        arm0_key = 16'(random_key());
+        arm1_key = arm0_key ^ 16'h8181;
+        table_image[tenant][state] = transition(
+            int'(arm0_key), next[random_range(0, 1)], int'(arm1_key), next[random_range(0, 1)],
+            next[random_range(0, 1)], key_offset, key_byte, 1'b0, length,
+            extract_choice[random_range(0, 3)], random_chance(90));
+      end
+    end
+    program_kind[tenant] = PROGRAM_LAYERED;
+  endfunction
+
+  // A fixed chain of steps in banks 0 and 1, the same path for every header
+  function automatic void chain_program(int tenant, int steps);
+    int states [8] = '{0, 1, 4, 5, 8, 9, 12, 13};
+    int extract_choice [4] = '{2, 6, 10, 14};
+    int next_state;
+    fill_extracts(tenant);
+    for (int step = 0; step < steps; step++) begin
+      next_state = (step == steps - 1) ? 0 : states[step + 1];
+      table_image[tenant][states[step]] = transition(
+          random_key(), next_state, random_key(), next_state, next_state, random_range(0, 30),
+          random_chance(50), 1'b0, 4, extract_choice[step % 4], 1'b1);
+    end
+    program_kind[tenant] = PROGRAM_CHAIN;
+  endfunction
+
+  // Sixteen steps: state 0 then state 1 forever at the same offset
+  function automatic void loop_program(int tenant);
+    fill_extracts(tenant);
+    table_image[tenant][0] = transition(random_key(), 1, random_key(), 1, 1, 3, 1'b0, 1'b0,
+                                              2, 2, 1'b1);
+    table_image[tenant][1] = transition(random_key(), 1, random_key(), 1, 1, 7, 1'b1, 1'b0,
+                                              0, 6, 1'b1);
+    program_kind[tenant] = PROGRAM_LOOP;
+  endfunction
+
+  // One step: state 0 accepts
+  function automatic void one_step_program(int tenant);
+    int extract_choice [4] = '{2, 6, 10, 14};
+    fill_extracts(tenant);
+    table_image[tenant][0] = transition(random_key(), 0, random_key(), 0, 0,
+                                              random_range(0, 30), 1'b0, 1'b0, 14,
+                                              extract_choice[random_range(0, 3)], 1'b1);
+    program_kind[tenant] = PROGRAM_ONE_STEP;
+  endfunction
+
+  // Transitions and extracts in banks 0 and 1: reads of both kinds meet on one bank
+  function automatic void conflict_program(int tenant);
+    int states [8] = '{0, 1, 4, 5, 8, 9, 12, 13};
+    int steps;
+    int next_state;
+    fill_extracts(tenant);
+    steps = random_range(3, 6);
+    for (int step = 0; step < steps; step++) begin
+      next_state = (step == steps - 1) ? 0 : states[step + 1];
+      table_image[tenant][states[step]] = transition(
+          random_key(), next_state, random_key(), next_state, next_state, random_range(0, 30),
+          random_chance(50), 1'b0, random_range(2, 8), states[random_range(0, 7)], 1'b1);
+    end
+    program_kind[tenant] = PROGRAM_CONFLICT;
+  endfunction
+
+  // Any entries: random states, lengths, modes and extracts
+  function automatic void random_program(int tenant);
+    logic [63:0] word;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      word = random_word64();
+      word[63:62] = 2'b00;
+      if (random_chance(50) && !word[50]) begin
+        word[56:51] = 6'(random_range(0, 12));
+      end
+      table_image[tenant][entry] = word;
+    end
+    program_kind[tenant] = PROGRAM_RANDOM;
+  endfunction
+
+  // The specification's example: Ethernet, IPv4, UDP
+  function automatic void example_program(int tenant);
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      table_image[tenant][entry] = 64'h0;
+    end
+    table_image[tenant][0] = transition('h0800, 1, 'h0000, 0, 0, 12, 1'b0, 1'b0, 14, 2,
+                                              1'b1);
+    table_image[tenant][1] = transition('h1100, 4, 'h0000, 0, 0, 9, 1'b1, 1'b1,
+                                              int'(length_field(0, 1'b0)), 3, 1'b1);
+    table_image[tenant][4] = transition('h0000, 0, 'h0000, 0, 0, 0, 1'b0, 1'b0, 8, 6,
+                                              1'b1);
+    table_image[tenant][2] = extract_entry(extract_field(0, 3, 0), extract_field(4, 2, 4),
+                                           extract_field(12, 2, 6), 16'h0);
+    table_image[tenant][3] = extract_entry(extract_field(12, 3, 8), extract_field(16, 3, 12),
+                                           16'h0, 16'h0);
+    table_image[tenant][6] = extract_entry(extract_field(0, 2, 16), extract_field(2, 2, 18),
+                                           16'h0, 16'h0);
+    program_kind[tenant] = PROGRAM_EXAMPLE;
+  endfunction
+
+  function automatic void make_program(int tenant, int kind);
+    case (kind)
+      PROGRAM_LAYERED: layered_program(tenant);
+      PROGRAM_RANDOM: random_program(tenant);
+      PROGRAM_CONFLICT: conflict_program(tenant);
+      PROGRAM_EXAMPLE: example_program(tenant);
+      PROGRAM_LOOP: loop_program(tenant);
+      PROGRAM_ONE_STEP: one_step_program(tenant);
+      default: chain_program(tenant, random_range(1, 8));
+    endcase
+  endfunction
+
+  // Sixteen write packets for a tenant
+  function automatic void program_tenant(int tenant, bit urgent);
+    packet_t packet;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      packet = write_packet(random_range(0, PORTS - 1), entry_bank(entry),
+                            entry_row(tenant, entry), table_image[tenant][entry]);
+      if (urgent) begin
+        priority_queue.push_back(packet);
+      end else begin
+        send_queue.push_back(packet);
+      end
+    end
+  endfunction
+
+  // Read bound: header path to the queue and back out, port round-robin, each queued operation
+  // served within 10 cycles (8 cycles to age, the grant, the next head)
+  function automatic int read_bound(int operations_ahead);
+    return READ_PATH + PORT_ROUND + OPERATION_SERVICE * (operations_ahead + 1);
+  endfunction
+
+  // Scoreboard: a packet taken on the header link
+
+  function automatic void accept_packet(packet_t packet);
+    expect_t item;
+    logic [383:0] vector;
+    logic [1:0] kind;
+    int steps;
+    int tenant;
+    int bank;
+    int row;
+    int entry;
+    bit [1:0] operation;
+    item.meta = packet.meta;
+    item.accept_cycle = cycle;
+    item.bound = packet.bound;
+    item.steps = 0;
+    item.partition = int'(packet.data[18:16]);
+    if (packet.meta[10]) begin
+      operation = packet.data[1:0];
+      bank = int'(packet.data[3:2]);
+      row = int'(packet.data[15:8]);
+      tenant = row >> 2;
+      entry = ((row & 3) << 2) | bank;
+      if (operation == OP_WRITE) begin
+        if (inflight_tenant[tenant] != 0) begin
+          fail($sformatf("bench rule: write to tenant %0d with headers in flight", tenant));
+        end
+        model.write_entry(bank, row, packet.data[127:64]);
+        entry_written[tenant][entry] = 1'b1;
+        last_write_cycle[tenant] = cycle;
+        writes_accepted++;
+      end else if (operation == OP_READ) begin
+        if (!entry_written[tenant][entry]) begin
+          fail($sformatf("bench rule: read of tenant %0d entry %0d, never written", tenant, entry));
+        end
+        item.data = '0;
+        item.data[63:0] = model.read_entry(bank, row);
+        item.kind = KIND_READ;
+        port_queue[packet.meta[3:0]].push_back(item);
+        outstanding++;
+        pending_reads++;
+        reads_accepted++;
+      end else begin
+        noops_accepted++;
+      end
+    end else begin
+      tenant = int'(packet.meta[9:4]);
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (!entry_written[tenant][e]) begin
+          fail($sformatf("bench rule: header of tenant %0d before entry %0d was written", tenant,
+                         e));
+          break;
+        end
+      end
+      for (int partition = 0; partition < PARTITIONS; partition++) begin
+        if (confirmed_cycle[partition] < last_write_cycle[tenant]) begin
+          fail($sformatf("bench rule: tenant %0d used before partition %0d confirmed a write",
+                         tenant, partition));
+          break;
+        end
+      end
+      model.parse(packet.data, packet.meta, vector, kind, steps);
+      item.data = vector;
+      item.kind = kind;
+      item.steps = steps;
+      port_queue[packet.meta[3:0]].push_back(item);
+      outstanding++;
+      inflight_tenant[tenant]++;
+      headers_accepted++;
+      last_header_cycle = cycle;
+      if (measure_enable) begin
+        if (measure_first < 0) begin
+          measure_first = cycle;
+        end
+        if (cycle >= measure_first + MEASURE_SKIP &&
+            cycle < measure_first + MEASURE_SKIP + MEASURE_LENGTH) begin
+          measure_count++;
+        end
+        measure_last = cycle;
+      end
+    end
+  endfunction
+
+  // Scoreboard: an output taken on the vector link
+
+  function automatic void take_output();
+    expect_t item;
+    int port;
+    int latency;
+    bit found_later;
+    port = int'(vec_meta[3:0]);
+    if (port_queue[port].size() == 0) begin
+      fail($sformatf("unexpected output: port %0d seq %0d kind %0d (nothing outstanding there)",
+                     port, vec_meta[63:32], vec_kind));
+      return;
+    end
+    item = port_queue[port].pop_front();
+    outstanding--;
+    latency = int'(cycle - item.accept_cycle);
+    if (vec_meta !== item.meta) begin
+      found_later = 1'b0;
+      for (int i = 0; i < port_queue[port].size(); i++) begin
+        if (port_queue[port][i].meta === vec_meta) begin
+          found_later = 1'b1;
+        end
+      end
+      if (found_later) begin
+        fail($sformatf("port order (or a lost output): seq %0d left before %s", vec_meta[63:32],
+                       describe_expect(item)));
+      end else begin
+        fail($sformatf("unexpected output meta %h, expected %s", vec_meta, describe_expect(item)));
+      end
+    end else if (vec_kind !== item.kind) begin
+      fail($sformatf("kind %0d, expected %s", vec_kind, describe_expect(item)));
+    end else if (vec_data !== item.data) begin
+      fail($sformatf("data mismatch for %s\n  got      %h\n  expected %h", describe_expect(item),
+                     vec_data, item.data));
+    end
+    if (item.kind == KIND_READ) begin
+      pending_reads--;
+      responses_checked++;
+      if (item.accept_cycle > confirmed_cycle[item.partition]) begin
+        confirmed_cycle[item.partition] = item.accept_cycle;
+      end
+      if (latency > read_latency_max) begin
+        read_latency_max = latency;
+      end
+      if (item.bound > 0 && latency > item.bound) begin
+        fail($sformatf("read response after %0d cycles, bound %0d: %s", latency, item.bound,
+                       describe_expect(item)));
+      end
+    end else begin
+      inflight_tenant[item.meta[9:4]]--;
+      vectors_checked++;
+      kind_count[item.kind]++;
+      latency_last = latency;
+      if (measure_enable || measure_first >= 0) begin
+        if (latency < latency_min) begin
+          latency_min = latency;
+        end
+        if (latency > latency_max) begin
+          latency_max = latency;
+        end
+        if (latency > LATENCY_LIMIT) begin
+          latency_over_limit++;
+        end
+        latency_histogram[(latency < 63) ? latency : 63]++;
+      end
+    end
+  endfunction
+
+  // Reset discards everything in flight
+  function automatic void discard_all();
+    expect_t item;
+    for (int port = 0; port < PORTS; port++) begin
+      while (port_queue[port].size() != 0) begin
+        item = port_queue[port].pop_front();
+        if (item.kind == KIND_READ) begin
+          pending_reads--;
+        end else begin
+          inflight_tenant[item.meta[9:4]]--;
+        end
+        outstanding--;
+        discarded_expects++;
+      end
+    end
+  endfunction
+
+  // Reset edges: assertion edge 1 is the first edge at which rst_n is sampled 0
+  function automatic void track_reset();
+    if (rst_n !== 1'b1) begin
+      if (!reset_active || release_edge != 0) begin
+        reset_active = 1'b1;
+        reset_edge = 1;
+        release_edge = 0;
+        reset_count++;
+      end else begin
+        reset_edge++;
+      end
+    end else if (reset_active) begin
+      reset_edge++;
+      release_edge++;
+    end
+  endfunction
+
+  // Port values while the pool is in reset, and at the first edge after
+  function automatic void check_reset_ports();
+    if (!reset_active) begin
+      return;
+    end
+    if (reset_edge > RESET_LAST_TRANSFER && release_edge < RESET_FIRST_TAKE) begin
+      if (hdr_ready !== 1'b0) begin
+        fail($sformatf("hdr_ready %b at reset edge %0d (release edge %0d), must be 0", hdr_ready,
+                       reset_edge, release_edge));
+      end
+      if (vec_valid !== 1'b0) begin
+        fail($sformatf("vec_valid %b at reset edge %0d (release edge %0d), must be 0", vec_valid,
+                       reset_edge, release_edge));
+      end
+    end
+    if (release_edge == RESET_FIRST_TAKE && hdr_ready !== 1'b1) begin
+      fail($sformatf("hdr_ready %b at release edge %0d, must be 1", hdr_ready, release_edge));
+    end
+  endfunction
+
+  // Vector link: hold while not taken, then check the transfer
+  function automatic void check_vector_link();
+    bit reset_acted;
+    reset_acted = reset_active && reset_edge > RESET_LAST_TRANSFER;
+    if (previous_valid && !previous_ready && !reset_acted) begin
+      if (vec_valid !== 1'b1) begin
+        fail("vec_valid fell before the vector was taken");
+      end else if (vec_data !== previous_data || vec_meta !== previous_meta ||
+                   vec_kind !== previous_kind) begin
+        fail($sformatf("vector changed while waiting: seq %0d became seq %0d", previous_meta[63:32],
+                       vec_meta[63:32]));
+      end
+    end
+    if (vec_valid === 1'b1 && vec_ready === 1'b1) begin
+      if (reset_active && reset_edge <= RESET_LAST_TRANSFER) begin
+        reset_window_outputs++;
+      end
+      take_output();
+    end
+    if (vec_valid === 1'b1 && vec_ready !== 1'b1) begin
+      stall_current++;
+    end else begin
+      stall_current = 0;
+    end
+    if (stall_current > stall_longest) begin
+      stall_longest = stall_current;
+    end
+  endfunction
+
+  // Header link: a transfer
+  function automatic void check_header_link();
+    if (hdr_valid === 1'b1 && hdr_ready === 1'b1) begin
+      if (!offering) begin
+        fail("bench: transfer without an offer");
+      end else if (reset_active && reset_edge <= RESET_LAST_TRANSFER) begin
+        discarded_headers++;
+      end else begin
+        if (reset_active && release_edge == RESET_FIRST_TAKE) begin
+          first_take_count++;
+        end
+        accept_packet(offered);
+      end
+      offering = 1'b0;
+    end
+    if (hdr_valid === 1'b1 && hdr_ready !== 1'b1 && !reset_active) begin
+      stall_seen = 1'b1;
+      stall_cycles++;
+    end
+  endfunction
+
+  // Header link: the next offer
+  function automatic void choose_offer();
+    if (offering || hdr_pause) begin
+      return;
+    end
+    if (priority_queue.size() != 0) begin
+      offered = priority_queue.pop_front();
+      offering = 1'b1;
+      return;
+    end
+    if (send_queue.size() == 0) begin
+      return;
+    end
+    if (gap_left < 0) begin
+      gap_left = send_queue[0].gap;
+    end
+    if (gap_left == 0) begin
+      offered = send_queue.pop_front();
+      offering = 1'b1;
+      gap_left = -1;
+    end else begin
+      gap_left--;
+    end
+  endfunction
+
+  // Vector link: ready for the next cycle
+  function automatic bit choose_ready();
+    if (ready_hold_low) begin
+      return 1'b0;
+    end
+    case (ready_mode)
+      READY_RANDOM: return random_chance(75);
+      READY_STALLS: begin
+        if (ready_run <= 0) begin
+          ready_level = !ready_level;
+          if (ready_level) begin
+            ready_run = random_range(1, 8);
+          end else begin
+            ready_run = random_chance(15) ? random_range(21, 40) : random_range(1, 20);
+          end
+        end
+        ready_run--;
+        return ready_level;
+      end
+      default: return 1'b1;
+    endcase
+  endfunction
+
+  function automatic real read_period();
+    real period;
+    if (!$value$plusargs("period_ns=%f", period)) begin
+      period = 1.0;
+    end
+    return period;
+  endfunction
+
+  // Clock
+  /* verilator lint_off ZERODLY */
+  initial begin : clock
+    period_ns = read_period();
+    forever begin
+      #(period_ns * 1ns / 2.0);
+      clk = ~clk;
+    end
+  end
+  /* verilator lint_on ZERODLY */
+
+  // Monitor, scoreboard and drivers, at each rising edge
+  always @(posedge clk) begin : monitor
+    cycle++;
+    track_reset();
+    if (judging) begin
+      check_reset_ports();
+      check_vector_link();
+    end
+    check_header_link();
+    if (reset_active && reset_edge == RESET_LAST_TRANSFER) begin
+      discard_all();
+      judging = 1'b1;
+    end
+    if (reset_active && release_edge >= RESET_FIRST_TAKE) begin
+      reset_active = 1'b0;
+    end
+
+    // Next offer
+    choose_offer();
+    hdr_valid <= offering;
+    if (offering) begin
+      hdr_data <= offered.data;
+      hdr_meta <= offered.meta;
+    end
+    vec_ready <= choose_ready();
+
+    // Previous sample
+    previous_valid = judging && (vec_valid === 1'b1);
+    previous_ready = (vec_ready === 1'b1);
+    previous_data = vec_data;
+    previous_meta = vec_meta;
+    previous_kind = vec_kind;
+
+    // Watchdog and error limit
+    if (cycle >= cycle_limit && !finished) begin
+      fail($sformatf("watchdog: run limit of %0d cycles, %0d outstanding", cycle_limit,
+                     outstanding));
+      dump_outstanding();
+      finish_run();
+    end
+    if (errors >= MAX_ERRORS && !finished) begin
+      note("too many errors, stopping");
+      finish_run();
+    end
+  end
+
+  // Sequence helpers
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_sent();
+    while (send_queue.size() != 0 || priority_queue.size() != 0 || offering) begin
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic wait_answered();
+    while (outstanding != 0) begin
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic wait_reads();
+    while (pending_reads != 0) begin
+      @(posedge clk);
+    end
+  endtask
+
+  // Reset: rst_n low for the minimum length, asserted at a fraction of a cycle after an edge
+  /* verilator lint_off ZERODLY */
+  task automatic assert_reset_now(real phase);
+    #(period_ns * phase * 1ns);
+    rst_n = 1'b0;
+    #(period_ns * RESET_LENGTH * 1ns);
+    rst_n = 1'b1;
+    while (reset_active) begin
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic apply_reset(real phase);
+    @(posedge clk);
+    assert_reset_now(phase);
+  endtask
+
+  task automatic power_up_reset();
+    rst_n = 1'b0;
+    #(period_ns * RESET_LENGTH * 1ns);
+    rst_n = 1'b1;
+    while (reset_active || !judging) begin
+      @(posedge clk);
+    end
+    ready_hold_low = 1'b0;
+  endtask
+  /* verilator lint_on ZERODLY */
+
+  // Writes confirmed in every partition (a read returns the last write before it) before a tenant's
+  // headers: one read of each partition after the writes
+  task automatic barrier(int tenant);
+    wait_sent();
+    for (int partition = 0; partition < PARTITIONS; partition++) begin
+      priority_queue.push_back(tenant_read(random_range(0, PORTS - 1), tenant, 0, partition, 0));
+    end
+    wait_sent();
+    wait_reads();
+  endtask
+
+  task automatic program_and_wait(int tenants [$]);
+    foreach (tenants[i]) begin
+      program_tenant(tenants[i], 1'b0);
+    end
+    barrier(tenants[tenants.size() - 1]);
+  endtask
+
+  // Drain: everything offered is taken, everything taken is answered, then nothing more leaves
+  task automatic drain();
+    longint start;
+    wait_sent();
+    ready_mode = READY_ALWAYS;
+    ready_hold_low = 1'b0;
+    hdr_pause = 1'b0;
+    start = cycle;
+    while (outstanding != 0 && cycle < start + DRAIN_LIMIT) begin
+      @(posedge clk);
+    end
+    if (outstanding != 0) begin
+      fail($sformatf("drain: %0d outputs still outstanding after %0d cycles", outstanding,
+                     DRAIN_LIMIT));
+      dump_outstanding();
+    end
+    wait_cycles(QUIET_TAIL);
+    if (outstanding != 0 || pending_reads != 0) begin
+      fail("drain: outstanding after the quiet tail");
+    end
+  endtask
+
+  // Model check of a case whose outcome the specification states
+  function automatic void expect_model(packet_t packet, logic [1:0] kind, int steps, string what);
+    logic [383:0] vector;
+    logic [1:0] model_kind;
+    int model_steps;
+    model.parse(packet.data, packet.meta, vector, model_kind, model_steps);
+    if (model_kind !== kind || (steps > 0 && model_steps != steps)) begin
+      fail($sformatf("model: %s gives kind %0d in %0d steps, specification %0d in %0d", what,
+                     model_kind, model_steps, kind, steps));
+    end
+  endfunction
+
+  // Run 1: workload, five-step headers at full load, throughput and latency figures
+  task automatic run_workload();
+    int tenants [$] = '{3, 9, 17, 22, 40, 41, 58, 63};
+    cycle_limit = 15000;
+    foreach (tenants[i]) begin
+      layered_program(tenants[i]);
+    end
+    program_and_wait(tenants);
+    ready_mode = READY_ALWAYS;
+    measure_enable = 1'b1;
+    for (int i = 0; i < 2200; i++) begin
+      send_queue.push_back(make_header(random_range(0, PORTS - 1),
+                                       tenants[random_range(0, tenants.size() - 1)],
+                                       random_length()));
+    end
+    wait_sent();
+    measure_enable = 1'b0;
+    wait_answered();
+    if (measure_first < 0 || measure_last < measure_first + MEASURE_SKIP + MEASURE_LENGTH) begin
+      fail("workload: traffic ended before the measurement window closed");
+    end
+    if (kind_count[1] != 0) begin
+      fail("workload: five-step headers ended in error (bench program fault)");
+    end
+    note($sformatf("WORKLOAD %0d of %0d headers above %0d cycles of latency", latency_over_limit,
+                   headers_accepted, LATENCY_LIMIT));
+    for (int latency = latency_min; latency <= latency_max && latency < 64; latency++) begin
+      note($sformatf("WORKLOAD latency %0d cycles: %0d headers", latency,
+                     latency_histogram[latency]));
+    end
+    $display("FIGURE hdr_per_kcycle %0d", measure_count);
+    $display("FIGURE latency_min_cycles %0d", latency_min);
+    $display("FIGURE latency_max_cycles %0d", latency_max);
+  endtask
+
+  // Run 2: a six-step header alone, once per partition
+  task automatic run_latency();
+    int tenants [$] = '{12};
+    packet_t packet;
+    int worst;
+    cycle_limit = 4000;
+    chain_program(12, 6);
+    program_and_wait(tenants);
+    ready_mode = READY_ALWAYS;
+    worst = 0;
+    for (int partition = 0; partition < PARTITIONS; partition++) begin
+      packet = make_header(partition, 12, random_range(64, 1518));
+      expect_model(packet, KIND_PARSED, 6, "six-step chain");
+      send_queue.push_back(packet);
+      wait_sent();
+      wait_answered();
+      note($sformatf("LATENCY header %0d (u_eng%0d by round-robin): %0d cycles, specification %0d",
+                     partition, partition, latency_last, LATENCY_SPEC));
+      if (latency_last > LATENCY_LIMIT) begin
+        fail($sformatf("latency %0d above the limit of %0d", latency_last, LATENCY_LIMIT));
+      end
+      if (latency_last != LATENCY_SPEC) begin
+        note($sformatf("NOTE latency %0d differs from the specified %0d", latency_last,
+                       LATENCY_SPEC));
+      end
+      if (latency_last > worst) begin
+        worst = latency_last;
+      end
+      wait_cycles(4);
+    end
+    note($sformatf("LATENCY max %0d cycles", worst));
+  endtask
+
+  // Run 3: configuration writes and reads at full load of headers
+  task automatic run_config();
+    int traffic [$] = '{1, 2, 3, 4};
+    int spare [$] = '{20, 21, 22, 23};
+    int tenant;
+    int entry;
+    int read_index;
+    cycle_limit = 15000;
+    foreach (traffic[i]) begin
+      layered_program(traffic[i]);
+    end
+    program_and_wait(traffic);
+    foreach (spare[i]) begin
+      layered_program(spare[i]);
+    end
+    ready_mode = READY_ALWAYS;
+
+    // Writes to spare tenants, reads of all partitions, among headers at full load
+    for (int i = 0; i < 2000; i++) begin
+      send_queue.push_back(make_header(random_range(0, PORTS - 1),
+                                       traffic[random_range(0, traffic.size() - 1)],
+                                       random_length()));
+    end
+    wait_cycles(100);
+    read_index = 0;
+    foreach (spare[s]) begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        keep_loaded(traffic, 200, 1'b0);
+        if (random_chance(20)) begin
+          offer_config(write_packet(random_range(0, PORTS - 1), entry_bank(e),
+                                    entry_row(spare[s], e), random_word64()), 2, 8);
+          offer_config(tenant_read(random_range(0, PORTS - 1), spare[s], e,
+                                   read_index % PARTITIONS, 0), 0, 0);
+          read_index++;
+        end
+        offer_config(write_packet(random_range(0, PORTS - 1), entry_bank(e),
+                                  entry_row(spare[s], e), table_image[spare[s]][e]), 2, 8);
+        if (random_chance(40)) begin
+          offer_config(tenant_read(random_range(0, PORTS - 1), spare[s], e,
+                                   read_index % PARTITIONS, 0), 0, 4);
+          read_index++;
+        end
+        if (random_chance(30)) begin
+          tenant = traffic[random_range(0, traffic.size() - 1)];
+          entry = random_range(0, ENTRIES - 1);
+          offer_config(tenant_read(random_range(0, PORTS - 1), tenant, entry,
+                                   read_index % PARTITIONS, 0), 2, 8);
+          read_index++;
+        end
+      end
+    end
+
+    // Equal tables: every entry of one spare tenant from every partition
+    for (int e = 0; e < ENTRIES; e++) begin
+      keep_loaded(traffic, 200, 1'b0);
+      for (int partition = 0; partition < PARTITIONS; partition++) begin
+        offer_config(tenant_read(random_range(0, PORTS - 1), spare[0], e, partition, 0), 1, 4);
+      end
+    end
+    if (send_queue.size() == 0) begin
+      fail("config: headers ran out before the configuration traffic ended");
+    end
+    note($sformatf("CONFIG phase 1: %0d writes, %0d reads, %0d headers at full load",
+                   writes_accepted, reads_accepted, headers_accepted));
+
+    // Traffic moves to the written tenants: every partition parses with the new tables
+    wait_sent();
+    wait_answered();
+    barrier(spare[spare.size() - 1]);
+    for (int i = 0; i < 600; i++) begin
+      send_queue.push_back(make_header(random_range(0, PORTS - 1),
+                                       spare[random_range(0, spare.size() - 1)],
+                                       random_length()));
+    end
+    for (int i = 0; i < 40; i++) begin
+      offer_config(tenant_read(random_range(0, PORTS - 1), spare[random_range(0, spare.size() - 1)],
+                               random_range(0, ENTRIES - 1), i % PARTITIONS, 0), 4, 12);
+    end
+    wait_sent();
+  endtask
+
+  // Headers in store for the traffic to go on at full load
+  function automatic void keep_loaded(int tenants [$], int minimum, bit spare_port);
+    int last_port;
+    last_port = spare_port ? PORTS - 2 : PORTS - 1;
+    while (send_queue.size() < minimum) begin
+      send_queue.push_back(make_header(random_range(0, last_port),
+                                       tenants[random_range(0, tenants.size() - 1)],
+                                       random_length()));
+    end
+  endfunction
+
+  // A configuration packet among headers: the previous one taken, then a random spacing
+  task automatic offer_config(packet_t packet, int spacing_low, int spacing_high);
+    while (priority_queue.size() != 0) begin
+      @(posedge clk);
+    end
+    wait_cycles(random_range(spacing_low, spacing_high));
+    priority_queue.push_back(packet);
+  endtask
+
+  // Run 4: bank conflicts; write bursts to an extract bank at full load, bounded read responses
+  task automatic run_conflict();
+    int shared_tenants [$] = '{5, 6, 7, 8};
+    int extract_tenants [$] = '{10, 11};
+    int all_tenants [$];
+    int idle_tenants [$] = '{48, 49, 50, 51, 52, 53, 54, 55};
+    int extract_entries [4] = '{2, 6, 10, 14};
+    int tenant;
+    int entry;
+    int config_port;
+    int count_before;
+    cycle_limit = 15000;
+    config_port = PORTS - 1;
+    foreach (shared_tenants[i]) begin
+      conflict_program(shared_tenants[i]);
+      all_tenants.push_back(shared_tenants[i]);
+    end
+    foreach (extract_tenants[i]) begin
+      layered_program(extract_tenants[i]);
+      foreach (table_image[extract_tenants[i]][e]) begin
+        if (e % 4 < 2) begin
+          table_image[extract_tenants[i]][e][61] = 1'b1;
+        end
+      end
+      all_tenants.push_back(extract_tenants[i]);
+    end
+    foreach (idle_tenants[i]) begin
+      random_program(idle_tenants[i]);
+      all_tenants.push_back(idle_tenants[i]);
+    end
+    program_and_wait(all_tenants);
+    ready_mode = READY_ALWAYS;
+
+    // Shared banks at full load
+    for (int i = 0; i < 700; i++) begin
+      send_queue.push_back(make_header(random_range(0, PORTS - 2),
+                                       all_tenants[random_range(0, 5)], random_length()));
+    end
+    // Extract bank 2 read in every cycle
+    for (int i = 0; i < 1000; i++) begin
+      send_queue.push_back(make_header(random_range(0, PORTS - 2),
+                                       extract_tenants[random_range(0, 1)], random_length()));
+    end
+    while (send_queue.size() > 950) begin
+      @(posedge clk);
+    end
+
+    // Bursts: six writes to bank 2 of idle tenants, two headers apart, then a read on a port
+    // without headers
+    for (int burst = 0; burst < 8; burst++) begin
+      keep_loaded(extract_tenants, 300, 1'b1);
+      for (int w = 0; w < 6; w++) begin
+        tenant = idle_tenants[random_range(0, idle_tenants.size() - 1)];
+        entry = extract_entries[random_range(0, 3)];
+        table_image[tenant][entry] = random_word64();
+        send_queue.insert(3 * w, write_packet(config_port, entry_bank(entry),
+                                              entry_row(tenant, entry),
+                                              table_image[tenant][entry]));
+      end
+      send_queue.insert(18, tenant_read(config_port, tenant, entry, burst % PARTITIONS,
+                                        read_bound(6)));
+      count_before = reads_accepted;
+      while (reads_accepted == count_before) begin
+        @(posedge clk);
+      end
+      wait_reads();
+      wait_cycles(random_range(3, 15));
+    end
+    if (send_queue.size() < 100) begin
+      fail("conflict: headers ran out before the bursts ended");
+    end
+
+    // Read back every bank 2 entry of the idle tenants, eight reads to eight partitions at a time
+    foreach (extract_entries[k]) begin
+      foreach (idle_tenants[i]) begin
+        priority_queue.push_back(tenant_read(config_port, idle_tenants[i], extract_entries[k], i,
+                                             read_bound(PARTITIONS - 1)));
+      end
+      wait_sent_priority();
+      wait_reads();
+    end
+    note($sformatf("CONFLICT read response max %0d cycles, bound %0d after a burst of 6",
+                   read_latency_max, read_bound(6)));
+    wait_sent();
+  endtask
+
+  task automatic wait_sent_priority();
+    while (priority_queue.size() != 0 || (offering && offered.meta[10])) begin
+      @(posedge clk);
+    end
+  endtask
+
+  // Run 5: long random vec_ready stalls
+  task automatic run_stalls();
+    int tenants [$] = '{1, 2, 3, 5};
+    cycle_limit = 15000;
+    layered_program(1);
+    layered_program(2);
+    conflict_program(3);
+    example_program(5);
+    program_and_wait(tenants);
+    ready_mode = READY_STALLS;
+    for (int i = 0; i < 700; i++) begin
+      send_queue.push_back(make_header(random_range(0, PORTS - 1),
+                                       tenants[random_range(0, tenants.size() - 1)],
+                                       random_length()));
+    end
+    while (send_queue.size() > 50) begin
+      wait_cycles(random_range(20, 60));
+      priority_queue.push_back(tenant_read(random_range(0, PORTS - 1),
+                                           tenants[random_range(0, tenants.size() - 1)],
+                                           random_range(0, ENTRIES - 1),
+                                           random_range(0, PARTITIONS - 1), 0));
+    end
+    wait_sent();
+    if (!stall_seen) begin
+      fail("stalls: hdr_ready never fell, the pool never filled");
+    end
+    note($sformatf("STALLS longest vec_ready stall %0d cycles, hdr_ready low %0d cycles",
+                   stall_longest, stall_cycles));
+  endtask
+
+  // Run 6: resets in mid-traffic
+  task automatic run_reset();
+    int tenants [$] = '{2, 30, 5};
+    int count_before;
+    cycle_limit = 12000;
+    layered_program(2);
+    layered_program(30);
+    example_program(5);
+    program_and_wait(tenants);
+    ready_mode = READY_RANDOM;
+    for (int i = 0; i < 3000; i++) begin
+      send_queue.push_back(make_header(random_range(0, PORTS - 1),
+                                       tenants[random_range(0, tenants.size() - 1)],
+                                       random_length()));
+    end
+
+    // Mid-cycle, full traffic
+    wait_cycles(150);
+    apply_reset(0.5);
+    wait_cycles(80);
+
+    // Vectors held by vec_ready at 0
+    ready_hold_low = 1'b1;
+    wait_cycles(30);
+    apply_reset(0.23);
+    ready_hold_low = 1'b0;
+    wait_cycles(80);
+
+    // A read in flight
+    count_before = reads_accepted;
+    priority_queue.push_back(tenant_read(random_range(0, PORTS - 1), 5, 0, 3, 0));
+    while (reads_accepted == count_before) begin
+      @(posedge clk);
+    end
+    wait_cycles(3);
+    apply_reset(0.77);
+    wait_cycles(80);
+
+    // Just after a header transfer
+    count_before = headers_accepted;
+    while (headers_accepted == count_before) begin
+      @(posedge clk);
+    end
+    assert_reset_now(0.05);
+    wait_cycles(80);
+
+    // Vectors leaving at the assertion edges
+    ready_mode = READY_ALWAYS;
+    wait_cycles(60);
+    apply_reset(0.95);
+    wait_cycles(80);
+
+    // Idle pool, headers offered through the assertion
+    hdr_pause = 1'b1;
+    wait_answered();
+    wait_cycles(20);
+    hdr_pause = 1'b0;
+    apply_reset(0.4);
+    ready_mode = READY_RANDOM;
+    wait_cycles(100);
+
+    send_queue.delete();
+    wait_sent();
+    note($sformatf("RESET %0d resets, %0d headers discarded, %0d in flight discarded",
+                   reset_count, discarded_headers, discarded_expects));
+    note($sformatf("RESET %0d outputs taken at assertion edges, %0d taken at release edge %0d",
+                   reset_window_outputs, first_take_count, RESET_FIRST_TAKE));
+    if (first_take_count < reset_count - 1) begin
+      fail("reset: a header offered when hdr_ready first rose was not taken at release edge 7");
+    end
+    if (discarded_headers == 0 || reset_window_outputs == 0 || discarded_expects == 0) begin
+      fail("reset: a reset case was not reached (coverage)");
+    end
+  endtask
+
+  // Run 7: per-port order
+  task automatic run_order();
+    int tenants [$] = '{21, 22, 23, 24};
+    int three_steps;
+    int one_step;
+    int eight_steps;
+    int sixteen_steps;
+    int count_before;
+    cycle_limit = 10000;
+    three_steps = 21;
+    one_step = 22;
+    eight_steps = 23;
+    sixteen_steps = 24;
+    chain_program(three_steps, 3);
+    one_step_program(one_step);
+    chain_program(eight_steps, 8);
+    loop_program(sixteen_steps);
+    program_and_wait(tenants);
+    ready_mode = READY_ALWAYS;
+
+    // Far column then near column (u_eng0 then u_eng2), consecutive releases of port 1
+    send_queue.push_back(make_header(1, three_steps, 200));
+    send_queue.push_back(make_header(2, eight_steps, 200));
+    send_queue.push_back(make_header(1, one_step, 200));
+    wait_sent();
+    wait_answered();
+    wait_cycles(12);
+
+    // Near then far (u_eng3 then u_eng4), port 3
+    send_queue.push_back(make_header(3, three_steps, 200));
+    send_queue.push_back(make_header(3, one_step, 200));
+    wait_sent();
+    wait_answered();
+    wait_cycles(12);
+
+    // Far then near (u_eng5 then u_eng7), port 4
+    send_queue.push_back(make_header(4, three_steps, 200));
+    send_queue.push_back(make_header(2, eight_steps, 200));
+    send_queue.push_back(make_header(4, one_step, 200));
+    wait_sent();
+    wait_answered();
+    wait_cycles(12);
+
+    // Far then far (u_eng0 then u_eng1), port 5
+    send_queue.push_back(make_header(5, three_steps, 200));
+    send_queue.push_back(make_header(5, one_step, 200));
+    wait_sent();
+    wait_answered();
+    wait_cycles(12);
+
+    // Read responses among the vectors of their port
+    send_queue.push_back(make_header(6, eight_steps, 300));
+    send_queue.push_back(tenant_read(6, one_step, 0, 2, 0));
+    send_queue.push_back(make_header(6, one_step, 300));
+    send_queue.push_back(tenant_read(6, three_steps, 1, 5, 0));
+    send_queue.push_back(make_header(6, three_steps, 300));
+    send_queue.push_back(tenant_read(7, eight_steps, 4, 7, 0));
+    send_queue.push_back(make_header(7, one_step, 300));
+    send_queue.push_back(tenant_read(7, eight_steps, 5, 0, 0));
+    wait_sent();
+    wait_answered();
+    wait_cycles(12);
+
+    // One deep header, then shallow headers of the same port until the pool fills
+    stall_seen = 1'b0;
+    send_queue.push_back(make_header(9, sixteen_steps, 1000));
+    for (int i = 0; i < 300; i++) begin
+      send_queue.push_back(make_header(9, one_step, random_range(64, 1518)));
+    end
+    count_before = headers_accepted;
+    while (!stall_seen && send_queue.size() != 0) begin
+      @(posedge clk);
+    end
+    note($sformatf("ORDER pool full after %0d headers behind the deep one",
+                   headers_accepted - count_before - 1));
+    if (!stall_seen) begin
+      fail("order: hdr_ready never fell behind the deep header (coverage)");
+    end
+    wait_sent();
+  endtask
+
+  // Run 8: parse errors, packet lengths, garbage past the end, no-operation packets
+  task automatic run_errors();
+    int tenants [$] = '{5, 33, 34, 35, 36, 37};
+    int lengths [$] = '{0, 1, 13, 14, 23, 24, 33, 34, 41, 42, 63, 64, 65, 127, 128, 129, 200,
+                        1500, 65535};
+    packet_t packet;
+    logic [383:0] vector;
+    logic [383:0] hand;
+    logic [1:0] kind;
+    int steps;
+    cycle_limit = 8000;
+    example_program(5);
+    loop_program(33);
+
+    // Next offset at or past the end: 40, then 70
+    fill_extracts(34);
+    table_image[34][0] = transition('h0, 1, 'h0, 1, 1, 0, 1'b0, 1'b0, 40, 2, 1'b1);
+    table_image[34][1] = transition('h0, 1, 'h0, 1, 1, 0, 1'b0, 1'b0, 30, 6, 1'b1);
+    program_kind[34] = PROGRAM_CHAIN;
+
+    // Window edges: key across byte 32, fields past byte 31 and past vector byte 47, overlaps
+    fill_extracts(35);
+    table_image[35][0] = transition('h5A00, 0, 'h0000, 2, 2, 31, 1'b0, 1'b1,
+                                          int'(length_field(3, 1'b1)), 15, 1'b1);
+    table_image[35][2] = transition('hA500, 0, 'h0000, 2, 2, 31, 1'b1, 1'b0, 63, 11,
+                                          1'b1);
+    table_image[35][15] = extract_entry(extract_field(31, 3, 40), extract_field(30, 3, 46),
+                                        extract_field(0, 2, 41), extract_field(9, 0, 3) | 16'hE000);
+    table_image[35][11] = extract_entry(extract_field(28, 3, 44), extract_field(29, 3, 45),
+                                        extract_field(31, 1, 47), extract_field(1, 2, 0));
+    program_kind[35] = PROGRAM_CHAIN;
+
+    // All entries zero
+    for (int e = 0; e < ENTRIES; e++) begin
+      table_image[36][e] = 64'h0;
+    end
+    program_kind[36] = PROGRAM_CHAIN;
+
+    // Steps of 63 bytes: the offset reaches byte 128
+    fill_extracts(37);
+    table_image[37][0] = transition('h0, 1, 'h0, 1, 1, 0, 1'b0, 1'b0, 63, 2, 1'b1);
+    table_image[37][1] = transition('h0, 4, 'h0, 4, 4, 0, 1'b0, 1'b0, 63, 6, 1'b1);
+    table_image[37][4] = transition('h0, 5, 'h0, 5, 5, 0, 1'b0, 1'b0, 63, 10, 1'b1);
+    program_kind[37] = PROGRAM_CHAIN;
+
+    program_and_wait(tenants);
+    ready_mode = READY_RANDOM;
+
+    // The example, checked by hand: Ethernet, IPv4 (20 bytes), UDP
+    packet = make_header(3, 5, 98);
+    packet.data = shape_example(packet.data, 5, 1'b1, 1'b1);
+    model.parse(packet.data, packet.meta, vector, kind, steps);
+    hand = '0;
+    hand[8 * 0 +: 48] = packet.data[8 * 0 +: 48];
+    hand[8 * 6 +: 8] = packet.data[8 * 12 +: 8];
+    hand[8 * 7 +: 8] = packet.data[8 * 13 +: 8];
+    hand[8 * 8 +: 64] = packet.data[8 * 26 +: 64];
+    hand[8 * 16 +: 32] = packet.data[8 * 34 +: 32];
+    if (model.extracts == 4 && (vector !== hand || kind != KIND_PARSED || steps != 3)) begin
+      fail($sformatf("model: the example gives kind %0d in %0d steps, vector %h, by hand %h", kind,
+                     steps, vector, hand));
+    end
+    send_queue.push_back(packet);
+
+    // Lengths, garbage past the end
+    foreach (lengths[i]) begin
+      packet = make_header(random_range(0, PORTS - 1), 5, lengths[i]);
+      packet.data = shape_example(packet.data, 5, 1'b1, 1'b1);
+      if (lengths[i] <= 12) begin
+        expect_model(packet, KIND_PARSED, 1, $sformatf("example, length %0d", lengths[i]));
+      end else if (lengths[i] <= 14) begin
+        expect_model(packet, KIND_ERROR, 1, $sformatf("example, length %0d", lengths[i]));
+      end else if (lengths[i] == 24 || lengths[i] == 33) begin
+        expect_model(packet, KIND_ERROR, 2, $sformatf("example, length %0d", lengths[i]));
+      end else if (lengths[i] >= 42) begin
+        expect_model(packet, KIND_PARSED, 3, $sformatf("example, length %0d", lengths[i]));
+      end
+      send_queue.push_back(packet);
+      send_queue.push_back(make_header(random_range(0, PORTS - 1), 36, lengths[i]));
+      send_queue.push_back(make_header(random_range(0, PORTS - 1), 35, lengths[i]));
+      send_queue.push_back(make_header(random_range(0, PORTS - 1), 37, lengths[i]));
+      expect_model(send_queue[send_queue.size() - 3], KIND_PARSED, 1, "all-zero tenant");
+    end
+
+    // 64-byte packets whose IPv4 header claims 60 bytes
+    for (int i = 0; i < 6; i++) begin
+      packet = make_header(random_range(0, PORTS - 1), 5, 64);
+      packet.data = shape_example(packet.data, 15, 1'b1, 1'b1);
+      expect_model(packet, KIND_ERROR, 2, "IPv4 of 60 bytes in 64 (next offset 74)");
+      send_queue.push_back(packet);
+      packet = make_header(random_range(0, PORTS - 1), 5, 64);
+      packet.data = shape_example(packet.data, 15, 1'b0, 1'b1);
+      expect_model(packet, KIND_PARSED, 2, "IPv4 of 60 bytes in 64, not UDP (accept)");
+      send_queue.push_back(packet);
+    end
+
+    // Looping program: sixteen steps, kind 1
+    for (int i = 0; i < 6; i++) begin
+      packet = make_header(random_range(0, PORTS - 1), 33, random_length());
+      expect_model(packet, KIND_ERROR, 16, "looping program");
+      send_queue.push_back(packet);
+    end
+
+    // Next offset at the end (40), past it, exactly at 70, before 70
+    packet = make_header(1, 34, 40);
+    expect_model(packet, KIND_ERROR, 1, "next offset 40 at the end 40");
+    send_queue.push_back(packet);
+    packet = make_header(1, 34, 41);
+    expect_model(packet, KIND_ERROR, 2, "next offset 70 past the end 41");
+    send_queue.push_back(packet);
+    packet = make_header(2, 34, 70);
+    expect_model(packet, KIND_ERROR, 2, "next offset 70 at the end 70");
+    send_queue.push_back(packet);
+    packet = make_header(2, 34, 71);
+    expect_model(packet, KIND_ERROR, 3, "next offset 100 past the end 71");
+    send_queue.push_back(packet);
+    packet = make_header(2, 37, 1000);
+    expect_model(packet, KIND_ERROR, 3, "next offset 189 past byte 128");
+    send_queue.push_back(packet);
+
+    // No-operation packets among headers: nothing comes out
+    for (int i = 0; i < 24; i++) begin
+      send_queue.push_back(noop_packet(random_range(0, PORTS - 1), (i % 2 == 1) ? 2'd3 : 2'd0));
+      send_queue.push_back(make_header(random_range(0, PORTS - 1),
+                                       tenants[random_range(0, tenants.size() - 1)],
+                                       random_range(0, 300)));
+    end
+    wait_sent();
+    if (noops_accepted != 24) begin
+      fail("errors: no-operation packets not all taken");
+    end
+  endtask
+
+  // Run 9: random tables and traffic, stalls, configuration traffic on idle tenants
+  task automatic run_random();
+    int tenants [$];
+    int active [$];
+    int standby [$];
+    int swap [$];
+    int candidate;
+    int tenant;
+    int entry;
+    int operation;
+    int rewrite [$];
+    cycle_limit = 16000;
+    while (tenants.size() < 12) begin
+      candidate = random_range(0, TENANTS - 1);
+      if (tenants.find_first_index(item) with (item == candidate).size() == 0) begin
+        tenants.push_back(candidate);
+      end
+    end
+    foreach (tenants[i]) begin
+      make_program(tenants[i], random_range(0, PROGRAM_KINDS - 1));
+      if (i < 6) begin
+        active.push_back(tenants[i]);
+      end else begin
+        standby.push_back(tenants[i]);
+      end
+    end
+    program_and_wait(tenants);
+
+    for (int phase = 0; phase < 3; phase++) begin
+      ready_mode = random_range(0, 2);
+      note($sformatf("RANDOM phase %0d, ready mode %0d, active tenants %p", phase, ready_mode,
+                     active));
+      foreach (standby[i]) begin
+        make_program(standby[i], random_range(0, PROGRAM_KINDS - 1));
+        for (int e = 0; e < ENTRIES; e++) begin
+          rewrite.push_back(standby[i] * ENTRIES + e);
+        end
+      end
+      for (int i = 0; i < 400; i++) begin
+        send_queue.push_back(make_header(random_range(0, PORTS - 1),
+                                         active[random_range(0, active.size() - 1)],
+                                         random_chance(30) ? random_range(0, 200) :
+                                                             random_length()));
+        send_queue[send_queue.size() - 1].gap = random_chance(70) ? 0 : random_range(1, 4);
+      end
+      while (send_queue.size() > 40) begin
+        operation = random_range(0, 9);
+        if (operation < 5 && rewrite.size() != 0) begin
+          candidate = rewrite.pop_front();
+          tenant = candidate / ENTRIES;
+          entry = candidate % ENTRIES;
+          offer_config(write_packet(random_range(0, PORTS - 1), entry_bank(entry),
+                                    entry_row(tenant, entry), table_image[tenant][entry]),
+                       0, 8);
+        end else if (operation < 9) begin
+          tenant = tenants[random_range(0, tenants.size() - 1)];
+          entry = random_range(0, ENTRIES - 1);
+          offer_config(tenant_read(random_range(0, PORTS - 1), tenant, entry,
+                                   random_range(0, PARTITIONS - 1), 0), 0, 8);
+        end else begin
+          offer_config(noop_packet(random_range(0, PORTS - 1), random_chance(50) ? 2'd0 : 2'd3),
+                       0, 8);
+        end
+      end
+      while (rewrite.size() != 0) begin
+        candidate = rewrite.pop_front();
+        tenant = candidate / ENTRIES;
+        entry = candidate % ENTRIES;
+        priority_queue.push_back(write_packet(random_range(0, PORTS - 1), entry_bank(entry),
+                                              entry_row(tenant, entry),
+                                              table_image[tenant][entry]));
+      end
+      wait_sent();
+      wait_answered();
+      barrier(standby[0]);
+      swap = active;
+      active = standby;
+      standby = swap;
+    end
+  endtask
+
+  // Main sequence
+  initial begin : main
+    period_ns = read_period();
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    random_state = random_state ^ (longint'(seed) * 64'h2545_F491_4F6C_DD1D);
+    if (random_state == 0) begin
+      random_state = 64'h1;
+    end
+    model = new();
+    foreach (confirmed_cycle[p]) begin
+      confirmed_cycle[p] = -1;
+    end
+    foreach (inflight_tenant[t]) begin
+      inflight_tenant[t] = 0;
+      last_write_cycle[t] = -1;
+      program_kind[t] = PROGRAM_RANDOM;
+    end
+    note($sformatf("BENCH test %s seed %0d period %0.3f ns extracts %0d", test_name, seed,
+                   period_ns, model.extracts));
+
+    power_up_reset();
+    case (test_name)
+      "workload": run_workload();
+      "latency": run_latency();
+      "config": run_config();
+      "conflict": run_conflict();
+      "stalls": run_stalls();
+      "reset": run_reset();
+      "order": run_order();
+      "errors": run_errors();
+      "random": run_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    drain();
+    finish_run();
+  end
+
+endmodule
