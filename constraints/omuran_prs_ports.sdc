@@ -27,11 +27,13 @@ set_input_delay {*}$outside -min 0 [get_ports vec_ready]
 set_output_delay {*}$outside -max [expr {0.5 * $period}] $vector_outputs
 set_output_delay {*}$outside -min 0 $vector_outputs
 
-# scan
+# Scan pins: the tester drives and samples them at the package, so 10% of the
+# period lies outside. In func the chains carry no function (scan_en is 0), but
+# their paths stay timed at the full clock.
 set scan_ports [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$outside -max [expr {0.5 * $period}] $scan_ports
+set_input_delay {*}$outside -max [expr {0.1 * $period}] $scan_ports
 set_input_delay {*}$outside -min 0 $scan_ports
-set_output_delay {*}$outside -max [expr {0.5 * $period}] [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max [expr {0.1 * $period}] [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
 # Reset is asynchronous at the pin and meets only the two-flop synchronizer, whose

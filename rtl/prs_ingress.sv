@@ -23,6 +23,11 @@ module prs_ingress
   input  logic              packet_take_cfg
 );
 
+  // The head select drives 1,088 mux bits, so it is kept in one copy per 64-bit slice.
+  localparam int SLICE_W = 64;
+  localparam int DATA_SLICES = HDR_W / SLICE_W;
+  localparam int SELECT_COPIES = DATA_SLICES + 1;
+
   logic              local_rst_n;
   logic [1:0]        count;
   logic [1:0]        count_next;
@@ -33,6 +38,7 @@ module prs_ingress
   logic [1:0]        entry_clk;
   logic [HDR_W-1:0]  entry_data [2];
   logic [META_W-1:0] entry_meta [2];
+  (* keep *) logic [SELECT_COPIES-1:0] read_select;
 
   // Local reset
   always_ff @(posedge clk) begin
@@ -71,18 +77,23 @@ module prs_ingress
       count <= '0;
       write_pointer <= 1'b0;
       read_pointer <= 1'b0;
+      read_select <= '0;
       hdr_ready <= 1'b0;
     end else begin
       count <= count_next;
       write_pointer <= write_pointer ^ push;
       read_pointer <= read_pointer ^ pop;
+      read_select <= {SELECT_COPIES{read_pointer ^ pop}};
       hdr_ready <= count_next != 2'd2;
     end
   end
 
   // Head
   assign packet_valid = count != 2'd0;
-  assign packet_data = entry_data[read_pointer];
-  assign packet_meta = entry_meta[read_pointer];
+  for (genvar slice = 0; slice < DATA_SLICES; slice++) begin : g_head_slice
+    assign packet_data[slice*SLICE_W +: SLICE_W] = entry_data[read_select[slice]][slice*SLICE_W +: SLICE_W];
+  end
+
+  assign packet_meta = entry_meta[read_select[DATA_SLICES]];
 
 endmodule
