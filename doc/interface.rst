@@ -131,8 +131,9 @@ A header starts in state 0 at offset 0 with an all-zero vector. Each step does t
 The extracts of every step apply, those of the last step too, whether the parse ends parsed or in
 error. A tenant whose entries are all zero accepts every header in one step with an all-zero vector.
 
-Example: tenant 5 parses Ethernet, IPv4 and UDP into a vector of the destination MAC (bytes 0-5),
-EtherType (6-7), IPv4 source and destination (8-15) and UDP ports (16-19).
+Example: tenant 5 parses Ethernet, IPv4 and UDP into a vector of the EtherType (vector bytes 0-1),
+IPv4 source and destination (2-9) and UDP ports (10-13). Each extract entry uses two fields, which any
+build applies.
 
 =====  ====================================================================================
 Entry  Content
@@ -142,9 +143,9 @@ Entry  Content
 1      state 1, IPv4: key byte at 9, arm0 0x11 (UDP, in bits 15:8) next 4, default 0, length
        field at byte 0 low nibble, extract entry 3
 4      state 4, UDP: default next 0, length 8, extract entry 6
-2      fields: src 0 size 3 dst 0; src 4 size 2 dst 4; src 12 size 2 dst 6
-3      fields: src 12 size 3 dst 8; src 16 size 3 dst 12
-6      fields: src 0 size 2 dst 16; src 2 size 2 dst 18
+2      fields: src 12 size 2 dst 0
+3      fields: src 12 size 3 dst 2; src 16 size 3 dst 6
+6      fields: src 0 size 3 dst 10
 =====  ====================================================================================
 
 Transitions sit in banks 0 and 1 and extracts in banks 2 and 3 here, so the threads' reads never

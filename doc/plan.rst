@@ -64,6 +64,11 @@ X2                In the next cycle (S0 of the same thread's next turn): fields 
 A thread whose transition read loses in S0, or whose extract read loses in S2, makes no update at S3 and
 repeats the whole step at its next turn. Its step count does not advance.
 
+The S0 context (state, offset, tenant, end, landing entry) is registered in the thread's S3 cycle from the
+context as updated at that edge, so S0 drives the arbiter and the SRAM pins from flops. The thread's clock
+gate covers the vector, metadata and tag, which change only in its S0 slot (binding and X2); the step
+state is written at S3 and at release on the free-running clock with an enable.
+
 Header store and landing buffer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -90,8 +95,10 @@ per bank, in one cycle from the requests to the SRAM pins:
 4. the configuration queue's head.
 
 The configuration queue (``eng_cfg``) holds four operations in arrival order. The head is served when
-granted; a read is requested only while the response register is free. Read data lands in the response
-register, which reports on ``cmp_rsp`` and is freed when released.
+granted; a read is requested only while the response register is free. The head's age counts its cycles
+at the head, also while a read waits for the response register, and it is aged from its 9th cycle there.
+``cr_cfg`` is returned at the grant edge. Read data lands in the response register one edge later, which
+then reports on ``cmp_rsp``; the register is busy from the grant until the release.
 
 Egress
 ~~~~~~
@@ -100,7 +107,13 @@ Egress
 slot, one move per cycle, so its thread can take its next header. With no free slot it waits in its
 thread and is released from there. ``rel_`` is registered, matched against the slots, the finished
 threads and the response register, and the match is loaded into the ``rv_`` register one edge later.
-``cr_thread`` counts the threads freed in a cycle: by a move, and by a release from a thread.
+A move takes the lowest-numbered finished thread into the lowest-numbered free slot. A release from a
+thread uses the move's thread select, so no move happens in that cycle; a thread is therefore freed by
+a move or by a release, one per cycle, and ``cr_thread`` (two bits wide) is at most 1 in this design.
+It is loaded at the edge at which the thread is freed.
+
+A new header takes landing entry 0 if free, else entry 1, and the oldest ready entry binds first. Each of
+the eight landing beat registers has its own clock gate.
 
 Top
 ---
@@ -133,7 +146,14 @@ The round-robin pointer of ``prs_dispatch`` is partition 0 after reset. Among th
 with the most free threads, the first at or after the pointer (in the order 0 to 7, wrapping) is
 chosen, and the pointer moves to the partition after it. Headers offered one at a time to an idle pool
 therefore go to ``u_eng0``, ``u_eng1`` and so on to ``u_eng7``, then ``u_eng0`` again, which the benches
-use to reach each partition. Free tags are taken lowest number first.
+use to reach each partition.
+
+Tags come from a free pool in ``prs_reorder`` through a four-entry tag queue in ``prs_dispatch``, which
+``prs_cfg`` shares for read tags. Four entries cover the refill loop exactly, so a stage added to that
+loop would cost throughput. A released tag returns to the pool one edge after the release register.
+Each port keeps its head tag, the head's partition and done flag, its successor and its tail, so that
+one port can release in every cycle; a read response that completes while already at its port's head
+is released one cycle later than a vector would be.
 
 Latency
 -------
@@ -164,19 +184,54 @@ Edge   Register loaded
 37     vector taken with ``vec_ready`` at 1
 =====  ======================================================================================
 
-The latency is 37 cycles for every partition, against the limit of 40. Under load a header may wait up
-to three more cycles for its thread's S0, so the count stays within 40 when no read loses arbitration.
+The latency is 37 cycles for every partition, against the limit of 40, which applies to a header
+without contention. Under full load a header also waits up to three cycles for its thread's S0 and
+behind other ports' releases, which the reorder grants one per cycle; the bench's workload run
+reports the spread it sees.
 
 Throughput
 ----------
 
 With one header per cycle, each partition takes one header per 8 cycles. A five-step header holds its
 thread from the dispatch edge (1) until its thread's credit is back in ``prs_dispatch``: S0 of step 1
-after edge 5 (plus up to 3), five steps to edge 25, X2 to 26, move to a slot at 27, ``cr_thread`` at 28,
-counter at 29, usable for the dispatch at edge 30. That is 29 to 32 cycles of the 32 that four threads
+after edge 5 (plus up to 3), five steps to edge 25, X2 to 26, move to a slot and ``cr_thread`` at 27,
+counter at 28, usable for the dispatch at edge 29. That is 28 to 31 cycles of the 32 that four threads
 give at that rate. A landing entry is held about 14 cycles of the 16 that two entries give. The
-egress FIFO credit loop is 8 cycles (release edge to the credit's return), below its 10 entries, and at
+egress FIFO credit loop is 9 cycles (a credit used by the release at edge 30 serves the release at edge 39
+again), below its 10 entries, and at
 most about 40 tags are in flight of 64.
+
+Release protocol
+----------------
+
+The release and credit protocol was model-checked in Rumur before the benches ran (``make model``,
+outside CI): a message-level model with two ports, two partitions of two threads, one or two egress
+slots, a response register and a configuration queue of two each, three tags (four with headers only)
+and an egress FIFO of two; and a cycle-level model of one partition with the reorder's tables, the
+``rel_`` registers, the match, ``cr_thread`` and the FIFO credit at the plan's latencies. Both check
+that each tag is held in exactly one place, that credits equal what they count, that each release finds
+exactly one vector of its port and the oldest of its port, that a read returns the last write before
+it, and that the pool can always drain. The models leave out landing entries and beat spacing, merge the
+return path into the FIFO, and shorten the header path to one edge (the harder case for tag reuse).
+
+Two gaps of the first plan were found and are now rules of this specification:
+
+- A port's last tag may be released in the cycle in which a new tag of that port is appended. The
+  append then treats the list as empty, so the new tag becomes the head. Without this rule the new tag
+  joined no list and was never released. The top bench's ``test=order`` sweeps the gap between two
+  headers of one port over the cycle in which this happens.
+- A release from a thread and a move of the same thread to a freed slot may fall in one cycle. The
+  thread is then released and not moved (in this design no move takes place in a cycle with a release
+  from a thread). Without this rule the vector was both driven and copied into the slot, and
+  ``cr_thread`` counted the thread twice. The partition bench's ``test=egress`` covers it.
+
+The models also fix these points. A tag is freed when the release register is loaded; ``rel_`` matches
+only slots, the response register and threads whose vector is final, and a reissued tag reaches a thread
+at least five edges later. The release decision sees the completion register directly (edge 29 to 30).
+Headers and reads join their port's list in acceptance order with the same latency. Writes and
+no-operation packets take no tag. Which thread moves, which partition, which port and which tag are
+chosen is free for correctness; the round-robin rules serve fairness. The oldest unreleased packet waits
+only on older packets, so with ``vec_ready`` returning to 1 everything leaves.
 
 Reset
 -----
@@ -184,8 +239,11 @@ Reset
 ``rst_n`` passes the ``prs_sync`` synchronizer (edges 1 and 2), the distribution register (3), one
 register per destination (4) and one register inside each unit or partition (5). From the local reset,
 every register is reset synchronously at edge 6, because no ASAP7 scan flop has an asynchronous reset.
-Every clock-gate enable is the function's enable OR the local reset, so gated contexts and slots are
-cleared too. The minimum ``rst_n`` length of 4 cycles covers the synchronizer's sampling with a
+Every clock gate that guards control state (thread contexts, egress slots) has the function's enable OR
+the local reset as its enable, so gated contexts and slots are cleared too. Gates that guard only data
+whose valid bits are reset elsewhere (the ingress skid entries, the egress FIFO entries and the reorder's
+next pointers in the top) use the function's enable alone. The partition resets every register, data
+included. The minimum ``rst_n`` length of 4 cycles covers the synchronizer's sampling with a
 cycle to spare; one cycle of local reset clears every register. SRAM contents are not reset.
 
 Scan and clock gates
@@ -214,8 +272,52 @@ macro, 18 mW per partition and 144 mW for the pool.
 Size
 ----
 
-The size table is filled from the first synthesis (see Runs). ``EXTRACTS`` moves the partition's size
-most; it is set in the engine package, planned 4, range 2 to 6.
+Cells of the first synthesis (Yosys, mapped at SS to LVT cells, before scan and placement; flops are
+mapped to the flop whose scan twin the flow swaps in later). The partition was counted at
+``EXTRACTS`` = 4 and 2.
+
+========================  ================  ================  =======
+Partition unit            ``EXTRACTS`` = 4  ``EXTRACTS`` = 2  Flops
+========================  ================  ================  =======
+eng_landing                          9,562             9,459    2,525
+eng_egress                           9,668             9,668    2,283
+eng_rotator                          7,152             7,520      512
+eng_place                            5,638             3,264        0
+eng_thread x 4                       5,000             5,000    1,900
+eng_extract x E                      3,920             1,908  40 each
+eng_cfg                              2,698             2,712      560
+eng_match                            1,781             1,781       62
+eng_banks, eng_bank_arb              1,688             1,688        0
+eng_barrel, other                      863               871       73
+total                               47,970            43,871    8,076
+========================  ================  ================  =======
+
+The extracts move the partition's size by about 2,000 cells per field, well below the
+requirements' assumption that they move it most. The storage that the plan needs dominates: two landing
+headers (2,048 bits), four egress slots and the return register (2,283 flops), four thread vectors, the
+window registers and the byte rotator. No count of extracts brings the partition near the estimate of
+26,000 cells; ``EXTRACTS`` = 2 comes nearest and is the built value. A step then places two fields, so a
+header that needs more fields per protocol layer takes more steps. The requirements' estimate is
+corrected to about 44,000 cells for the partition, under the ceiling of 52,000 (and 78,000 for the
+synthesized netlist).
+
+========================  =======  =======
+Top unit                  Cells    Flops
+========================  =======  =======
+prs_reorder                 9,499    1,378
+prs_egress                  9,268    4,525
+prs_dispatch                6,852    2,726
+prs_ingress                 5,721    2,182
+prs_spine_col x 4          15,883    3,638
+prs_cfg                       585      114
+prs_reset, other               41        4
+total                      47,849   14,567
+========================  =======  =======
+
+The top's planned size is corrected from 15,000 to about 48,000 cells, of which about 3,900 are buffers
+that the size rule leaves out; 14,567 are flops that the plan's registers need (skid, lane delays,
+column registers, return chain, egress FIFO of 10 and the tag tables). About 8,000 of the cells are
+inverters at flop outputs, because every ASAP7 flop of the scan family has an inverting output.
 
 Floorplan
 ---------

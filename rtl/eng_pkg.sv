@@ -2,7 +2,7 @@
 package eng_pkg;
 
   // Build options (EXTRACTS 2 to 6)
-  parameter int EXTRACTS = 4;
+  parameter int EXTRACTS = 2;
   parameter int STEP_LIMIT = 16;
 
   // Widths
