@@ -18,6 +18,10 @@ module omuran_prs_tb;
   localparam int LATENCY_SPEC = 37;
   localparam int LATENCY_LIMIT = 40;
 
+  // Plan figures: threads and egress slots of a partition
+  localparam int PARTITION_THREADS = 4;
+  localparam int PARTITION_SLOTS = 4;
+
   // Read response bound (conflict run): see read_bound
   localparam int READ_PATH = 50;
   localparam int PORT_ROUND = 16;
@@ -174,6 +178,13 @@ module omuran_prs_tb;
   int stall_current = 0;
   longint last_header_cycle = -1;
 
+  // Order run: the edges of the last two transfers on the header link, and the latencies of the
+  // outputs of one recorded port
+  longint take_cycle_last = -1;
+  longint take_cycle_previous = -1;
+  int record_port = -1;
+  int recorded_latency [$];
+
   // Table images (what the bench programs)
   logic [63:0] table_image [TENANTS][ENTRIES];
   int program_kind [TENANTS];
@@ -227,7 +238,7 @@ module omuran_prs_tb;
   endfunction
 
   function automatic string describe_expect(expect_t item);
-    return $sformatf("port %0d tenant %0d seq %0d kind %0d steps %0d accepted at cycle %0d",
+    return $sformatf("port %0d tenant %0d seq %08h kind %0d steps %0d accepted at cycle %0d",
                      item.meta[3:0], item.meta[9:4], item.meta[63:32], item.kind, item.steps,
                      item.accept_cycle);
   endfunction
@@ -264,7 +275,9 @@ module omuran_prs_tb;
   function automatic logic [63:0] make_meta(int port, int tenant, bit configuration, int length);
     logic [63:0] meta;
     logic [4:0] reserved;
-    meta = meta_word(port, tenant, configuration, length, sequence_number[31:0]);
+    // Sequence number: the packet count times an odd constant, distinct for every packet and with
+    // all 32 bits in use, since the metadata comes back unchanged bit for bit
+    meta = meta_word(port, tenant, configuration, length, sequence_number[31:0] * 32'h9E37_79B1);
     reserved = 5'(random_word());
     meta[15:11] = reserved;
     sequence_number++;
@@ -506,6 +519,33 @@ module omuran_prs_tb;
     program_kind[tenant] = PROGRAM_ONE_STEP;
   endfunction
 
+  // Two steps. The first takes its length from a field (a window byte and nibble); the second,
+  // at that offset and from the landing buffer, accepts and extracts window bytes first_src to
+  // first_src+3 and second_src to second_src+3 into vector bytes 0 to 7
+  function automatic void length_field_program(int tenant, int field_byte, bit high, int first_src,
+                                               int second_src);
+    fill_extracts(tenant);
+    table_image[tenant][0] = transition(random_key(), 1, random_key(), 1, 1, random_range(0, 30),
+                                        1'b0, 1'b1, int'(length_field(field_byte, high)), 2, 1'b1);
+    table_image[tenant][1] = transition(random_key(), 0, random_key(), 0, 0, random_range(0, 30),
+                                        1'b0, 1'b0, 4, 6, 1'b1);
+    table_image[tenant][6] = extract_entry(extract_field(first_src, 3, 0),
+                                           extract_field(second_src, 3, 4),
+                                           extract_field(random_range(0, 28), 3, 8),
+                                           extract_field(random_range(0, 28), 3, 12));
+    program_kind[tenant] = PROGRAM_CHAIN;
+  endfunction
+
+  // Sixteen steps at one offset with every read in bank 0: states 0 and 4, extract entry 8
+  function automatic void bank_zero_loop_program(int tenant);
+    fill_extracts(tenant);
+    table_image[tenant][0] = transition(random_key(), 4, random_key(), 4, 4, random_range(0, 30),
+                                        1'b0, 1'b0, 0, 8, 1'b1);
+    table_image[tenant][4] = transition(random_key(), 4, random_key(), 4, 4, random_range(0, 30),
+                                        1'b1, 1'b0, 0, 8, 1'b1);
+    program_kind[tenant] = PROGRAM_LOOP;
+  endfunction
+
   // Transitions and extracts in banks 0 and 1: reads of both kinds meet on one bank
   function automatic void conflict_program(int tenant);
     int states [8] = '{0, 1, 4, 5, 8, 9, 12, 13};
@@ -680,13 +720,16 @@ module omuran_prs_tb;
     bit found_later;
     port = int'(vec_meta[3:0]);
     if (port_queue[port].size() == 0) begin
-      fail($sformatf("unexpected output: port %0d seq %0d kind %0d (nothing outstanding there)",
+      fail($sformatf("unexpected output: port %0d seq %08h kind %0d (nothing outstanding there)",
                      port, vec_meta[63:32], vec_kind));
       return;
     end
     item = port_queue[port].pop_front();
     outstanding--;
     latency = int'(cycle - item.accept_cycle);
+    if (port == record_port) begin
+      recorded_latency.push_back(latency);
+    end
     if (vec_meta !== item.meta) begin
       found_later = 1'b0;
       for (int i = 0; i < port_queue[port].size(); i++) begin
@@ -695,7 +738,7 @@ module omuran_prs_tb;
         end
       end
       if (found_later) begin
-        fail($sformatf("port order (or a lost output): seq %0d left before %s", vec_meta[63:32],
+        fail($sformatf("port order (or a lost output): seq %08h left before %s", vec_meta[63:32],
                        describe_expect(item)));
       end else begin
         fail($sformatf("unexpected output meta %h, expected %s", vec_meta, describe_expect(item)));
@@ -802,7 +845,7 @@ module omuran_prs_tb;
         fail("vec_valid fell before the vector was taken");
       end else if (vec_data !== previous_data || vec_meta !== previous_meta ||
                    vec_kind !== previous_kind) begin
-        fail($sformatf("vector changed while waiting: seq %0d became seq %0d", previous_meta[63:32],
+        fail($sformatf("vector changed while waiting: seq %08h became seq %08h", previous_meta[63:32],
                        vec_meta[63:32]));
       end
     end
@@ -833,6 +876,8 @@ module omuran_prs_tb;
         if (reset_active && release_edge == RESET_FIRST_TAKE) begin
           first_take_count++;
         end
+        take_cycle_previous = take_cycle_last;
+        take_cycle_last = cycle;
         accept_packet(offered);
       end
       offering = 1'b0;
@@ -1229,7 +1274,10 @@ module omuran_prs_tb;
     priority_queue.push_back(packet);
   endtask
 
-  // Run 4: bank conflicts; write bursts to an extract bank at full load, bounded read responses
+  // Run 4: bank conflicts; write bursts to an extract bank at full load, bounded read responses,
+  // aged writes against transition reads of their bank
+  localparam int BANK_ZERO_TENANT = 13;
+
   task automatic run_conflict();
     int shared_tenants [$] = '{5, 6, 7, 8};
     int extract_tenants [$] = '{10, 11};
@@ -1259,6 +1307,8 @@ module omuran_prs_tb;
       random_program(idle_tenants[i]);
       all_tenants.push_back(idle_tenants[i]);
     end
+    bank_zero_loop_program(BANK_ZERO_TENANT);
+    all_tenants.push_back(BANK_ZERO_TENANT);
     program_and_wait(all_tenants);
     ready_mode = READY_ALWAYS;
 
@@ -1312,6 +1362,29 @@ module omuran_prs_tb;
     end
     note($sformatf("CONFLICT read response max %0d cycles, bound %0d after a burst of 6",
                    read_latency_max, read_bound(6)));
+    wait_sent();
+    wait_answered();
+
+    // Aged writes against transition reads of their own bank: bank-0 loops keep bank 0 busy in
+    // every cycle of every partition, so each write to bank 0 (of an idle tenant) waits 8 cycles
+    // and then goes first, while the thread in S0 repeats its step
+    for (int i = 0; i < 2 * PARTITIONS * PARTITION_THREADS; i++) begin
+      send_queue.push_back(make_header(random_range(0, PORTS - 2), BANK_ZERO_TENANT,
+                                       random_length()));
+    end
+    wait_cycles(60);
+    for (int w = 0; w < PARTITIONS; w++) begin
+      tenant = idle_tenants[w];
+      entry = 4 * (w % 4);
+      table_image[tenant][entry] = random_word64();
+      priority_queue.push_back(write_packet(config_port, entry_bank(entry),
+                                            entry_row(tenant, entry), table_image[tenant][entry]));
+    end
+    wait_sent();
+    wait_answered();
+    for (int w = 0; w < PARTITIONS; w++) begin
+      priority_queue.push_back(tenant_read(config_port, idle_tenants[w], 4 * (w % 4), w, 0));
+    end
     wait_sent();
   endtask
 
@@ -1426,6 +1499,74 @@ module omuran_prs_tb;
     end
   endtask
 
+  // Counterexample C1 of the release protocol model (model/murphi/findings.rst): the last tag of a
+  // port released in the cycle in which a new tag of that port is appended. H1, a one-step header of
+  // port 3, goes to an idle pool with vec_ready at 1; H2 of port 3, a one-step header (form 0) or a
+  // configuration read (form 1), is taken G cycles after H1, for G = 1 to 20. The release register of
+  // a one-step header is loaded about 10 edges after it is taken (plan, latency table: five steps
+  // fewer than the six-step count, plus up to 3 cycles for its thread's S0), and H2 joins its port's
+  // list a few edges after it is taken (the findings count G = 9 for a one-edge header path), so
+  // the sweep passes over the cycle in which both meet. Both outputs must leave, in acceptance
+  // order, within ORDER_PAIR_LIMIT cycles.
+  localparam int ORDER_PAIR_LIMIT = 200;
+  localparam int ORDER_PAIR_PORT = 3;
+  localparam int ORDER_GAP_MAX = 20;
+
+  task automatic order_release_append(int tenant);
+    packet_t first;
+    packet_t second;
+    longint start;
+    string line;
+    string what;
+    record_port = ORDER_PAIR_PORT;
+    for (int form = 0; form < 2; form++) begin
+      line = "";
+      if (form == 0) begin
+        what = "header";
+      end else begin
+        what = "read";
+      end
+      for (int gap = 1; gap <= ORDER_GAP_MAX; gap++) begin
+        first = make_header(ORDER_PAIR_PORT, tenant, random_range(64, 1518));
+        if (form == 0) begin
+          second = make_header(ORDER_PAIR_PORT, tenant, random_range(64, 1518));
+        end else begin
+          second = tenant_read(ORDER_PAIR_PORT, tenant, 0, gap % PARTITIONS, 0);
+        end
+        // The gap counts the edges from H1's transfer to the offer of H2
+        second.gap = gap - 1;
+        recorded_latency.delete();
+        send_queue.push_back(first);
+        send_queue.push_back(second);
+        wait_sent();
+        if (take_cycle_last - take_cycle_previous != longint'(gap)) begin
+          fail($sformatf("order: H2 taken %0d cycles after H1, the sweep needs %0d",
+                         take_cycle_last - take_cycle_previous, gap));
+        end
+        start = cycle;
+        while (outstanding != 0 && cycle < start + longint'(ORDER_PAIR_LIMIT)) begin
+          @(posedge clk);
+        end
+        if (outstanding != 0) begin
+          fail($sformatf("order: H1 and H2 (a %s) of port %0d taken %0d cycles apart: %0d of 2 outputs left within %0d cycles",
+                         what, ORDER_PAIR_PORT, gap,
+                         recorded_latency.size(), ORDER_PAIR_LIMIT));
+          dump_outstanding();
+          finish_run();
+        end
+        if (recorded_latency.size() != 2) begin
+          fail($sformatf("order: %0d outputs of port %0d for one pair", recorded_latency.size(),
+                         ORDER_PAIR_PORT));
+        end else begin
+          line = {line, $sformatf(" %0d:%0d/%0d", gap, recorded_latency[0], recorded_latency[1])};
+        end
+        wait_cycles(8);
+      end
+      note($sformatf("ORDER C1 sweep, H2 a %s, gap:latency of H1/of H2:%s", what, line));
+    end
+    record_port = -1;
+  endtask
+
   // Run 7: per-port order
   task automatic run_order();
     int tenants [$] = '{21, 22, 23, 24};
@@ -1489,6 +1630,9 @@ module omuran_prs_tb;
     wait_answered();
     wait_cycles(12);
 
+    // Release and append of one port in one cycle
+    order_release_append(one_step);
+
     // One deep header, then shallow headers of the same port until the pool fills
     stall_seen = 1'b0;
     send_queue.push_back(make_header(9, sixteen_steps, 1000));
@@ -1504,7 +1648,38 @@ module omuran_prs_tb;
     if (!stall_seen) begin
       fail("order: hdr_ready never fell behind the deep header (coverage)");
     end
+    // Every partition holds finished vectors in its four threads and four slots, and the pool
+    // takes one header per cycle while it has room: the 64 threads and slots (and the 64 tags)
+    // fill before hdr_ready falls
+    if (headers_accepted - count_before < PARTITIONS * (PARTITION_THREADS + PARTITION_SLOTS)) begin
+      fail($sformatf("order: hdr_ready fell with %0d headers taken behind the deep one, while %0d threads and slots were not all full",
+                     headers_accepted - count_before - 1,
+                     PARTITIONS * (PARTITION_THREADS + PARTITION_SLOTS)));
+    end
     wait_sent();
+  endtask
+
+  // Lengths from a field, and the second step's window from the landing buffer. Each burst of eight
+  // headers to an idle pool reaches the eight partitions once each (equal free threads, then
+  // round-robin); the field's nibble takes the sixteen values in turn, so the second step starts
+  // at every offset from 0 to 60 in every partition.
+  task automatic length_field_sweep(int tenant, int field_byte, bit high);
+    packet_t packet;
+    for (int nibble = 0; nibble < 16; nibble++) begin
+      for (int i = 0; i < PARTITIONS; i++) begin
+        packet = make_header(random_range(0, PORTS - 1), tenant, random_range(128, 1518));
+        if (high) begin
+          packet.data[8 * field_byte + 4 +: 4] = 4'(nibble);
+        end else begin
+          packet.data[8 * field_byte +: 4] = 4'(nibble);
+        end
+        expect_model(packet, KIND_PARSED, 2, "length field program");
+        send_queue.push_back(packet);
+      end
+      wait_sent();
+      wait_answered();
+      wait_cycles(8);
+    end
   endtask
 
   // Run 8: parse errors, packet lengths, garbage past the end, no-operation packets
@@ -1552,8 +1727,25 @@ module omuran_prs_tb;
     table_image[37][4] = transition('h0, 5, 'h0, 5, 5, 0, 1'b0, 1'b0, 63, 10, 1'b1);
     program_kind[37] = PROGRAM_CHAIN;
 
+    // Length fields: the high nibble of byte 0, with the second step reading window bytes 0-3 and
+    // 12-15 (tenant 40) or 24-31 (tenant 41) from the landing buffer at offsets 0 to 60; the low
+    // nibble of byte 21 (tenant 42) and the high nibble of byte 31 (tenant 43)
+    length_field_program(40, 0, 1'b1, 0, 12);
+    length_field_program(41, 0, 1'b1, 24, 28);
+    length_field_program(42, 21, 1'b0, 0, 4);
+    length_field_program(43, 31, 1'b1, 0, 4);
+    tenants.push_back(40);
+    tenants.push_back(41);
+    tenants.push_back(42);
+    tenants.push_back(43);
+
     program_and_wait(tenants);
     ready_mode = READY_RANDOM;
+
+    length_field_sweep(40, 0, 1'b1);
+    length_field_sweep(41, 0, 1'b1);
+    length_field_sweep(42, 21, 1'b0);
+    length_field_sweep(43, 31, 1'b1);
 
     // The example, checked by hand: Ethernet, IPv4 (20 bytes), UDP
     packet = make_header(3, 5, 98);

@@ -4,9 +4,10 @@
 // guarantees") and doc/plan.rst. Plusargs: +test=NAME +seed=N, optional +order=any, +max_cycles=N,
 // and +period_ns=P (clock period in ns, default 1.0). The last line is BENCH PASS or BENCH FAIL.
 //
-// Tests: basic (depths 1-8, latency of lone headers, the specification's example, bursts), egress
+// Tests: basic (depths 1-8, latency of lone headers, the specification's example, bursts, fields
+// overlapping on every vector byte), egress
 // (slots full, the oldest released from its thread, releases held, slot and thread releases close
-// together), config (address walk, read back, order, response register, reads among waiting vectors,
+// together, a release from a thread in the cycle of its move to a freed slot), config (address walk, read back, order, response register, reads among waiting vectors,
 // a read behind three writes), conflict (bank conflicts, bounded and aged configuration waits), errors
 // (16 steps, offsets past the end, short packets), reset (minimum-length reset in traffic, a header in
 // the first cycle after), random (random tables, traffic, rewrites and release holds).
@@ -46,6 +47,12 @@ module prs_engine_tb;
   // (its cr_cfg, returned at the grant edge in the plan), 8 cycles of waiting, cr_cfg at the grant
   // edge: 9 cycles after that cr_cfg.
   localparam int CFG_AGED_MIN_QUEUED = 9;
+  // And no later: the operation is granted in its 9th cycle at the head, once aged, because its bank
+  // is busy in every cycle before and not after. Sent alone, it reaches the head at the edge after
+  // the input register or at the input register itself (the plan does not say which), so 10 or 11
+  // cycles; behind another operation, exactly 9 cycles after that one's cr_cfg.
+  localparam int CFG_AGED_MAX = 11;
+  localparam int CFG_AGED_MAX_QUEUED = 9;
 
   // A read that has aged at the head while the response register was busy goes first once the
   // register is free: release driven in cycle n, sampled at n+1, rv_ loaded and the register free at
@@ -512,13 +519,20 @@ module prs_engine_tb;
         // Under contention it goes first only once aged
         if (head.contended) begin
           int minimum;
+          int maximum;
           minimum = (start == head.send_cycle) ? CFG_AGED_MIN : CFG_AGED_MIN_QUEUED;
-          note($sformatf("contended %s waited %0d cycles (at least %0d)", operation_name(head.write),
-                         wait_cycles, minimum));
+          maximum = (start == head.send_cycle) ? CFG_AGED_MAX : CFG_AGED_MAX_QUEUED;
+          note($sformatf("contended %s waited %0d cycles (%0d to %0d)", operation_name(head.write),
+                         wait_cycles, minimum, maximum));
           if (wait_cycles < minimum) begin
             error($sformatf("configuration %s of bank %0d row %0d sent in cycle %0d: granted against busy threads after %0d cycles, before waiting 8 cycles (%0d)",
                             operation_name(head.write), head.bank, head.row, head.send_cycle,
                             wait_cycles, minimum));
+          end
+          if (wait_cycles > maximum) begin
+            error($sformatf("configuration %s of bank %0d row %0d sent in cycle %0d: granted after %0d cycles, later than its 9th cycle at the head (%0d)",
+                            operation_name(head.write), head.bank, head.row, head.send_cycle,
+                            wait_cycles, maximum));
           end
         end
         previous_cfg_credit = cycle;
@@ -1042,6 +1056,8 @@ module prs_engine_tb;
   localparam int TENANT_SHORT = 9;
   localparam int TENANT_JUMP = 10;
   localparam int TENANT_LONG = 11;
+  localparam int TENANT_OVERLAP_LOW = 12;
+  localparam int TENANT_OVERLAP_HIGH = 13;
   localparam int TENANT_SCRATCH = 40;
 
   task automatic load_directed_tenants();
@@ -1120,6 +1136,136 @@ module prs_engine_tb;
     end
     wait_quiet("late release");
     release_delay_max = 0;
+
+    // Overlapping fields on every vector byte: the later field wins
+    begin
+      bit [63:0] entries [16];
+      source.program_overlap(entries, 0);
+      load_tenant(TENANT_OVERLAP_LOW, entries);
+      source.program_overlap(entries, 24);
+      load_tenant(TENANT_OVERLAP_HIGH, entries);
+    end
+    for (int i = 0; i < 8; i++) begin
+      send_header(source.random_packet(), source.header_meta(i % 4, TENANT_OVERLAP_LOW, 128),
+                  "overlap bytes 0-23");
+      send_header(source.random_packet(), source.header_meta(i % 4, TENANT_OVERLAP_HIGH, 128),
+                  "overlap bytes 24-47");
+    end
+    wait_quiet("overlapping fields");
+  endtask
+
+  // Until this many finished vectors wait unreleased, within a bound
+  task automatic wait_finished(int count, string step);
+    int start;
+    start = cycle;
+    while (done_headers_unreleased() < count) begin
+      tick();
+      if (cycle - start > 500) begin
+        error($sformatf("%s: %0d of %0d vectors finished after 500 cycles", step,
+                        done_headers_unreleased(), count));
+        finish_run();
+      end
+    end
+  endtask
+
+  // The tag of the last header sent with this label
+  function automatic int tag_of(string label);
+    for (int t = 0; t < TAGS; t++) begin
+      if (tag_table[t].busy && tag_table[t].label == label) begin
+        return t;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Four one-step headers in the four slots and a fifth waiting in its thread, releases held.
+  // Returns the tags of the first and of the fifth.
+  task automatic fill_slots_and_thread(string step, output int first_tag, output int thread_tag);
+    int returned_before;
+    for (int p = 0; p < PORTS; p++) begin
+      release_hold[p] = 1'b1;
+    end
+    returned_before = thread_returned;
+    for (int i = 0; i < SLOTS; i++) begin
+      send_header(source.random_packet(), source.header_meta(i, TENANT_SHORT, 64),
+                  $sformatf("%s, slot header %0d", step, i));
+    end
+    wait_finished(SLOTS, step);
+    // Moves into the slots return the four threads
+    wait_cycles(6);
+    send_header(source.random_packet(), source.header_meta(SLOTS, TENANT_SHORT, 64),
+                $sformatf("%s, thread header", step));
+    wait_finished(SLOTS + 1, step);
+    // No free slot: the fifth stays in its thread
+    wait_cycles(6);
+    first_tag = tag_of($sformatf("%s, slot header 0", step));
+    thread_tag = tag_of($sformatf("%s, thread header", step));
+    if (thread_returned - returned_before != SLOTS || thread_credits != THREADS - 1) begin
+      error($sformatf("%s: %0d threads returned and %0d credits with four slots full and one vector in its thread, expected %0d and %0d",
+                      step, thread_returned - returned_before, thread_credits, SLOTS,
+                      THREADS - 1));
+    end
+  endtask
+
+  // Counterexample C2 of the release protocol model (model/murphi/findings.rst): a release from a
+  // thread and a move of the same thread to a freed slot in one cycle. Four one-step headers fill
+  // the four slots, a fifth ends with no free slot and waits in its thread. The first is released in
+  // cycle c: its slot is matched in c+1 and free from edge c+2, when the move could take the fifth's
+  // thread. The fifth is released in cycle c+K: K = 1 matches it in its thread in that same cycle, K =
+  // 2 to 4 in the slot it moved to. Expected: one rv_ per release (checked by check_return), one
+  // thread returned for the fifth, then four new headers moved into the four slots and the reissued
+  // tags each released once.
+  task automatic egress_release_and_move();
+    for (int k = 1; k <= 4; k++) begin
+      string step;
+      int first_tag;
+      int thread_tag;
+      int reissued_first;
+      int reissued_thread;
+      int returned_before;
+      scripted_release_t scripted;
+
+      step = $sformatf("release and move, K %0d", k);
+      returned_before = thread_returned;
+      fill_slots_and_thread(step, first_tag, thread_tag);
+      scripted.tag = first_tag;
+      scripted.gap = 1;
+      release_script.push_back(scripted);
+      scripted.tag = thread_tag;
+      scripted.gap = k;
+      release_script.push_back(scripted);
+      while (release_script.size() > 0) begin
+        tick();
+      end
+      wait_cycles(8);
+      if (thread_returned - returned_before != SLOTS + 1 || thread_credits != THREADS) begin
+        error($sformatf("%s: %0d threads returned for %0d headers, %0d credits, expected %0d",
+                        step, thread_returned - returned_before, SLOTS + 1, thread_credits,
+                        THREADS));
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        release_hold[p] = 1'b0;
+      end
+      wait_quiet(step);
+
+      // All four slots in use again, the same tags reissued
+      returned_before = thread_returned;
+      fill_slots_and_thread($sformatf("%s, reissue", step), reissued_first, reissued_thread);
+      if (reissued_first != first_tag || reissued_thread != thread_tag) begin
+        error($sformatf("bench: %s: tags %0d and %0d not reissued (%0d and %0d)", step, first_tag,
+                        thread_tag, reissued_first, reissued_thread));
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        release_hold[p] = 1'b0;
+      end
+      wait_quiet($sformatf("%s, reissue", step));
+      if (thread_returned - returned_before != SLOTS + 1) begin
+        error($sformatf("%s, reissue: %0d threads returned for %0d headers", step,
+                        thread_returned - returned_before, SLOTS + 1));
+      end
+    end
+    note($sformatf("release from a thread and move to a freed slot: K = 1 to 4 done, %0d returns in the run",
+                   total_returns));
   endtask
 
   // All four egress slots full, the oldest header still parsing, then released from its thread
@@ -1235,6 +1381,8 @@ module prs_engine_tb;
       wait_quiet("slot and thread");
     end
     note($sformatf("cycles with two threads freed: %0d", double_credits));
+
+    egress_release_and_move();
   endtask
 
   // Configuration: order, response register, reads among waiting vectors

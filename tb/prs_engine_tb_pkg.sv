@@ -144,6 +144,26 @@ package prs_engine_tb_pkg;
                                  16'h0000);
     endfunction
 
+    // Six steps of 4 bytes (states 0 to 5, extract entries 8 to 13). In step k the fields overlap
+    // on vector bytes first_byte+4k to first_byte+4k+3: fields 0 and 1 on all four (window bytes
+    // 0-3, then 2-5), fields 2 and 3 (builds with more than two) on bytes 1-2 and 3. A later field
+    // overwrites an earlier one, so each byte shows the last field that covers it.
+    function void program_overlap(output bit [63:0] entries [16], input int first_byte);
+      foreach (entries[e]) begin
+        entries[e] = 64'd0;
+      end
+      for (int k = 0; k < 6; k++) begin
+        bit [3:0] next;
+        next = (k == 5) ? 4'd0 : 4'(k + 1);
+        entries[k] = transition_entry(16'h0000, next, 16'h0000, next, next, 0, 1'b0, 1'b0, 6'd4,
+                                      4'(8 + k), 1'b1);
+        entries[8 + k] = extract_entry(extract_field(0, 3, first_byte + 4 * k),
+                                       extract_field(2, 3, first_byte + 4 * k),
+                                       extract_field(5, 2, first_byte + 4 * k + 1),
+                                       extract_field(9, 1, first_byte + 4 * k + 3));
+      end
+    endfunction
+
     function void program_zero(output bit [63:0] entries [16]);
       foreach (entries[e]) begin
         entries[e] = 64'd0;

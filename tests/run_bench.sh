@@ -83,18 +83,21 @@ run_one() {
   local run=$1
   shift
   local log=$work/$run.log
-  local start=$SECONDS
+  local start end seconds
+  start=$(date +%s.%N)
   set +e
   # shellcheck disable=SC2086
   "$binary" ${runs[$run]} "$@" +period_ns="$period" > "$log" 2>&1
   set -e
+  end=$(date +%s.%N)
+  seconds=$(printf '%.2f' "$(echo "$end - $start" | bc)")
   local last
   last=$(grep -v '^- ' "$log" | tail -n 1)
   if [ "$last" = "BENCH PASS" ]; then
-    echo "PASS $run ($((SECONDS - start)) s)"
+    echo "PASS $run ($seconds s)"
     return 0
   fi
-  echo "FAIL $run ($((SECONDS - start)) s): see $log"
+  echo "FAIL $run ($seconds s): see $log"
   grep -E "ERROR|%Error|summary" "$log" | head -20
   return 1
 }
