@@ -56,6 +56,7 @@ module eng_cfg
   operation_t           arriving;
   operation_t           queue       [CFG_DEPTH];
   operation_t           queue_next  [CFG_DEPTH];
+  operation_t           head;
   logic [CFG_DEPTH-1:0] queue_valid;
   logic [CFG_DEPTH-1:0] valid_next;
   logic [CFG_DEPTH-1:0] shifted_valid;
@@ -113,10 +114,13 @@ module eng_cfg
   end
 
   // Head request
-  assign head_write = queue[0].write;
-  assign head_bank = queue[0].bank;
-  assign head_row = queue[0].row;
-  assign head_data = queue[0].data;
+  // The head is read through one whole struct because Icarus Verilog, used for the
+  // four-state run, stops on a field select of an unpacked array element.
+  assign head = queue[0];
+  assign head_write = head.write;
+  assign head_bank = head.bank;
+  assign head_row = head.row;
+  assign head_data = head.data;
   assign head_request = queue_valid[0] && (head_write || (!rsp_valid && !rsp_pending));
   assign head_aged = age >= 4'(CFG_AGE_LIMIT);
 
@@ -152,7 +156,7 @@ module eng_cfg
       rsp_pending <= read_served;
       if (read_served) begin
         response_bank <= head_bank;
-        rsp_tag <= queue[0].tag;
+        rsp_tag <= head.tag;
         rsp_meta <= head_data;
       end
       if (rsp_pending) begin
