@@ -1,7 +1,7 @@
 # Omuran-PRS make targets.
 #
 # Sections: settings, implementation flow (set-up, synthesis, floorplan,
-# placement, partition views, CI). Other sections may follow below.
+# placement, partition views, CI views), CI (make check), models.
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
@@ -14,6 +14,9 @@ help:
 	@echo "  make synth-prs_engine    make place-prs_engine    make views-prs_engine"
 	@echo "  make synth-omuran_prs    make place-omuran_prs"
 	@echo "  make ci-place            partition through global placement, with checks"
+	@echo "  make runs-draft          pictures and report excerpts of both placed levels"
+	@echo "  make check               CI: function checks, placement, floorplan check, early runs"
+	@echo "  make model               Rumur models of the release protocol"
 	@echo "Settings: THREADS=$(THREADS) BUILD=$(BUILD) STRICT=$(STRICT)"
 
 # ============================================================================
@@ -131,14 +134,25 @@ place-omuran_prs: $(BUILD)/omuran_prs/3_place.odb
 $(BUILD)/%/place.stamp: FORCE $(BUILD)/%/2_floorplan.odb
 	@$(STAMP) $@ $(BUILD)/$*/2_floorplan.odb $(call sdc_files,$*) $(FLOW_LIB)/place.tcl \
 		$(FLOW_LIB)/scan.tcl $(FLOW_LIB)/common.tcl $(FLOW_LIB)/floorplan_procs.tcl \
-		$(FLOW_LIB)/image.py $(wildcard flow/$*/setup_place.tcl)
+		$(wildcard flow/$*/setup_place.tcl)
 
-$(BUILD)/%/3_place.odb: $(BUILD)/%/place.stamp
+$(BUILD)/%/3_2_place_dp.odb: $(BUILD)/%/place.stamp
 	$(call stage_env,$*) $(OPENROAD) $(FLOW_LIB)/place.tcl > $(BUILD)/$*/place.log 2>&1 \
 		|| { grep -A4 -E "Error|ERROR" $(BUILD)/$*/place.log | head -30; exit 1; }
+	cat $(BUILD)/$*/reports/place_dp_timing.txt | head -3
+
+# Timing repair at placement, a stage of its own
+$(BUILD)/%/place_repair.stamp: FORCE $(BUILD)/%/3_2_place_dp.odb
+	@$(STAMP) $@ $(BUILD)/$*/3_2_place_dp.odb $(call sdc_files,$*) $(FLOW_LIB)/place_repair.tcl \
+		$(FLOW_LIB)/scan.tcl $(FLOW_LIB)/common.tcl $(FLOW_LIB)/floorplan_procs.tcl \
+		$(FLOW_LIB)/image.py $(wildcard flow/$*/setup_place.tcl)
+
+$(BUILD)/%/3_place.odb: $(BUILD)/%/place_repair.stamp
+	$(call stage_env,$*) $(OPENROAD) $(FLOW_LIB)/place_repair.tcl > $(BUILD)/$*/place_repair.log 2>&1 \
+		|| { grep -A4 -E "Error|ERROR" $(BUILD)/$*/place_repair.log | head -30; exit 1; }
 	$(KLAYOUT) -zz -r $(FLOW_LIB)/image.py -rd boxes=$(BUILD)/$*/3_place.boxes \
 		-rd png=$(BUILD)/$*/reports/place.png > $(BUILD)/$*/image.log 2>&1
-	cat $(BUILD)/$*/reports/place_timing.txt | head -8
+	head -4 $(BUILD)/$*/reports/place_timing.txt
 	cat $(BUILD)/$*/reports/place_area.txt
 
 # ============================================================================
@@ -152,23 +166,51 @@ $(BUILD)/prs_engine/views.stamp: FORCE $(BUILD)/prs_engine/3_place.odb
 	@$(STAMP) $@ $(BUILD)/prs_engine/3_place.odb $(call sdc_files,prs_engine) \
 		$(FLOW_LIB)/views.tcl $(FLOW_LIB)/common.tcl
 
-# One corner per session; the SS session also writes the abstract LEF
-$(BUILD)/prs_engine/views/prs_engine_SS.lib: $(BUILD)/prs_engine/views.stamp
+# One corner per session of views.tcl on database $(1), into folder $(2); the SS
+# session also writes the abstract LEF
+define views_recipe
 	for corner in ss tt ff; do \
-		$(call stage_env,prs_engine) CORNER=$$corner VIEW_DIR=$(BUILD)/prs_engine/views \
+		$(call stage_env,prs_engine) CORNER=$$corner VIEW_DB=$(1) VIEW_DIR=$(2) \
 		WRITE_LEF=$$([ $$corner = ss ] && echo 1 || echo 0) \
-		$(OPENROAD) $(FLOW_LIB)/views.tcl > $(BUILD)/prs_engine/views_$$corner.log 2>&1 \
-		|| { grep -A4 -E "Error|ERROR" $(BUILD)/prs_engine/views_$$corner.log | head -30; exit 1; }; \
+		$(OPENROAD) $(FLOW_LIB)/views.tcl > $(2)_$$corner.log 2>&1 \
+		|| { grep -A4 -E "Error|ERROR" $(2)_$$corner.log | head -30; exit 1; }; \
 	done
-	ls -l $(BUILD)/prs_engine/views
+	ls -l $(2)
+endef
+
+$(BUILD)/prs_engine/views/prs_engine_SS.lib: $(BUILD)/prs_engine/views.stamp
+	$(call views_recipe,$(BUILD)/prs_engine/3_place.odb,$(BUILD)/prs_engine/views)
 
 $(BUILD)/prs_engine/views/prs_engine.lef: $(BUILD)/prs_engine/views/prs_engine_SS.lib
+
+# ============================================================================
+# Implementation flow: excerpts of both placed levels for the run records
+# ============================================================================
+
+# Pictures and short reports in $(RUNS_DRAFT), with the commit they came from
+RUNS_DRAFT ?= $(BUILD)/runs_draft
+
+.PHONY: runs-draft
+runs-draft: $(BUILD)/prs_engine/3_place.odb $(BUILD)/omuran_prs/3_place.odb
+	mkdir -p $(RUNS_DRAFT)
+	{ echo "commit $$(git rev-parse HEAD)"; git status --short; } > $(RUNS_DRAFT)/commit.txt
+	for block in prs_engine omuran_prs; do \
+		reports=$(BUILD)/$$block/reports; \
+		$(KLAYOUT) -zz -r $(FLOW_LIB)/image.py -rd boxes=$(BUILD)/$$block/3_place.boxes \
+			-rd png=$(RUNS_DRAFT)/$${block}_place.png -rd width=1000 > /dev/null || exit 1; \
+		{ echo "$$block, placed, commit $$(git rev-parse --short HEAD)"; echo; \
+		  cat $$reports/floorplan.txt; echo; cat $$reports/place_area.txt; echo; \
+		  sed '/^max slew/,$$d' $$reports/place_timing.txt; \
+		  cat $$reports/place_cells.txt; } > $(RUNS_DRAFT)/$${block}_place.txt; \
+		cp $$reports/place_paths.txt $(RUNS_DRAFT)/$${block}_paths.txt; \
+	done
+	ls -l $(RUNS_DRAFT)
 
 # ============================================================================
 # Implementation flow: CI check of the partition through global placement
 # ============================================================================
 
-.PHONY: ci-place
+.PHONY: ci-place ci-views
 ci-place: $(BUILD)/prs_engine/3_1_gpl.odb
 	cat $(BUILD)/prs_engine/reports/place_checks.txt
 
@@ -177,3 +219,91 @@ $(BUILD)/%/3_1_gpl.odb: $(BUILD)/%/place.stamp
 		> $(BUILD)/$*/place_gpl.log 2>&1 \
 		|| { grep -A4 -E "Error|ERROR" $(BUILD)/$*/place_gpl.log | head -30; \
 		     cat $(BUILD)/$*/reports/place_checks.txt 2>/dev/null | head -30; exit 1; }
+
+# Views of the globally placed partition, for the top's early run in CI
+ci-views: $(BUILD)/prs_engine/views_gpl/prs_engine_SS.lib
+
+$(BUILD)/prs_engine/views_gpl.stamp: FORCE $(BUILD)/prs_engine/3_1_gpl.odb
+	@$(STAMP) $@ $(BUILD)/prs_engine/3_1_gpl.odb $(call sdc_files,prs_engine) \
+		$(FLOW_LIB)/views.tcl $(FLOW_LIB)/common.tcl
+
+$(BUILD)/prs_engine/views_gpl/prs_engine_SS.lib: $(BUILD)/prs_engine/views_gpl.stamp
+	$(call views_recipe,$(BUILD)/prs_engine/3_1_gpl.odb,$(BUILD)/prs_engine/views_gpl)
+
+# ============================================================================
+# CI: make check (run by .ci/run)
+# ============================================================================
+
+# Parts, side by side: sign-off's function checks of each level (lock, design,
+# bench, coverage, mutants); the partition through global placement, with the
+# floorplan and scan check on that database; sign-off's early runs (lock,
+# constraints, taps) on it, and on the top's synthesised netlist with views of
+# that placement (the top is not placed in CI, so no taps are judged there).
+# A part's log, time and verdict are in $(CHECK_DIR); any failure fails check.
+SIGNOFF ?= signoff
+CHECK_DIR ?= $(BUILD)/check
+# Two lanes: the top's function checks (the longest part) on 8 cores, and the
+# other parts one after another, sign-off runs on 4 cores
+CHECK_LANES ?= 2
+FUNCTION_JOBS_omuran_prs ?= 8
+FUNCTION_JOBS_prs_engine ?= 4
+EARLY_JOBS ?= 4
+FUNCTION_CHECKS := lock,design,bench,coverage,mutants
+CHECK_PARTS := check-function-omuran_prs check-setup check-place check-floorplan \
+	check-early-prs_engine check-synth-omuran_prs check-views check-early-omuran_prs \
+	check-function-prs_engine
+
+.PHONY: check $(CHECK_PARTS)
+
+check:
+	@rm -rf $(CHECK_DIR) && mkdir -p $(CHECK_DIR)
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -k -j $(CHECK_LANES) $(CHECK_PARTS); rc=$$?; \
+	passed=$$(cat $(CHECK_DIR)/*.result 2>/dev/null | grep -c '^pass'); \
+	echo "check: $$(( $$(date +%s) - start )) s"; \
+	echo "check: $$passed passed, $$(( $(words $(CHECK_PARTS)) - passed )) failed"; \
+	exit $$rc
+
+# One part: command $(2), logged as $(CHECK_DIR)/$(1).log, verdict and seconds in $(1).result
+define check_part
+	@mkdir -p $(CHECK_DIR); start=$$(date +%s); \
+	if $(2) > $(CHECK_DIR)/$(1).log 2>&1; then result=pass; else result=fail; fi; \
+	echo "$$result $$(( $$(date +%s) - start )) s" > $(CHECK_DIR)/$(1).result; \
+	echo "check $(1): $$(cat $(CHECK_DIR)/$(1).result)"; \
+	if [ $$result = fail ]; then tail -25 $(CHECK_DIR)/$(1).log; exit 1; fi
+endef
+
+check-function-prs_engine check-function-omuran_prs: check-function-%:
+	$(call check_part,function-$*,$(SIGNOFF) run signoff/$*.toml -j $(FUNCTION_JOBS_$*) \
+		--only $(FUNCTION_CHECKS) --out $(CHECK_DIR)/function-$*)
+
+check-setup:
+	$(call check_part,setup,$(MAKE) --no-print-directory setup)
+
+check-place: check-setup
+	$(call check_part,place,$(MAKE) --no-print-directory ci-place)
+
+check-floorplan: check-place
+	$(call check_part,floorplan,SETUP=$(SETUP) BLOCK=prs_engine ODB=$(BUILD)/prs_engine/3_1_gpl.odb \
+		$(OPENROAD) scripts/check_floorplan.tcl)
+
+check-early-prs_engine: check-place
+	$(call check_part,early-prs_engine,$(SIGNOFF) run signoff/prs_engine.toml -j $(EARLY_JOBS) \
+		--early $(BUILD)/prs_engine/3_1_gpl.odb --out $(CHECK_DIR)/early-prs_engine)
+
+check-synth-omuran_prs: check-setup
+	$(call check_part,synth-omuran_prs,$(MAKE) --no-print-directory synth-omuran_prs)
+
+check-views: check-place
+	$(call check_part,views,$(MAKE) --no-print-directory ci-views)
+
+check-early-omuran_prs: check-synth-omuran_prs check-views
+	$(call check_part,early-omuran_prs,$(SIGNOFF) run signoff/omuran_prs.toml -j $(EARLY_JOBS) \
+		--early $(BUILD)/omuran_prs/1_synth.v -D part_views=$(BUILD)/prs_engine/views_gpl \
+		--out $(CHECK_DIR)/early-omuran_prs)
+
+# ============================================================================
+# Models of the release protocol (outside CI)
+# ============================================================================
+
+include model/murphi/model.mk

@@ -6,10 +6,10 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# drivers and loads
+# drivers and loads: every input, the clock and reset too
 set period [get_property [get_clocks clk] period]
 set inputs [delete_from_list [all_inputs] [get_ports {clk rst_n}]]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [concat $inputs [get_ports rst_n]]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 set outside [at_mean_arrival clk]
 

@@ -329,6 +329,10 @@ vector pins). The north row ``u_eng0`` to ``u_eng3`` (west to east) stands at R0
 edge; the south row ``u_eng4`` to ``u_eng7`` is mirrored (MX) with pins on its north edge. Columns are
 10 um apart, with no top logic in the channels.
 
+The partition's core is sized so that the standard-cell area of its scan netlist fills 54% (within 1
+point) of the core less the macros and their halos; the flow derives the width from that area at a
+height of whole row pairs.
+
 In a partition (north copy), the four banks stand in two facing pairs along the north edge, the two
 header SRAMs below them on the west and east sides with pins facing inward, and the rotator, match and
 extract logic between them; landing, egress and the ports lie along the south edge.
@@ -365,3 +369,9 @@ The partitions' density is about 2 W/mm2. Supply enters from a bump array on M9:
 40 um square grid of 16 um pads, offset by half a pitch, modelled as source points on the M9 straps
 under each pad. Static IR drop is limited to 2% per rail for the pool: 0.6% in a partition and 1.4% in
 the top.
+
+A partition's timing view carries no power, so the top's IR run would otherwise load its grid with its
+own cells alone, a fraction of the pool's current. The top's run therefore takes each partition's
+power from the partition's own power run, SRAM estimates included, as the partition's macro power in
+the top's sign-off configuration, and the top's total must equal the sum of the eight partitions and
+its own cells. This is checked at the first IR run of the top.

@@ -3,6 +3,11 @@ include = "signoff/omuran_prs.limits.toml"
 design = "design.json"
 patience = 6
 
+# Views of the placed partition (make views-prs_engine); CI points this at the
+# views of its globally placed partition with -D part_views=...
+[vars]
+part_views = "build/prs_engine/views"
+
 [files]
 synth = "build/omuran_prs/1_synth.v"
 odb = "build/omuran_prs/6_final.odb"
@@ -16,11 +21,37 @@ sdc = ["constraints/omuran_prs_func.sdc"]
 name = "shift"
 sdc = ["constraints/omuran_prs_shift.sdc"]
 
+# Scan pins (constraints/omuran_prs_ports.sdc): the tester drives and samples
+# them at the package, with 10% of the period outside, in both modes.
+[[timing.port]]
+name = "scan_*"
+input_pct = [0, 10]
+output_pct = [0, 10]
+
+# Shift mode: the links keep their functional shares of the period.
+[[timing.port]]
+name = "hdr_*"
+modes = ["shift"]
+input_pct = [0, 45]
+output_pct = [0, 45]
+
+[[timing.port]]
+name = "vec_*"
+modes = ["shift"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+# Every port: driven as by a BUFx4 and loaded with 10 fF, as the SDC sets.
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
 [[macro]]
 name = "prs_engine"
-lef = "build/prs_engine/views/prs_engine.lef"
+lef = "$part_views/prs_engine.lef"
 gds = "build/prs_engine/6_final.gds"
-lib = { slow = "build/prs_engine/views/prs_engine_SS.lib", typical = "build/prs_engine/views/prs_engine_TT.lib", fast = "build/prs_engine/views/prs_engine_FF.lib" }
+lib = { slow = "$part_views/prs_engine_SS.lib", typical = "$part_views/prs_engine_TT.lib", fast = "$part_views/prs_engine_FF.lib" }
 
 [[macro]]
 name = "fakeram7_64x256"

@@ -16,6 +16,17 @@ sdc = ["constraints/prs_engine_func.sdc"]
 name = "shift"
 sdc = ["constraints/prs_engine_shift.sdc"]
 
+# Port budgets of the partition (doc/plan.rst, Clocking and budgets): the spine
+# registers the other end of every port, so inputs get half the period of input
+# delay and outputs 60% of output delay, in both modes; the spine's registers
+# drive the inputs (a BUFx4 stands for them) and each output sees 4 fF.
+[[timing.port]]
+name = "*"
+input_pct = [0, 50]
+output_pct = [0, 60]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
 [[macro]]
 name = "fakeram7_64x256"
 model = ["sim/fakeram7_64x256.sv"]

@@ -15,7 +15,9 @@ read_constraints $::env(SDC) $::env(STRICT)
 
 step netlist
 
-# Outline (block set-up: die_w, die_h, core_margin)
+# Outline (block set-up: die_w, die_h, core_margin); the scan netlist's cell
+# area is kept in the database for the floorplan check
+odb::dbDoubleProperty_create [ord::get_db_block] scan_netlist_area [scan_netlist_area]
 source $block_dir/setup.tcl
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_w $die_h] \
@@ -74,7 +76,17 @@ set core [[ord::get_db_block] getCoreArea]
 set fh [open $report_dir/floorplan.txt w]
 puts $fh [format "die %.3f x %.3f um, core %.3f x %.3f um" $die_w $die_h \
   [um [$core dx]] [um [$core dy]]]
-puts $fh [format "scan netlist cell area %.1f um2" [scan_netlist_area]]
+# Utilization as the plan states it: scan netlist over the core less the macros and halos
+set scan_area [[odb::dbDoubleProperty_find [ord::get_db_block] scan_netlist_area] getValue]
+set free [expr {[um [$core dx]] * [um [$core dy]]}]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set free [expr {$free - ([um [$box getDX]] + 2 * $macro_halo_x) * ([um [$box getDY]] + 2 * $macro_halo_y)}]
+  }
+}
+puts $fh [format "scan netlist cell area %.1f um2, core less macros and halos %.1f um2: %.1f%%" \
+  $scan_area $free [expr {100.0 * $scan_area / $free}]]
 puts $fh [area_report]
 close $fh
 unit_report $report_dir/floorplan_cells.txt "Instances of $block after floorplan (scan flops, taps excluded)"

@@ -1,11 +1,13 @@
 # Picture of a layout from a box list written by write_picture_boxes (common.tcl).
-# Run as: klayout -zz -r image.py -rd boxes=FILE -rd png=FILE
-# Cells are coloured by unit, macros grey, blockages hatched, pins red.
+# Run as: klayout -zz -r image.py -rd boxes=FILE -rd png=FILE [-rd width=PIXELS]
+# Cells are coloured by unit (legend below the die), macros grey, blockages
+# hatched, pins red.
 import pya
 
 PALETTE = ["#1f77b4", "#ff7f0e", "#2ca02c", "#d62728", "#9467bd", "#8c564b",
            "#e377c2", "#7f7f7f", "#bcbd22", "#17becf", "#393b79", "#637939",
-           "#8c6d31", "#843c39", "#7b4173", "#3182bd"]
+           "#8c6d31", "#843c39", "#7b4173", "#ffbb78", "#e6550d", "#31a354",
+           "#756bb1", "#636363"]
 
 layout = pya.Layout()
 layout.dbu = 0.001
@@ -22,7 +24,7 @@ def layer(name, color, dither):
 
 
 units = []
-sums = {}
+mark = 1.0
 with open(boxes) as fh:
     for line in fh:
         parts = line.split()
@@ -33,27 +35,34 @@ with open(boxes) as fh:
         box = pya.DBox(x0, y0, x1, y1)
         if kind == "die":
             target = layer("die", "#000000", 1)
+            die = box
+            mark = 0.004 * max(x1 - x0, y1 - y0)
         elif kind == "macro":
             target = layer("macro", "#606060", 2)
         elif kind == "blockage":
             target = layer("blockage", "#a0a0a0", 5)
         elif kind == "pin":
+            # pins are drawn at least mark um wide, so that they show
             target = layer("pin", "#ff0000", 0)
+            cx, cy = box.center().x, box.center().y
+            box = pya.DBox(cx - mark / 2, cy - mark / 2, cx + mark / 2, cy + mark / 2) + box
         elif kind == "physical":
             target = layer("physical", "#d0d0d0", 0)
         else:
             if label not in units:
                 units.append(label)
-            cx, cy, n = sums.get(label, (0.0, 0.0, 0))
-            sums[label] = (cx + (x0 + x1) / 2, cy + (y0 + y1) / 2, n + 1)
             color = PALETTE[units.index(label) % len(PALETTE)]
             target = layer("unit " + label, color, 0)
         top.shapes(target).insert(box)
 
-# unit names at the centre of their cells
+# legend below the die: a square of each unit's colour and its name, four a row
 labels = layer("labels", "#000000", 0)
-for label, (cx, cy, n) in sums.items():
-    top.shapes(labels).insert(pya.DText(label, pya.DTrans(pya.DVector(cx / n, cy / n))))
+size = die.width() / 60
+for i, label in enumerate(units):
+    x = die.left + (i % 4) * die.width() / 4
+    y = die.bottom - (i // 4 + 1) * 2.5 * size
+    top.shapes(layers["unit " + label]).insert(pya.DBox(x, y, x + size, y + size))
+    top.shapes(labels).insert(pya.DText(label, pya.DTrans(pya.DVector(x + 1.5 * size, y))))
 
 view = pya.LayoutView()
 index = view.create_layout(True)
@@ -64,7 +73,7 @@ cellview.cell = cellview.layout().top_cell()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "true")
-view.set_config("default-text-size", "3")
+view.set_config("default-text-size", str(size))
 view.set_config("text-font", "0")
 for name, target in layers.items():
     color, dither = styles[name]
@@ -79,7 +88,7 @@ for name, target in layers.items():
 view.max_hier()
 view.zoom_fit()
 bbox = cellview.layout().top_cell().dbbox()
-width = 1600
+width = int(globals().get("width", 1600))
 height = max(200, int(width * bbox.height() / max(bbox.width(), 1e-3)))
 view.save_image(png, width, height)
 print("image: wrote", png, "units:", ", ".join(units))

@@ -1,5 +1,6 @@
 # Placement stage: global placement (timing and routability driven), scan
-# chains, repair, detailed placement, reports.
+# chains, electrical repair, detailed placement. Timing repair follows in
+# place_repair.tcl.
 # Environment: see common.tcl; also SDC, STRICT, STOP_AFTER (gpl: stop after
 # global placement, scan and the checks, for CI). Block variables come from
 # <block>/setup_place.tcl (density, chains, and the partitions' scan links).
@@ -25,7 +26,8 @@ step load
 set_dont_use $dont_use
 set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
 
-# Global placement, without synthesis buffers
+# Global placement, without synthesis buffers; the timing-driven iterations
+# keep the sizing and buffers of their repair_design
 remove_buffers
 global_placement -timing_driven -routability_driven -density $place_density \
   -pad_left $cell_pad -pad_right $cell_pad
@@ -98,6 +100,9 @@ step checks
 
 # Port buffers, electrical repair and legal placement
 buffer_ports
+if {[info exists scan_links]} {
+  scan_port_buffers_to_partitions $scan_links
+}
 global_connect
 estimate_parasitics -placement
 # scan_en, held by case analysis in the functional mode, fans out to every
@@ -114,37 +119,13 @@ estimate_parasitics -placement
 
 step detailed_placement
 
-# Timing at SS (derates from the SDC)
-set fh [open $report_dir/place_timing.txt w]
-puts $fh "Timing of $block after placement, SS corner, placement parasitics"
+# Timing before timing repair (SS, placement parasitics)
+set fh [open $report_dir/place_dp_timing.txt w]
+puts $fh "Timing of $block after detailed placement, before timing repair"
 close $fh
-report_wns -digits 1 >> $report_dir/place_timing.txt
-report_tns -digits 1 >> $report_dir/place_timing.txt
-report_worst_slack -max -digits 1 >> $report_dir/place_timing.txt
-report_worst_slack -min -digits 1 >> $report_dir/place_timing.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_dir/place_timing.txt
+report_wns -digits 1 >> $report_dir/place_dp_timing.txt
+report_tns -digits 1 >> $report_dir/place_dp_timing.txt
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
-  -fields {slew cap input_pins fanout} -digits 1 > $report_dir/place_paths.txt
-report_checks -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
-  -slack_max 0 -format end > $report_dir/place_failing.txt
-
-# Scan chains as built, traced back from their outputs
-set fh [open $report_dir/scan_chains.txt a]
-puts $fh "Chains traced after placement (output <- input):"
-puts $fh [join [scan_trace $scan_in_ports $scan_out_ports] "\n"]
-close $fh
-
-# Area, cells by unit, Vt mix
-set fh [open $report_dir/place_area.txt w]
-puts $fh [area_report]
-puts $fh [vt_report]
-close $fh
-unit_report $report_dir/place_cells.txt "Instances of $block after placement (taps excluded)"
-
-step reports
-
-# Databases and picture boxes
-write_db $out_dir/3_place.odb
-write_def $out_dir/3_place.def
-write_picture_boxes $out_dir/3_place.boxes
+  -format end >> $report_dir/place_dp_timing.txt
+write_db $out_dir/3_2_place_dp.odb
 step done

@@ -19,13 +19,22 @@ proc sta_port {name} {
 # Net of a port, made when the port has none
 proc port_net {name} {
   set port [sta_port $name]
-  set pin [sta::get_port_pin $port]
-  set net [$pin net]
+  set net [net_of_port $name]
   if {$net eq "NULL"} {
     set net [sta::make_net_cmd $name [sta::top_instance]]
     sta::connect_pin_cmd [sta::top_instance] $port $net
   }
   return $net
+}
+
+# Timer net of a port, or NULL (the timer gives a top port's pin no net, so
+# the database is asked)
+proc net_of_port {name} {
+  set dbnet [[[ord::get_db_block] findBTerm $name] getNet]
+  if {$dbnet eq "NULL"} {
+    return NULL
+  }
+  return [sta::find_net [$dbnet getName]]
 }
 
 # Connect a pin of an instance (odb) to a net (timer object), moving it off its old net
@@ -234,7 +243,7 @@ proc chain_order_west_east {units} {
 proc drive_port {port_name net} {
   set port [sta_port $port_name]
   set pin [sta::get_port_pin $port]
-  set old [$pin net]
+  set old [net_of_port $port_name]
   if {$old eq $net} {
     return
   }
@@ -313,9 +322,18 @@ proc scan_stitch {in_ports out_ports layout sync_file report} {
     lappend chains {}
   }
 
+  # chains in the order of their input pins along the edge: by x (south) or y
+  set pairs {}
+  foreach in_port $in_ports out_port $out_ports {
+    set box [[lindex [[$block findBTerm $in_port] getBPins] 0] getBBox]
+    lappend pairs [list [expr {$layout eq "south" ? [$box xMin] : [$box yMin]}] $in_port $out_port]
+  }
+  set pairs [lsort -integer -index 0 $pairs]
+
   set fh [open $report w]
   puts $fh "Scan chains: $flops flops, $n chains"
-  foreach chain $chains in_port $in_ports out_port $out_ports {
+  foreach chain $chains pair $pairs {
+    lassign $pair pin_position in_port out_port
     set prev [port_net $in_port]
     set length 0
     set last ""
@@ -354,6 +372,27 @@ proc scan_connect_partitions {links} {
         connect_to $inst $pin [port_net $port]
       } else {
         drive_port $port [pin_net $inst $pin]
+      }
+    }
+  }
+}
+
+# The buffers that buffer_ports put on the partitions' scan ports go to the
+# partition pin they serve: those die pins lie beside a partition, with no rows
+# near. links: as for scan_connect_partitions
+proc scan_port_buffers_to_partitions {links} {
+  set block [ord::get_db_block]
+  foreach {inst_name pins} $links {
+    set part [find_inst $inst_name]
+    foreach {pin port} $pins {
+      if {$pin eq "scan_en"} {
+        continue
+      }
+      set box [[$part findITerm $pin] getBBox]
+      foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+        if {[$iterm getInst] ne $part} {
+          [$iterm getInst] setLocation [$box xMin] [$box yMin]
+        }
       }
     }
   }

@@ -35,6 +35,11 @@ foreach module $blackboxes {
 read_slang {*}$slang_args {*}$::env(FILES)
 hierarchy -check -top $block
 
+# Registers that the RTL copies on purpose (keep on the variable): one flop per
+# bit, kept, so that opt_merge does not join the copies again
+splitcells w:* a:keep %i %ci1 t:*dff* %i
+setattr -set keep 1 w:* a:keep %i %ci1 t:*dff* %i
+
 # Units: the first level of submodules (also inside generate blocks). Slang
 # names each instance's module <module>$<block>.<instance path>. Synchronisers
 # are kept too, so that their registers can be found later. The rest is flattened.

@@ -2,7 +2,8 @@
 # one corner per session (with several corners loaded, every model would get
 # the slow corner's clock-to-output), and the abstract LEF.
 # Environment: see common.tcl; also SDC, STRICT, CORNER (ss, tt or ff),
-# VIEW_DIR, WRITE_LEF (1: also write the abstract).
+# VIEW_DIR, WRITE_LEF (1: also write the abstract), VIEW_DB (default
+# 3_place.odb; CI gives the globally placed 3_1_gpl.odb).
 set lib_dir [file dirname [info script]]
 source $lib_dir/common.tcl
 set corner $::env(CORNER)
@@ -11,9 +12,18 @@ file mkdir $view_dir
 
 read_physical
 read_timing $corner
-read_db $out_dir/3_place.odb
-# The SDC must set no driving cell on the clock port: write_timing_model
-# would count it into every arc.
+set view_db [expr {[info exists ::env(VIEW_DB)] ? $::env(VIEW_DB) : "$out_dir/3_place.odb"}]
+read_db $view_db
+# The clock port gets no driving cell here: write_timing_model would count its
+# delay (a buffer into the unbuilt tree) into the clock tree path. The SDC's
+# other driving cells stay.
+rename set_driving_cell sdc_set_driving_cell
+proc set_driving_cell {args} {
+  set ports [delete_from_list [lindex $args end] [get_ports clk]]
+  if {[llength $ports] > 0} {
+    sdc_set_driving_cell {*}[lrange $args 0 end-1] $ports
+  }
+}
 read_constraints $::env(SDC) $::env(STRICT)
 set_parasitics
 estimate_parasitics -placement

@@ -26,16 +26,51 @@ for {set col 0} {$col < 3} {incr col} {
   }
 }
 
-# Pins: header link and scan inputs west, vector link and scan outputs east
-set mid_y [expr {$die_h / 2.0}]
+# Scan pins of partition p (chains 4p to 4p+3) on the die edge beside it: the
+# north edge above the north row, the south edge below the south row. Each is
+# on M7 over the partition's own pin, moved east where needed to the next free
+# track one track clear of the M7 straps (a pair takes 2 * width + spacing)
+set core_x0 [um [[$block_db getCoreArea] xMin]]
+set used_x {}
+set m7 [[ord::get_db_tech] findLayer M7]
+set m7_pitch [um [$m7 getPitch]]
+set m7_w [um [$m7 getWidth]]
+set strap_span [expr {2 * $m7_strap_width + $m7_strap_spacing}]
+foreach inst $parts {
+  regexp {(\d+)$} [$inst getName] -> p
+  set y [expr {[$inst getOrient] eq "R0" ? $die_h : 0.0}]
+  foreach kind {scan_in scan_out} {
+    for {set j 0} {$j < 4} {incr j} {
+      set box [[$inst findITerm "$kind\[$j\]"] getBBox]
+      set x [format %.3f [expr {round(([um [$box xMin]] + [um [$box xMax]]) / 2.0 / $m7_pitch) * $m7_pitch}]]
+      while {[dict exists $used_x "$y $x"] || fmod($x - $core_x0 - $m7_strap_offset + $m7_pitch,
+             $m7_strap_pitch) < $strap_span + 2 * $m7_pitch} {
+        set x [format %.3f [expr {$x + $m7_pitch}]]
+      }
+      dict set used_x "$y $x" 1
+      set name "$kind\[[expr {4 * $p + $j}]\]"
+      place_pin -pin_name $name -layer M7 -location [list $x $y] -pin_size [list $m7_w 0.128] \
+        -force_to_die_boundary
+      dict set pins_taken $name 1
+    }
+  }
+}
+
+# Pins: header link west, vector link east. The top's own chains (32 to 39),
+# clock, reset and scan enable face the spine, between the two rows.
+set spine_y0 [um [[[lindex $parts 4] getBBox] yMax]]
+set spine_y1 [um [[[lindex $parts 0] getBBox] yMin]]
 place_pin_groups left 1.0 [expr {$die_h - 1.0}] {
   hdr     {hdr_*}
 }
-place_pin_groups left [expr {$mid_y - 20.0}] [expr {$mid_y + 20.0}] {
-  control {clk rst_n scan_en scan_in*}
+place_pin_groups left [expr {$spine_y0 + 1.0}] [expr {$spine_y1 - 1.0}] {
+  control {clk rst_n scan_en}
+  scan    {scan_in*}
 }
 place_pin_groups right 1.0 [expr {$die_h - 1.0}] {
   vec     {vec_*}
+}
+place_pin_groups right [expr {$spine_y0 + 1.0}] [expr {$spine_y1 - 1.0}] {
   scan    {scan_out*}
   other   {*}
 }

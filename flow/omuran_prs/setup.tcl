@@ -14,6 +14,13 @@ set spine_h 82.0
 set channel 10.0
 lassign [master_size prs_engine] part_w part_h
 
+# M7 straps of the grid (pdn.tcl): a VDD and VSS pair every pitch. Signal pins
+# on M7 keep clear of them.
+set m7_strap_width 0.544
+set m7_strap_spacing 0.544
+set m7_strap_pitch 10.8
+set m7_strap_offset 2.0
+
 # Die: width on a 0.432 um grid, height on 2.16 um, so that partitions sit on
 # the same track grid as their own
 set head_w [expr {ceil($head_w / 0.432) * 0.432}]

@@ -3,6 +3,11 @@ set place_density 0.62
 set cell_pad 0
 # Longest wire without a buffer (um): the spine and channels carry long nets
 set max_wire_length 150
+# Timing repair at placement: endpoints to repair (%), buffers it may add (% of
+# instances), utilization of the core it may reach (%)
+set repair_tns_percent 100
+set repair_buffer_percent 5
+set repair_max_utilization 75
 
 # Chains 32..39 hold the top's registers: inputs west, outputs east
 set scan_layout west_east

@@ -30,13 +30,16 @@ set core_area [expr {$cell_area / $utilization + $macro_area}]
 set core_w [expr {sqrt($core_area * $aspect)}]
 set core_h [expr {$core_area / $core_w}]
 
-# Not smaller than the macro arrangement needs
-set core_w [expr {max($core_w, 4 * $bank_w + 2 * $bank_channel + $middle_min)}]
-set core_h [expr {max($core_h, $bank_h + $store_gap + $store_h + $south_strip)}]
-
-# Die: width on a 0.432 um grid (sites, M3 and M5 tracks), height on 2.16 um
-# (row pairs, M4 tracks), so that mirrored copies keep pins on track
-set die_w [expr {ceil(($core_w + 2 * $core_margin) / 0.432 - 1e-6) * 0.432}]
-set die_h [expr {ceil(($core_h + 2 * $core_margin) / 2.16 - 1e-6) * 2.16}]
+# Die: height on 2.16 um (row pairs, M4 tracks), width on a 0.432 um grid
+# (sites, M3 and M5 tracks), so that mirrored copies keep pins on track. The
+# width follows from the area at the rounded height, so that the utilization
+# stays at its target; neither is smaller than the macro arrangement needs.
+set core_w_min [expr {4 * $bank_w + 2 * $bank_channel + $middle_min}]
+set core_h_min [expr {$bank_h + $store_gap + $store_h + $south_strip}]
+set die_h [expr {max(round(($core_h + 2 * $core_margin) / 2.16),
+  ceil(($core_h_min + 2 * $core_margin) / 2.16 - 1e-6)) * 2.16}]
+set core_w [expr {$core_area / ($die_h - 2 * $core_margin)}]
+set die_w [expr {max(round(($core_w + 2 * $core_margin) / 0.432),
+  ceil(($core_w_min + 2 * $core_margin) / 0.432 - 1e-6)) * 0.432}]
 puts [format "prs_engine: cell area %.1f um2, macros %.1f um2, die %.3f x %.3f um" \
   $cell_area $macro_area $die_w $die_h]
