@@ -251,7 +251,7 @@ EARLY_JOBS ?= 4
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 CHECK_PARTS := check-function-omuran_prs check-setup check-place check-floorplan \
 	check-early-prs_engine check-synth-omuran_prs check-views check-early-omuran_prs \
-	check-function-prs_engine
+	check-function-prs_engine check-fourstate check-model-selftest
 
 .PHONY: check $(CHECK_PARTS)
 
@@ -279,6 +279,12 @@ check-function-prs_engine check-function-omuran_prs: check-function-%:
 
 check-setup:
 	$(call check_part,setup,$(MAKE) --no-print-directory setup)
+
+check-fourstate:
+	$(call check_part,fourstate,tests/run_fourstate.sh)
+
+check-model-selftest:
+	$(call check_part,model-selftest,tests/run_model_selftest.sh)
 
 check-place: check-setup
 	$(call check_part,place,$(MAKE) --no-print-directory ci-place)

@@ -304,30 +304,34 @@ synthesized netlist).
 ========================  =======  =======
 Top unit                  Cells    Flops
 ========================  =======  =======
-prs_reorder                 9,499    1,378
+prs_reorder                 9,525    1,378
 prs_egress                  9,268    4,525
-prs_dispatch                6,852    2,726
-prs_ingress                 5,721    2,182
-prs_spine_col x 4          15,883    3,638
-prs_cfg                       585      114
-prs_reset, other               41        4
-total                      47,849   14,567
+prs_dispatch                6,796    2,726
+prs_ingress                 4,666    2,198
+prs_spine_col x 4          15,882    3,638
+prs_cfg                       582      114
+prs_reset, other               57       20
+total                      46,776   14,599
 ========================  =======  =======
 
-The top's planned size is corrected from 15,000 to about 48,000 cells, of which about 3,900 are buffers
-that the size rule leaves out; 14,567 are flops that the plan's registers need (skid, lane delays,
+The top's planned size is corrected from 15,000 to about 47,000 cells, which the sign-off size rule
+accepts (it leaves buffers and ties out); 14,599 are flops that the plan's registers need (skid, lane delays,
 column registers, return chain, egress FIFO of 10 and the tag tables). About 8,000 of the cells are
 inverters at flop outputs, because every ASAP7 flop of the scan family has an inverting output.
 
 Floorplan
 ---------
 
-The outline is a rectangle of about 2:1 (planned 590 x 300 um). Headers enter on the west edge and
+The outline is a rectangle of about 2:1. The plan's 590 x 300 um assumed partitions of 124 x 108 um; the
+measured partition (144.72 x 127.44 um at 54%, see below) gives 671.544 x 338.040 um (227,009 um2),
+which is fixed at RTL freeze from the partition's final utilization. Headers enter on the west edge and
 vectors leave on the east edge. The top is an I shape: a west head about 30 um wide (header pins, ingress,
-dispatch), a horizontal spine about 82 um tall, and an east tail about 30 um wide (reorder, egress,
-vector pins). The north row ``u_eng0`` to ``u_eng3`` (west to east) stands at R0 with pins on its south
+dispatch), a horizontal spine about 82 um tall, and an east tail about 30 um wide (egress, vector
+pins). The reorder exchanges ``cmp_`` and ``rel_`` with every column, so the placer puts it in the middle
+of the spine, where those wires are shortest. The north row ``u_eng0`` to ``u_eng3`` (west to east) stands at R0 with pins on its south
 edge; the south row ``u_eng4`` to ``u_eng7`` is mirrored (MX) with pins on its north edge. Columns are
-10 um apart, with no top logic in the channels.
+10.4 um apart (a whole number of placement sites), with no top logic in the channels. Each partition's
+scan pins stand on the die edge beside it.
 
 The partition's core is sized so that the standard-cell area of its scan netlist fills 54% (within 1
 point) of the core less the macros and their halos; the flow derives the width from that area at a
@@ -354,7 +358,8 @@ skew at most 100 ps over all sinks of the pool. The top's tree balances its regi
 pin latency plus their internal insertion.
 
 Port budgets of the top (from the mean clock arrival at the registers): header link 450 ps input and
-output delay, vector link 500 ps, minimum 0. Every top port is registered next to its pin.
+output delay, vector link 500 ps, minimum 0. Every functional top port is registered next to its pin; the partitions' scan pins pass
+through one buffer to the die edge.
 
 Port budgets of the partition: every partition input is registered at its edge and every output is
 driven by a register, and the top registers the other end in the spine (``hb_``, ``cfg_``, ``rel_``) or

@@ -1,0 +1,24 @@
+Runs
+====
+
+One row per run that reached a stage. Slack is setup at SS in ``func`` with placement parasitics and an
+ideal clock; hold is the worst hold slack at SS in that state. Routing, DRC and clock figures follow
+once those stages run. The records below give the cause and fix of each run that decided something.
+
+===  ==========  ============  ===========  ==========  =========  ========  ========  ===  ==============  ==============
+Run  Commit      Level         Stage        WNS (ps)    TNS (ps)   Hold      Overflow  DRC  Cells           Area (um2)
+===  ==========  ============  ===========  ==========  =========  ========  ========  ===  ==============  ==============
+1    cf7fedc     prs_engine    placement    -0.6        -0.6       +22       --        --   46,112          148.2 x 129.6
+1    cf7fedc     omuran_prs    placement    -85.0       -2,134.5   +20.6     --        --   53,133          685.4 x 342.4
+2    ec6db95+    prs_engine    placement    -33.5       -3,952.6   +25.3     --        --   --              144.72 x 127.44
+3    30e4341     prs_engine    placement    0 (+35.4)   0          +26.1     --        --   42,866          144.72 x 127.44
+3    30e4341     omuran_prs    placement    -0.1        -0.1       +20.9     --        --   53,512          671.544 x 338.040
+===  ==========  ============  ===========  ==========  =========  ========  ========  ===  ==============  ==============
+
+Run 2 was made from the working tree after ``EXTRACTS`` went to 2, with flow changes that were not yet
+committed (marked +); its figures are kept for the record only. Cells are placed instances without taps.
+Area is the die.
+
+- :doc:`placement` records runs 1 to 3.
+- Report excerpts of run 3: ``prs_engine/`` and ``omuran_prs/`` (placement summary and picture,
+  ten worst paths, synthesis cells by unit).
