@@ -26,7 +26,7 @@ risk), low (cost or margin).
      - high
      - A finished vector with no free slot reports on ``cmp_`` and is released from its thread.
      - partition bench ``test=slots``; top bench ``test=order``
-     - open
+     - closed: bench check at commit 30e4341
    * - DR-2
      - ``vec_ready`` low for 1 to 20 cycles while releases run at one per cycle: 6 to 9 vectors already
        in the release, return and chain registers reach a two-entry skid and are lost.
@@ -34,15 +34,16 @@ risk), low (cost or margin).
      - Egress FIFO of 10 entries, deeper than the 8-cycle release-to-credit loop; ``prs_reorder``
        releases only against a FIFO credit.
      - top bench ``test=stalls``
-     - open
+     - closed: bench check at commit 30e4341
    * - DR-3
      - A partition is picked in two consecutive cycles: beats of two headers meet on its one ``hb_``
        port, or a second header overwrites the landing buffer while the first still reads it.
      - high
      - A partition is eligible only with a free thread, a free landing entry (two, credited on
        ``cr_``) and its last beat 0 four or more cycles ago.
-     - partition bench (credit and beat rules checked at the ports); top bench ``test=workload``
-     - open
+     - assertions at the partition's ``hb_`` register (beat order, beat 0 only after a whole header,
+       a free landing entry), run by both benches; top bench ``test=workload``
+     - closed: bench check with the landing buffer's port assertions
    * - DR-4
      - A write burst to bank 2 while every extract read hits bank 2: the write never wins; ``cfg_`` had
        no flow control and later writes are dropped; a read response drives ``rv_`` in an unplanned
@@ -51,28 +52,28 @@ risk), low (cost or margin).
      - A configuration request waiting 8 cycles goes first; queue credits on ``cr_cfg``, broadcast
        only with credits from all eight; reads take a tag and return through ``cmp_`` and ``rel_``.
      - top bench ``test=conflict`` and ``test=config`` (bounded wait asserted, all eight read back)
-     - open
+     - closed: bench check at commit 30e4341
    * - DR-5
      - A (port 3, column 0) released in cycle r, B (port 3, column 3) in r+1: A passes more chain
        registers than B, so B reaches the link first.
      - high
      - Release-to-``vec_valid`` latency is equal for all columns (``rel_`` delayed for columns 2 and 3).
      - top bench: per-port order checked in every run; ``test=order`` directed case
-     - open
+     - closed: bench check at commit 30e4341
    * - DR-6
      - A six-step header to ``u_eng0`` takes 43 cycles with the first return path.
      - high
      - Latency counted register by register in the specification (37 cycles); dispatch to the thread
        whose S0 is next, completion at S2, chain registers in two columns only.
      - top bench ``test=latency`` (at most 40 asserted, every partition)
-     - open
+     - closed: 37 cycles, bench check at commit 30e4341
    * - DR-7
      - A state loops to itself with a zero length, or a half-written tenant goes 2, 3, 2: the thread
        never ends and its port waits for ever.
      - high
      - Step limit of 16 and the end-of-header bound; the vector leaves with kind 1.
      - top bench ``test=errors``; partition bench ``test=errors``
-     - open
+     - closed: bench check at commit 30e4341
    * - DR-8
      - Reset in mid-parse: a gated context keeps its busy bit and tag, and after reset completes a dead
        header with a reissued tag.
@@ -80,28 +81,28 @@ risk), low (cost or margin).
      - Every clock-gate enable is the function enable OR the local reset; the reset's minimum length
        and the edges at which the ports refuse transfers are specified.
      - top bench ``test=reset``; gate-level runs from random start states
-     - open
+     - open: RTL runs pass; gate-level runs not made yet
    * - DR-9
      - The busiest spine cut carries about 1,770 wires; a 64 um spine leaves no tracks for local
        wiring, the clock trunk or power vias.
      - medium
      - Spine 82 um; outline about 590 x 300 um.
      - top global route: no overflow in the spine, track use by layer
-     - open
+     - open: top not routed yet
    * - DR-10
      - About 2 W/mm2 in the partitions with bumps 50 um apart per rail gives about 3% drop in the top,
        over its 1.4%.
      - high
      - 16 um pads on a 40 um grid per rail on M9; M8 and M9 straps sized from the first IR run.
      - top IR run from those sources
-     - open
+     - open: no IR run yet
    * - DR-11
      - The top's registers, FIFO, selects and repeaters count 20,000 to 30,000 instances, against an
        estimate of 15,000.
      - low
      - The top's planned size is corrected from its first synthesis, function unchanged.
      - first synthesis of the top, size table in the specification
-     - open
+     - closed: size table from the first synthesis
    * - DR-12
      - A partition's configuration queue holds three writes and then read R of port 5; four younger
        one-step headers of port 5 finish there and take all egress slots while waiting for R. R has
@@ -110,7 +111,7 @@ risk), low (cost or margin).
      - A response register of its own for configuration reads in each partition, separate from the
        vector slots; reads are served in arrival order when it is free.
      - partition bench ``test=config``; top bench ``test=order``
-     - open
+     - closed: bench check at commit 30e4341
    * - DR-13
      - A 64-byte packet whose IPv4 header claims 60 bytes: the parse continues at byte 74, past the
        packet, extracts bytes of whatever the ingress buffer holds there and leaves as parsed.
@@ -118,7 +119,7 @@ risk), low (cost or margin).
      - The header's end is the smaller of the metadata length and 128; bytes from there read as zero
        and a parse that continues there ends with kind 1. The reference model follows the same rule.
      - top bench ``test=errors``; model self-test
-     - open
+     - closed: bench check and model self-test at commit 30e4341
    * - DR-14
      - The top's IR run sees only its own cells: a partition's timing view carries no power, so the
        grid is loaded with a fraction of the pool's current and the M8 and M9 straps are sized from a
@@ -127,4 +128,4 @@ risk), low (cost or margin).
      - Each partition's measured power, SRAM estimates included, goes into the top's sign-off
        configuration as the partition's macro power; the top run is held to the sum of both levels.
      - top IR run (first full pass)
-     - open
+     - open: no IR run yet

@@ -225,4 +225,14 @@ module eng_landing
     end
   end
 
+  // Top's rules at the hb_ port (design review DR-3): beats of one header in
+  // consecutive cycles, and a new header only into a free landing entry
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      beat_order: assert (!(hb_valid && hb_beat != 2'd0) || (hb_valid_q && hb_beat_q == hb_beat - 2'd1));
+      beat_zero_after_header: assert (!(hb_valid && hb_beat == 2'd0) || !hb_valid_q || hb_beat_q == 2'd3);
+      entry_free: assert (!(hb_valid_q && hb_beat_q == 2'd0) || (!ready[new_entry] && !bound[new_entry]));
+    end
+  end
+
 endmodule

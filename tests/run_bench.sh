@@ -67,7 +67,7 @@ if [ "$stale" = 1 ]; then
   echo "run_bench: building into $work/obj"
   rm -rf "$work/obj"
   # As the sign-off tool: warnings stop nothing; the bench's time scale 1ns/1ps
-  if ! verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j 8 --top-module prs_engine_tb \
+  if ! verilator --binary --timing --assert -Wno-fatal --timescale 1ns/1ps -j 8 --top-module prs_engine_tb \
       -Mdir "$work/obj" -o prs_engine_tb -y "$rtl" -y "$root/sim" "${sources[@]}" \
       > "$work/build.log" 2>&1; then
     grep -E "%(Error|Warning)" "$work/build.log" | head -40

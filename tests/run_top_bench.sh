@@ -74,7 +74,7 @@ else
 fi
 if [ "$stale" = 1 ]; then
   start=$(date +%s)
-  if ! verilator --binary --timing --top-module omuran_prs_tb -j 0 --timescale 1ns/1ps \
+  if ! verilator --binary --timing --assert --top-module omuran_prs_tb -j 0 --timescale 1ns/1ps \
       -Mdir "$work/obj" -o omuran_prs_tb "$work/cells.vlt" "${sources[@]}" \
       > "$work/build.log" 2>&1; then
     grep -E "^%(Error|Warning)" "$work/build.log" | head -40
