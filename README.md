@@ -42,8 +42,9 @@ otherwise.
 
 Closed: the specification and interface, the design review's findings that a bench run closes (see
 doc/design_review.rst), the full RTL at both levels, the reference model, both benches with their
-function checks, the protocol models, the constraints of both modes with early sign-off passing at
-both levels, and placement of both levels at 1.0 GHz.
+function checks, the protocol models, the four-state reset check, the constraints of both modes with
+early sign-off passing at both levels, and placement of both levels at 1.0 GHz. Each of the project's
+own checks was seen to fail on a broken input (runs/checks.rst).
 
 Open: everything from the clock tree on (hold, routing, GDS, hand-off views, IR, DRC, LVS, the whole
 `signoff` run at both levels); the top's placed WNS of -0.1 ps in `prs_reorder`, whose `last_head`
