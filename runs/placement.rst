@@ -2,7 +2,7 @@ Placement of both levels
 ========================
 
 Runs 1 to 3 took both levels from the first synthesis to a placed database at SS in ``func``, with scan
-flops and clock gates in, OCV derates and 30 ps of uncertainty, and an ideal clock. The issue's bar was a
+flops and clock gates in, OCV derates and 30 ps of uncertainty, and an ideal clock. The bar for this stage was a
 placed WNS better than -50 ps at both levels.
 
 Run 1 (commit cf7fedc)
