@@ -114,7 +114,10 @@ module prs_reorder
   // Lookup for the port released last: successor and done of its new head
   logic                          last_valid;
   logic [PORT_W-1:0]             last_port;
-  logic [TAG_W-1:0]              last_head;
+  // The lookup after a release reads ten bits out of 64 tags, so the released port's
+  // next head is kept in one copy per bit read, to spread its select load.
+  localparam int LOOK_BITS = TAG_W + PARTITION_W + 1;
+  (* keep *) logic [LOOK_BITS-1:0][TAG_W-1:0] last_head;
   logic [TAG_W-1:0]              look_tag;
   logic [PARTITION_W-1:0]        look_partition;
   logic                          look_done;
@@ -200,9 +203,15 @@ module prs_reorder
   end
 
   // Lookup for the port released last
-  assign look_tag = next_tag[last_head];
-  assign look_partition = next_partition[last_head];
-  assign look_done = done[last_head];
+  for (genvar b = 0; b < TAG_W; b++) begin : g_look_tag
+    assign look_tag[b] = next_tag[last_head[b]][b];
+  end
+
+  for (genvar b = 0; b < PARTITION_W; b++) begin : g_look_partition
+    assign look_partition[b] = next_partition[last_head[TAG_W + b]][b];
+  end
+
+  assign look_done = done[last_head[LOOK_BITS - 1]];
 
   // Heads: a head is ready when done, or when its vector completes in this cycle
   // A read response completing at the head is seen one cycle later, through head_done
@@ -266,7 +275,7 @@ module prs_reorder
     rel_tag <= win_tag;
     rel_partition <= win_partition;
     last_port <= win_port;
-    last_head <= win_new_head;
+    last_head <= {LOOK_BITS{win_new_head}};
   end
 
   // Port lists; the new tag becomes the head of an empty list, or of one whose last tag leaves
