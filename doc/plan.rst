@@ -304,18 +304,18 @@ synthesized netlist).
 ========================  =======  =======
 Top unit                  Cells    Flops
 ========================  =======  =======
-prs_reorder                 9,525    1,378
+prs_reorder                 9,641    1,432
 prs_egress                  9,268    4,525
 prs_dispatch                6,796    2,726
 prs_ingress                 4,666    2,198
 prs_spine_col x 4          15,882    3,638
 prs_cfg                       582      114
 prs_reset, other               57       20
-total                      46,776   14,599
+total                      46,890   14,653
 ========================  =======  =======
 
 The top's planned size is corrected from 15,000 to about 47,000 cells, which the sign-off size rule
-accepts (it leaves buffers and ties out); 14,599 are flops that the plan's registers need (skid, lane delays,
+accepts (it leaves buffers and ties out); 14,653 are flops that the plan's registers need (skid, lane delays,
 column registers, return chain, egress FIFO of 10 and the tag tables). About 8,000 of the cells are
 inverters at flop outputs, because every ASAP7 flop of the scan family has an inverting output.
 

@@ -13,12 +13,15 @@ Run  Commit      Level         Stage        WNS (ps)    TNS (ps)   Hold      Ove
 2    ec6db95+    prs_engine    placement    -33.5       -3,952.6   +25.3     --        --   --              144.72 x 127.44
 3    30e4341     prs_engine    placement    0 (+35.4)   0          +26.1     --        --   42,866          144.72 x 127.44
 3    30e4341     omuran_prs    placement    -0.1        -0.1       +20.9     --        --   53,512          671.544 x 338.040
+4    e5ceb9f     prs_engine    placement    0 (+19.4)   0          +24.2     --        --   42,961          144.72 x 127.44
+4    e5ceb9f     omuran_prs    placement    0 (+0.2)    0          +20.5     --        --   52,959          671.544 x 338.040
 ===  ==========  ============  ===========  ==========  =========  ========  ========  ===  ==============  ==============
 
 Run 2 was made from the working tree after ``EXTRACTS`` went to 2, with flow changes that were not yet
 committed (marked +); its figures are kept for the record only. Cells are placed instances without taps.
 Area is the die.
 
-- :doc:`placement` records runs 1 to 3.
-- Report excerpts of run 3: ``prs_engine/`` and ``omuran_prs/`` (placement summary and picture,
+- :doc:`placement` records runs 1 to 4.
+- :doc:`checks` records the project's own checks on broken inputs.
+- Report excerpts of run 4: ``prs_engine/`` and ``omuran_prs/`` (placement summary and picture,
   ten worst paths, synthesis cells by unit).

@@ -1,7 +1,7 @@
 Placement of both levels
 ========================
 
-Runs 1 to 3 took both levels from the first synthesis to a placed database at SS in ``func``, with scan
+Runs 1 to 4 took both levels from the first synthesis to a placed database at SS in ``func``, with scan
 flops and clock gates in, OCV derates and 30 ps of uncertainty, and an ideal clock. The bar for this stage was a
 placed WNS better than -50 ps at both levels.
 
@@ -50,11 +50,31 @@ omuran_prs     -95              -0.1             -0.1             53,512
 The partition's worst paths now run from the barrel's phase counter through the landing buffer's window
 select into the S0 context registers (+35 ps), then the configuration queue (+42 ps). The top's worst
 ten are all in ``prs_reorder``: ``last_head`` drives about 180 loads and was again buffered as a chain;
-repair brought it to -0.1 ps. Replicating that select in the RTL, as in the ingress, is the lasting fix
-and is open.
+repair brought it to -0.1 ps.
 
 Utilization of the partition: 53.9% of the core less macros and halos for the scan netlist (target 54%),
 die 144.72 x 127.44 um. The top's outline follows at 671.544 x 338.040 um.
+
+Run 4 (commit e5ceb9f)
+----------------------
+
+The reorder's next-head select is now kept in one copy per bit that the lookup reads (ten copies of
+six bits), and the partition's landing buffer carries assertions of the ``hb_`` rules (no logic). Both
+levels were placed again.
+
+=============  ===============  ===============  ===============  ===============
+Level          WNS before       WNS after        TNS after        Cells (placed)
+               repair (ps)      repair (ps)      repair (ps)
+=============  ===============  ===============  ===============  ===============
+prs_engine     0.0              0 (+19.4)        0                42,961
+omuran_prs     -35.4            0 (+0.2)         0                52,959
+=============  ===============  ===============  ===============  ===============
+
+The top's TNS before repair fell from -2.1 ns (run 1) to -1.5 ns, and the remaining worst paths are
+spread over the reorder's release register, the ingress head select copies and the lookup copies,
+each with less than 2 ps of slack. The partition came out 16 ps tighter than in run 3 on its
+``rv_data`` output path, from a netlist of the same logic; its placement differs by 95 cells. The top's
+global placement took 883 s in this run, against about 300 s before, because it ran beside a CI run.
 
 Not run yet: clock tree, hold repair, routing, shift-mode timing after placement, IR and DRC. The
 pictures are ``prs_engine/place.png`` and ``omuran_prs/place.png``.

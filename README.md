@@ -7,36 +7,36 @@ their tenant's tables, and leave as 384-bit header vectors, in per-port arrival 
 link. The shared top `omuran_prs` holds the ingress, dispatch, spine, reorder and egress. The design is
 built in ASAP7 through the project's own Tcl flow.
 
-![Placed top, run 3](runs/omuran_prs/place.png)
+![Placed top, run 4](runs/omuran_prs/place.png)
 
-The picture is the placed top of run 3 (commit 30e4341): the eight partitions in two mirrored rows
+The picture is the placed top of run 4 (commit e5ceb9f): the eight partitions in two mirrored rows
 around the spine, headers entering on the west edge and vectors leaving on the east edge.
 
 ## Status
 
 Not signed off. Both levels are synthesized, floorplanned and placed at full size and meet 1.0 GHz at
 SS after placement with an ideal clock. Clock trees, routing, GDS, views from routed partitions and the
-whole sign-off run are the next work; the figures below come from commit 30e4341 unless a row says
+whole sign-off run are the next work; the figures below come from commit e5ceb9f unless a row says
 otherwise.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, `func`, SS 0.63 V 100 C, 5% OCV, 30 ps | 1.000 ns met after routing | placed, ideal clock: partition WNS 0 (worst +35.4 ps), top WNS -0.1 ps | runs/placement.rst, run 3 |
+| Core clock, `func`, SS 0.63 V 100 C, 5% OCV, 30 ps | 1.000 ns met after routing | placed, ideal clock: partition WNS 0 (worst +19.4 ps), top WNS 0 (worst +0.2 ps) | runs/placement.rst, run 4 |
 | Hold at SS and FF, 8 ps | met | not run (no clock tree yet) | open |
 | Scan shift 100 MHz | met in `shift` | constrained (early sign-off passes); not timed after placement | open |
 | Header link 450 ps, vector link 500 ps | SDC budgets from the mean clock arrival | written; early `sdc` and `constrained` checks pass at both levels | make check |
 | Throughput | 1,000 headers per 1,000 cycles | 1000 | top bench `test=workload`, sign-off `bench` |
 | Latency, six-state header alone | at most 40 cycles | 37 on every partition | top bench `test=latency` |
 | Clock insertion and skew | 600 ps (350 in a partition), skew 100 ps | not built | open |
-| SLVT share | at most 28% of cells | 0% (LVT 92%, RVT 8% in the partition) | run 3 |
-| Partition utilization | 54% | 53.9% | run 3, scripts/check_floorplan.tcl |
-| Channels between partitions | at most 12 um | 10.4 um | run 3 |
+| SLVT share | at most 28% of cells | 0% (LVT 92%, RVT 8% in the partition) | run 4 |
+| Partition utilization | 54% | 53.9% | run 4, scripts/check_floorplan.tcl |
+| Channels between partitions | at most 12 um | 10.4 um | run 4 |
 | Static IR drop | 2% per rail (0.6% partition, 1.4% top) | not run | open |
 | Pre-route RC against OpenRCX | median 10%, 90% of nets over 20 um within 20% | not run | open |
 | Stage margins | post-CTS WNS less margin within 20 ps of routed | not run | open |
-| Partition size | ceiling 52,000 cells | 43,871 synthesized, 42,866 placed | runs/prs_engine/ |
-| Top size | ceiling 30,000 cells (synthesis up to 1.5 times) | 46,776 synthesized (sign-off `size` passes) | runs/omuran_prs/ |
-| Outline | about 2:1 | 671.544 x 338.040 um (227,009 um2) | run 3 |
+| Partition size | ceiling 52,000 cells | 43,871 synthesized, 42,961 placed | runs/prs_engine/ |
+| Top size | ceiling 30,000 cells (synthesis up to 1.5 times) | 46,890 synthesized (sign-off `size` passes) | runs/omuran_prs/ |
+| Outline | about 2:1 | 671.544 x 338.040 um (227,009 um2) | run 4 |
 | Coverage | 90% lines and branches | top 99.8% and 99.1%, partition 99.6% and 98.6% | make check |
 | Mutants | 26 of 30, 14 of 20 | top 29 of 30 and 20 of 20, partition 28 of 30 and 17 of 20 | make check |
 
@@ -47,8 +47,8 @@ early sign-off passing at both levels, and placement of both levels at 1.0 GHz. 
 own checks was seen to fail on a broken input (runs/checks.rst).
 
 Open: everything from the clock tree on (hold, routing, GDS, hand-off views, IR, DRC, LVS, the whole
-`signoff` run at both levels); the top's placed WNS of -0.1 ps in `prs_reorder`, whose `last_head`
-select drives about 180 loads; the correlation and margin tables; the top's size above its estimate
+`signoff` run at both levels); the top's placed slack of only +0.2 ps, spread over the reorder and
+the ingress head select; the correlation and margin tables; the top's size above its estimate
 (see the specification's size section).
 
 ## Layout of the repository
