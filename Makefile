@@ -170,8 +170,8 @@ cts-omuran_prs: $(BUILD)/omuran_prs/4_cts.odb
 
 $(BUILD)/%/cts.stamp: FORCE $(BUILD)/%/3_place.odb
 	@$(STAMP) $@ $(BUILD)/$*/3_place.odb $(call sdc_files,$*) $(FLOW_LIB)/cts.tcl \
-		$(FLOW_LIB)/clock_procs.tcl $(FLOW_LIB)/common.tcl $(FLOW_LIB)/floorplan_procs.tcl \
-		$(wildcard flow/$*/setup_cts.tcl)
+		$(FLOW_LIB)/clock_procs.tcl $(FLOW_LIB)/clock_balance.tcl $(FLOW_LIB)/common.tcl \
+		$(FLOW_LIB)/floorplan_procs.tcl $(wildcard flow/$*/setup_cts.tcl flow/$*/clock_tree.tcl)
 
 $(BUILD)/%/4_cts.odb: $(BUILD)/%/cts.stamp
 	$(call stage_env,$*) $(OPENROAD) $(FLOW_LIB)/cts.tcl > $(BUILD)/$*/cts.log 2>&1 \

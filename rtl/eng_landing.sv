@@ -225,10 +225,22 @@ module eng_landing
     end
   end
 
+  // The checks below start once this partition's reset has been seen. The flag
+  // starts at 0 by its declaration: a simulation that starts every register at
+  // a random value (gate-level runs of the top) would otherwise judge the port
+  // in the cycles before the reset chain has acted. Only the checks read it.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Top's rules at the hb_ port (design review DR-3): beats of one header in
   // consecutive cycles, and a new header only into a free landing entry
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (!reset && checks_armed) begin
       beat_order: assert (!(hb_valid && hb_beat != 2'd0) || (hb_valid_q && hb_beat_q == hb_beat - 2'd1));
       beat_zero_after_header: assert (!(hb_valid && hb_beat == 2'd0) || !hb_valid_q || hb_beat_q == 2'd3);
       entry_free: assert (!(hb_valid_q && hb_beat_q == 2'd0) || (!ready[new_entry] && !bound[new_entry]));

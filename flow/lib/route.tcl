@@ -46,7 +46,9 @@ close $fh
 # Repair: electrical, setup, hold (func), hold (shift)
 if {$grt_repair} {
   global_route -start_incremental
-  repair_design
+  # Slew and capacitance with the block's margin (percent), since extraction
+  # reads some long nets slower than global-route parasitics do
+  repair_design -slew_margin $grt_slew_margin -cap_margin $grt_slew_margin
   repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100 \
     -max_utilization $repair_max_utilization
   if {[catch {repair_timing -hold -hold_margin $grt_hold_margin \

@@ -7,19 +7,38 @@ set cts_buffer_distance 80
 set sram_clock_pin clk
 set sram_clock_levels_up 1
 
-# Clock gates of at most small_gate_sinks registers hang on the register tree
-# like the SRAMs, gate_levels_up stages above a leaf (pairs: up to so many
-# registers, so many stages); larger gates stay with the tree builder.
-# Hardened partitions get a trunk of their own.
+# The tree is built by clock_tree.tcl (this folder): the tree builder's leaf
+# buffers for the registers, grouped into taps; small clock gates (at most
+# small_gate_sinks registers) sized to small_gate_master under buffers of
+# their own; large gates keep the builder's tree behind them; H-trees of
+# trunk_buffer with repeaters from the port to the partitions, the taps and
+# the large gates.
 set small_gate_sinks 16
-set gate_levels_up {16 3}
+set small_gate_master ICGx3_ASAP7_75t_R
+# Side of the squares that group the small gates under one buffer (um)
+set gate_bin_um 8
 set partition_masters prs_engine
 set trunk_buffer BUFx16f_ASAP7_75t_L
 set delay_buffer BUFx16f_ASAP7_75t_L
 set balance_tolerance 10
+# Repeater spacing on every trunk branch and feed (um)
+set trunk_repeater_um 90
+# Side of the squares that group the register tree's leaf buffers into taps (um)
+set tap_bin_um 50
 
 # Repair margins (ps)
 set cts_setup_margin 15
 set cts_hold_margin 5
 set hold_buffer_percent 40
 set repair_max_utilization 75
+
+# Balancing after the tree (clock_balance.tcl), over the top's registers and
+# the partitions (pin arrival plus the view's latest clock tree path). The
+# builder's own delay buffers go first: they delayed the top's registers by
+# 330 ps to meet its macro tree (run 5).
+set balance_stage 32
+set balance_quantile 0.995
+set balance_buffer BUFx2_ASAP7_75t_R
+set balance_exclude fakeram*
+set balance_passes 3
+set remove_builder_delays 1

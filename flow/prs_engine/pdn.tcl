@@ -6,13 +6,20 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# M5 at half the M6 pitch: a rail that ends at a macro's halo is then at most
+# 2.7 um from a via stack (run 5 dropped 1.19% on VSS where a clock buffer sat
+# 3.8 um from the nearest one)
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # SRAMs: supply pins on M4, joined to the M5 straps above them
+# Its halo, where the core grid gets no vias, stays inside the placement halo:
+# with the full 0.54 um, the first row's rail above the header SRAMs touched
+# it, had no via for 34 um and dropped 1.97% (run 5)
+set pdn_halo_y [expr {$macro_halo_y - 0.09}]
 define_pdn_grid -name srams -voltage_domains CORE -macro -cells $sram_masters \
-  -halo [list $macro_halo_x $macro_halo_y $macro_halo_x $macro_halo_y]
+  -halo [list $macro_halo_x $pdn_halo_y $macro_halo_x $pdn_halo_y]
 add_pdn_connect -grid srams -layers {M4 M5}

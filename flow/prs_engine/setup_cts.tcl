@@ -27,3 +27,14 @@ set cts_setup_margin 15
 set cts_hold_margin 5
 set hold_buffer_percent 30
 set repair_max_utilization 75
+
+# Balancing after the tree builder (clock_balance.tcl): subtrees earlier than
+# the target quantile of the sinks' SS arrivals get delay chains of
+# balance_buffer, balance_stage ps a stage assumed. The SRAMs stay one stage
+# early on purpose and are left out.
+set balance_stage 32
+set balance_quantile 0.995
+set balance_buffer BUFx2_ASAP7_75t_R
+set balance_exclude fakeram*
+set balance_passes 3
+set remove_builder_delays 0

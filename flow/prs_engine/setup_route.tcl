@@ -3,7 +3,11 @@
 # Global-route capacity kept free per layer, so that detailed routing converges
 # (M2 carries most pin access)
 set layer_adjustments {M2 0.40 M3 0.25 M4 0.25 M5 0.25 M6 0.25}
-set grt_setup_margin 5
+# Setup margin: run 5 missed setup by 3.7 ps on 2 endpoints once extracted
+set grt_setup_margin 15
+# Slew and capacitance margin (percent): run 5 left 12 egress pins at up to
+# 333 ps against 320 once extracted
+set grt_slew_margin 10
 set grt_hold_margin 10
 set droute_end_iter 64
 # Repair on global-route parasitics
