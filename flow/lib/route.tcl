@@ -45,7 +45,6 @@ close $fh
 
 # Repair: electrical, setup, hold (func), hold (shift)
 if {$grt_repair} {
-  global_route -start_incremental
   # Slew and capacitance with the block's margin (percent), since extraction
   # reads some long nets slower than global-route parasitics do
   repair_design -slew_margin $grt_slew_margin -cap_margin $grt_slew_margin
@@ -65,7 +64,11 @@ if {$grt_repair} {
   detailed_placement
   check_placement -verbose
   global_connect
-  global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_repair.rpt
+  # A full global route again, with its congestion iterations: the
+  # incremental one ran 55 minutes on one thread on the partition's repaired
+  # placement and then stopped on congestion (GRT-0232, run 6)
+  global_route -congestion_iterations 50 -congestion_report_file $report_dir/grt_congestion_repair.rpt \
+    -critical_nets_percentage 0 -verbose
 }
 step repair
 

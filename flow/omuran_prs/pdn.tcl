@@ -21,7 +21,12 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Partitions: their M6 straps (block pins) joined to the M7 straps above
+# Partitions: their M6 straps (block pins) joined to the M7 straps above.
+# The grid's halo, where the core grid gets no vias, stays inside the
+# placement halo: with the full 0.54 um, the spine's first VSS rails above the
+# south row and below the north row touched it and had no via along the whole
+# spine (33% VSS drop in run 5's sign-off).
+set pdn_halo_y [expr {$macro_halo_y - 0.09}]
 define_pdn_grid -name parts -voltage_domains CORE -macro -cells prs_engine \
-  -halo [list $macro_halo_x $macro_halo_y $macro_halo_x $macro_halo_y]
+  -halo [list $macro_halo_x $pdn_halo_y $macro_halo_x $pdn_halo_y]
 add_pdn_connect -grid parts -layers {M6 M7} -cut_pitch {0.34 0.08}

@@ -6,10 +6,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-# M5 at half the M6 pitch: a rail that ends at a macro's halo is then at most
-# 2.7 um from a via stack (run 5 dropped 1.19% on VSS where a clock buffer sat
-# 3.8 um from the nearest one)
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+# M5 at the M6 pitch. At half of it (2.7 um), which would bring every rail
+# that ends at a macro's halo within 2.7 um of a via stack, the repaired
+# placement overflowed global routing near the header pins (GRT-0232, run 6)
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
