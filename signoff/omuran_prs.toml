@@ -71,11 +71,14 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pin into the prs_sync synchronizer"
 
+# Bit 1 of each partition's cr_thread is tied low inside the partition (its
+# egress frees at most one thread a cycle), so the partition's timing view
+# gives that output no clock and the search takes it for an asynchronous
+# source. Nothing crosses there.
 [[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "in scan shift the synchronizer's flops are chain members and the reset pin is held"
+scheme = "static"
+from = ["u_eng*.cr_thread[1]"]
+reason = "a constant 0 from each partition: the upper bit of a count of freed threads that never exceeds 1"
 
 [[inserted]]
 hold = { scan_en = 0 }
