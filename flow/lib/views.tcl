@@ -50,4 +50,36 @@ set lib_name ${block}_[string toupper $corner]
 write_timing_model -library_name $lib_name -cell_name $block $view_dir/$lib_name.lib
 if {$::env(WRITE_LEF)} {
   write_abstract_lef -bloat_occupied_layers $view_dir/$block.lef
+  # Its obstructions cover the core only, and the block's wires to its pins
+  # run in the margin between core and die edge, where the top routed over
+  # them (10 shorts in the top's LVS, run 5). Each routing layer's
+  # obstruction is widened to the die.
+  set die [[ord::get_db_block] getDieArea]
+  set die_rect [format "RECT  0 0 %.3f %.3f ;" [um [$die xMax]] [um [$die yMax]]]
+  set fh [open $view_dir/$block.lef r]
+  set lines [split [read $fh] "\n"]
+  close $fh
+  set out {}
+  set in_obs 0
+  set routing 0
+  set widened 0
+  foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set in_obs 1
+    } elseif {$in_obs && [regexp {^\s*END\s*$} $line]} {
+      set in_obs 0
+    } elseif {$in_obs && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+      set routing [regexp {^M[1-9]$} $layer]
+    } elseif {$in_obs && $routing && [regexp {^(\s*)RECT\s} $line -> indent]} {
+      set line "$indent$die_rect"
+      incr widened
+    }
+    lappend out $line
+  }
+  if {$widened == 0} {
+    error "views: no routing-layer obstruction found in $view_dir/$block.lef"
+  }
+  set fh [open $view_dir/$block.lef w]
+  puts -nonewline $fh [join $out "\n"]
+  close $fh
 }
