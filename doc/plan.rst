@@ -388,9 +388,19 @@ RTL freeze
 
 The RTL is frozen as of commit e5ceb9f, its last change, after the first full pass through clock
 trees, routing and sign-off at both levels called for no change to it. From here on an RTL change needs
-a reason from a report, a review finding or a failing test, and is made as an ECO on the frozen design.
+a reason from a report, a review finding or a failing test, and is listed below with it.
 Coverage at the freeze is 99.8% of lines and 99.1% of branches at the top and 99.6% and 98.6% in the
 partition.
+
+Changes since the freeze, each with its reason:
+
+- Commit cec1854, ``eng_landing``: the checks on the ``hb_`` port (beat order, beat 0 after a header,
+  free entry) start once the partition's reset has been seen, by a flag that starts at 0 by its
+  declaration and feeds only the checks. Reason: the top's first whole sign-off run (run 5) failed
+  every gate-level run from random starts, because the checks judged the port in the cycles before
+  the reset chain (synchronizer, distribution, destination and partition registers) had acted.
+  Synthesis drops the flag, but ABC maps the partition differently with it in the source, so both
+  levels were rebuilt from synthesis (run 6).
 
 The outline follows from the measured partition: 144.72 x 127.44 um at 54% utilization of its scan
 netlist, eight of them in two rows of four with 10.368 um channels, a 30.24 um head, a 30.24 um tail and
