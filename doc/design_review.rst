@@ -97,7 +97,11 @@ risk), low (cost or margin).
      - high
      - 16 um pads on a 40 um grid per rail on M9; M8 and M9 straps sized from the first IR run.
      - top IR run from those sources
-     - open: no IR run yet
+     - open: the first top IR run from the 1,024 bump points (run 5's sign-off) dropped 4.44% on VDD and
+       32.9% on VSS against 1.4%. The VSS figure came from two spine rails on the partitions' grid halo
+       edge with no via (the grid is mended for run 6); on VDD each partition's current enters at one
+       point, 31 mV deep, and the spine between partition columns drops about half of that
+       (runs/omuran_prs/ir_vdd.png).
    * - DR-11
      - The top's registers, FIFO, selects and repeaters count 20,000 to 30,000 instances, against an
        estimate of 15,000.
@@ -130,4 +134,6 @@ risk), low (cost or margin).
      - Each partition's measured power, SRAM estimates included, goes into the top's sign-off
        configuration as the partition's macro power; the top run is held to the sum of both levels.
      - top IR run (first full pass)
-     - open: no IR run yet
+     - closed: run 5's sign-off counts each partition with the 51.01 mW of its own power run, SRAM
+       estimates included; the top's total of 465.27 mW is the eight partitions' 408.08 mW and the
+       top's own 57.19 mW, and its IR run loads the grid with it (runs/omuran_prs/signoff.txt).

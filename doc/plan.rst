@@ -359,6 +359,16 @@ setup and 8 ps hold. Insertion at most 350 ps inside a partition and 600 ps from
 skew at most 100 ps over all sinks of the pool. The top's tree balances its registers to the partitions'
 pin latency plus their internal insertion.
 
+How the trees are built (run 6 on): in the partition the tree builder makes the register tree, with the
+SRAMs' clock pins hung one stage above the nearest register leaf. At the top the builder's leaf buffers
+stay with their registers and the rest of its tree goes: the leaves are grouped into taps of 50 um
+squares, the small clock gates (at most 16 registers) are sized up under buffers of their own, and
+repeated H-trees run from a root buffer at ``clk`` to the partitions' clock pins and, from the same hub,
+to the taps and the large gates. At both levels every subtree whose latest sink is earlier than the
+99.5% quantile of the sinks' arrivals at SS then gets a delay chain ahead of it, as high in the tree as
+the subtree allows; a partition counts as sinks at its pin's arrival plus its view's latest clock tree
+path.
+
 Port budgets of the top (from the mean clock arrival at the registers): header link 450 ps input and
 output delay, vector link 500 ps, minimum 0. Every functional top port is registered next to its pin; the partitions' scan pins pass
 through one buffer to the die edge.
