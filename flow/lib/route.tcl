@@ -45,6 +45,12 @@ close $fh
 
 # Repair: electrical, setup, hold (func), hold (shift)
 if {$grt_repair} {
+  # Incremental global route keeps the repair's parasitics current at each
+  # change (run 6: the top's hold repair ran past 50 minutes without it);
+  # grt_incremental 0 routes everything again after the repair instead
+  if {$grt_incremental} {
+    global_route -start_incremental
+  }
   # Slew and capacitance with the block's margin (percent), since extraction
   # reads some long nets slower than global-route parasitics do
   repair_design -slew_margin $grt_slew_margin -cap_margin $grt_slew_margin
@@ -64,11 +70,12 @@ if {$grt_repair} {
   detailed_placement
   check_placement -verbose
   global_connect
-  # A full global route again, with its congestion iterations: the
-  # incremental one ran 55 minutes on one thread on the partition's repaired
-  # placement and then stopped on congestion (GRT-0232, run 6)
-  global_route -congestion_iterations 50 -congestion_report_file $report_dir/grt_congestion_repair.rpt \
-    -critical_nets_percentage 0 -verbose
+  if {$grt_incremental} {
+    global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_repair.rpt
+  } else {
+    global_route -congestion_iterations 50 -congestion_report_file $report_dir/grt_congestion_repair.rpt \
+      -critical_nets_percentage 0 -verbose
+  }
 }
 step repair
 

@@ -9,3 +9,5 @@ set droute_end_iter 64
 # Repair on global-route parasitics: off in run 5, whose clock tree left
 # setup at -346 ps and hold at -235 ps; on again with the balanced tree
 set grt_repair 1
+# Incremental global route during the repair
+set grt_incremental 1

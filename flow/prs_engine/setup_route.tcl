@@ -12,3 +12,7 @@ set grt_hold_margin 10
 set droute_end_iter 64
 # Repair on global-route parasitics
 set grt_repair 1
+# A full global route after the repair: the incremental one ran 55 minutes on
+# one thread on the repaired placement and then stopped on congestion
+# (GRT-0232, run 6)
+set grt_incremental 0
