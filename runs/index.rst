@@ -17,6 +17,8 @@ Run  Commit      Level         Stage        WNS (ps)    TNS (ps)   Hold      Ove
 4    e5ceb9f     prs_engine    placement    0 (+19.4)   0          +24.2     --        --   42,961          144.72 x 127.44
 4    e5ceb9f     omuran_prs    placement    0 (+0.2)    0          +20.5     --        --   52,959          671.544 x 338.040
 5    4ac6115     prs_engine    routed       -3.7        -5.6       +0.9      0         0    55,452          144.72 x 127.44
+5    2731318     omuran_prs    routed       -346.0      -103,300   -276.0    0         0    --              671.544 x 338.040
+6    02f3b79     prs_engine    routed       -16.4       -37.2      -6.7      0         0    53,860          144.72 x 127.44
 ===  ==========  ============  ===========  ==========  =========  ========  ========  ===  ==============  ==============
 
 Run 2 was made from the working tree after ``EXTRACTS`` went to 2, with flow changes that were not yet
@@ -24,11 +26,15 @@ committed (marked +); its figures are kept for the record only. Cells are placed
 Area is the die.
 
 - :doc:`placement` records runs 1 to 4.
-- :doc:`routing` records run 5, the first pass through clock trees, routing and sign-off.
+- :doc:`routing` records run 5, the first pass through clock trees, routing and sign-off, and run 6,
+  which rebuilt both levels with balanced clock trees.
 - :doc:`checks` records the project's own checks on broken inputs.
 - Report excerpts of run 4: ``prs_engine/place.*``, ``prs_engine/synth_cells.txt`` and ``omuran_prs/``
   (placement summary and picture, ten worst paths, synthesis cells by unit).
-- Report excerpts of run 5, partition: ``prs_engine/signoff.txt`` (verdict and failing items),
-  ``paths.txt`` (worst setup and hold paths), ``route.txt`` (stage timing, congestion, area, cells),
-  ``final.png`` (routed layout), ``ir_vdd.png`` and ``ir_vss.png`` (static drop maps), and
-  ``signoff.csv`` (sign-off's recorded figures).
+- Report excerpts of run 6, partition (run 5's are in the history at commit 6485f87):
+  ``prs_engine/signoff.txt`` (verdict and failing items), ``paths.txt`` (worst setup and hold paths),
+  ``route.txt`` (stage timing, balancing, congestion, area, cells), ``final.png`` (routed layout),
+  ``ir_vdd.png`` and ``ir_vss.png`` (static drop maps), and ``signoff.csv`` (sign-off's recorded
+  figures).
+- Report excerpts of run 5, top: ``omuran_prs/signoff.txt`` (the first whole sign-off run),
+  ``ir_vdd.png`` and ``ir_vss.png``, ``final.png``, ``route.txt``, ``flat_timing.txt``.

@@ -185,3 +185,68 @@ found no port-named tie net, which the first placed netlist had.
 Next work at the top, in order: the large gates' subtrees built and balanced without the builder's
 delay chains (or the gates split so that none drives more than a few hundred registers), the scan
 chains reordered by clock leaf after the tree, then hold repair with the skew gone.
+
+The top's first whole sign-off run
+----------------------------------
+
+Run 5's top went to GDS and through the whole ``signoff`` command at commit 6485f87 (102 minutes,
+8 jobs): SIGNOFF FAIL with 21 checks passed (``omuran_prs/signoff.txt``). DRC, grid, routing, power
+(465.3 mW: the eight partitions at 51.01 mW each and 57.2 mW of the top's own), equivalence, bench,
+coverage and mutants pass. What failed, and what followed:
+
+- gatesim: every gate-level run tripped the partition's ``hb_`` port checks in the first cycles from a
+  random start, before the reset chain had acted. The checks now start once the partition's reset has
+  been seen (commit cec1854).
+- crossings: the partitions' constant ``cr_thread[1]`` read as an asynchronous source, and the
+  shift-mode ``rst_n`` entry matched nothing (shift mode is not searched). Both entries mended; the
+  check passes on run 5's layout (``--only crossings``).
+- ir: VSS dropped 32.9%, because the spine's first VSS rails above the south row and below the north
+  row lay on the edge of the partitions' grid halo and had no via along the whole spine; VDD dropped
+  4.44%, 31 mV where each partition's current enters (``omuran_prs/ir_vdd.png``, ``ir_vss.png``).
+- lvs: 10 shorts between top scan nets and the partitions' insides. The partition's abstract blocked
+  the core only, and its wires to its pins run in the 0.54 um margin outside it; the abstract now
+  blocks the whole die on every routing layer (commit 787cdce).
+- slack, clocks, electrical: the clock tree, and no repair at global route.
+
+Run 6: balanced clock trees, both levels rebuilt
+------------------------------------------------
+
+Run 6 rebuilt both levels from synthesis (the RTL change above moved ABC's mapping), with flow
+commits cec1854, 02f3b79, 787cdce and c71415d. Thread count 8.
+
+Clock trees. After the tree builder, ``flow/lib/clock_balance.tcl`` reads every sink's arrival at SS
+on placement parasitics, sets a target at the 99.5% quantile, and puts BUFx2 delay chains ahead of
+each subtree whose latest sink is earlier, as high in the tree as the subtree allows (three passes).
+At the top, ``flow/omuran_prs/clock_tree.tcl`` keeps only the builder's leaf buffers, groups them into
+taps of 50 um squares, sizes the 64 small clock gates up under buffers of their own, and runs repeated
+H-trees from a root buffer at ``clk`` to the partitions and, from the same hub, to the taps and the
+twelve large gates; the builder had put the large gates on a macro tree through the die's centre and
+joined leaves 400 um apart on one net. Tried first on run 5's placement, the top's sinks spread
+529 to 694 ps before balancing against 582 to 832 ps in run 5.
+
+========================  ==========================  ==========================
+Clock, SS, placement      partition                   top
+========================  ==========================  ==========================
+before balancing          216 to 311 ps               525 to 696 ps
+after balancing           265 to 309 ps (186 bufs)    662 to 706 ps (1,160 bufs)
+after tree and repair     setup +19.1, hold +1.5 ps   setup +22.3, hold +2.1 ps
+========================  ==========================  ==========================
+
+Grids. In the partition the SRAM grid's halo now stays inside the placement halo, so the rail just
+above each header SRAM gets its vias (run 5: no via for 34 um, 1.97% drop). Straps at half the pitch
+on M5 were tried as well and overflowed global routing after repair near the header pins
+(GRT-0232, after 55 minutes of incremental routing): back at 5.4 um. The top's grid got the same halo
+change.
+
+Global route and repair. A 10% slew and capacitance margin in the repair at global route. The
+partition routes everything again after the repair (its incremental route had stopped on
+congestion); the top keeps the incremental route, since without it the hold repair ran past 50
+minutes and was stopped.
+
+The partition, run 6: routed with no marker; sign-off SIGNOFF FAIL with 24 checks passed
+(``prs_engine/signoff.txt``). IR drop (VDD 0.49%, VSS 0.43% against 0.6%) and slew now pass; setup
+misses by 16.4 ps on 5 rotator endpoints and hold at FF by 6.7 ps on 19 landing endpoints, in both
+modes. Scan shift passes through all 4 chains on the routed netlist. RC correlation: 86.1% of nets
+over 20 um within 20% (miss). The sign-off path (``prs_engine/paths.txt``) shows 70 ps of the tree
+builder's delay chain at the partition's root, which the partition keeps; removing it there as well
+would take that much off the pool's insertion.

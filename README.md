@@ -15,52 +15,60 @@ rotator between them, the egress along the south edge where all pins stand.
 
 ## Status
 
-Not signed off. The RTL is frozen as of commit e5ceb9f (see the specification's RTL freeze section),
-and the outline is 671.544 x 338.040 um (227,009 um2). Run 5 is the first full pass: the partition is
-routed, extracted, streamed to GDS and has run the whole `signoff` command; its verdict is
-SIGNOFF OPEN: 24 checks pass, and setup (-3.7 ps), slew (12 pins) and IR drop fail, as listed in
-`signoff/pending`. The top is placed, has its clock tree and is routed with no router marker left
-(runs/omuran_prs/final.png) and extracted by the flow; its GDS and sign-off run are open, and its clock tree misses
-its targets (runs/routing.rst says why).
+Not signed off. The RTL is frozen as of commit e5ceb9f, with one change since, which its reason
+allows (commit cec1854: the landing buffer's port checks start after reset; see the specification's
+RTL freeze section). The outline is 671.544 x 338.040 um (227,009 um2).
+
+Run 6 (flow of commit 02f3b79 and later) rebuilt both levels from synthesis with balanced clock trees:
+the partition is routed with no marker, extracted, streamed to GDS and has run the whole `signoff`
+command: SIGNOFF FAIL with 24 checks passed; IR drop (VDD 0.49%, VSS 0.43%) and slew now pass, and
+setup (-16.4 ps on 5 endpoints) and hold at FF (-6.7 ps on 19) fail, for a routed ECO stage that is
+not written yet. The top of run 6 is placed and has its new clock tree (sinks within 661 to 706 ps at
+SS on placement parasitics, against 582 to 832 ps in run 5); its routing, GDS, sign-off and flat
+timing are the open steps of this run. The top of run 5 ran the whole `signoff` command:
+SIGNOFF FAIL with 21 checks passed (runs/omuran_prs/signoff.txt); each failing item is in
+`signoff/pending` with its cause and the change made for run 6.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, `func`, SS 0.63 V 100 C, 5% OCV, 30 ps | 1.000 ns met after routing | partition: setup WNS -3.7 ps (2 of 16,826 endpoints, sign-off); top routed and extracted (flow): -346.0 ps | run 5, runs/prs_engine/signoff.txt, runs/routing.rst |
-| Hold at SS and FF, 8 ps | met in both modes | partition: +0.9 ps worst (FF, `func`); top routed and extracted (flow): -276.0 ps at SS, -238.9 ps at FF | run 5 |
-| Scan shift 100 MHz | met in `shift` | partition: setup +3.64 ns, hold +0.9 ps at FF (sign-off) | run 5, runs/prs_engine/signoff.txt |
-| Header link 450 ps, vector link 500 ps | SDC budgets from the mean clock arrival | written; sign-off `sdc` and `constrained` pass at the partition | run 5 |
+| Core clock, `func`, SS 0.63 V 100 C, 5% OCV, 30 ps | 1.000 ns met after routing | partition: setup WNS -16.4 ps (5 of 16,826 endpoints, sign-off); top: -346 ps (sign-off, run 5) | run 6 partition, run 5 top; runs/prs_engine/signoff.txt, runs/omuran_prs/signoff.txt |
+| Hold at SS and FF, 8 ps | met in both modes | partition: -6.7 ps at FF on 19 endpoints, both modes (sign-off); top: -276 ps at SS, -239 ps at FF (sign-off, run 5) | run 6 partition, run 5 top |
+| Scan shift 100 MHz | met in `shift` | partition: setup met, hold -6.7 ps at FF (sign-off); all 4 chains shift in simulation on the routed netlist | run 6, tests/run_scan_shift.sh |
+| Header link 450 ps, vector link 500 ps | SDC budgets from the mean clock arrival | written; sign-off `sdc` and `constrained` pass at both levels | run 6 partition, run 5 top |
 | Throughput | 1,000 headers per 1,000 cycles | 1000 | top bench `test=workload` |
 | Latency, six-state header alone | at most 40 cycles | 37 on every partition | top bench `test=latency` |
-| Clock insertion | 350 ps in a partition | partition: mean register arrival 266 ps at SS, skew 98.7 ps, clock-pin slew 33.6 ps at TT (sign-off `clocks` figures); the largest arrival waits for flat timing | run 5 |
-| Clock insertion and skew of the pool | 600 ps, skew 100 ps | miss: largest arrival 829.5 ps, skew 248.1 ps at SS; inside each partition 287 ps (flat timing, top not yet extracted) | run 5, runs/omuran_prs/flat_timing.txt |
-| SLVT share | at most 28% of cells | partition 0.2% (86 of 55,452), top 0.5% (385 of 76,745, global route) | run 5, scripts/check_targets.tcl |
-| Partition utilization | 54% | 53.89% of the core less macros and halos, scan netlist | run 5, scripts/check_targets.tcl |
+| Clock insertion | 350 ps in a partition | partition: register sinks 265 to 309 ps at SS after balancing (placement parasitics); sign-off `clocks` passes | run 6, runs/prs_engine/route.txt |
+| Clock insertion and skew of the pool | 600 ps, skew 100 ps | run 5 (flat timing, extracted): largest arrival 935.3 ps, skew 370.4 ps at SS; run 6 top on placement parasitics: 661 to 706 ps | run 5, runs/omuran_prs/flat_timing.txt; run 6 |
+| SLVT share | at most 28% of cells | partition 0.2% (89 of 53,860), top 0.5% (run 5) | run 6 partition, scripts/check_targets.tcl |
+| Partition utilization | 54% | 53.89% of the core less macros and halos, scan netlist | run 6, scripts/check_targets.tcl |
 | Channels between partitions | at most 12 um | 10.368 um | run 5, scripts/check_targets.tcl |
-| Spine congestion | no overflow | none at global route; M2 38%, M4 33%, M6 25% used | run 5, runs/routing.rst |
-| Static IR drop | 0.6% in a partition, 1.4% at the top | partition: VDD 1.97%, VSS 1.19% (sign-off `ir`) | run 5, runs/prs_engine/ir_vdd.png |
-| Pre-route RC against OpenRCX | median within 10%, 90% of nets over 20 um within 20% | partition: median 0.997, 86.6% within 20% (miss) | run 5, scripts/rc_correlation.tcl |
-| Stage margins | post-CTS WNS less margin within 20 ps of routed | partition 7.8 ps, top -23.0 ps (both pass) | run 5, runs/stage_margins.rst |
-| Partition size | ceiling 52,000 cells | 43,865 synthesized (sign-off `size` passes); 55,452 routed with 8,595 hold buffers | run 5 |
-| Top size | ceiling 30,000 cells (synthesis up to 1.5 times) | 46,890 synthesized (sign-off `size` passes in CI's early run) | runs/omuran_prs/ |
+| Spine congestion | no overflow | none at global route; M2 39%, M4 33%, M6 25% used | run 6, runs/routing.rst |
+| Static IR drop | 0.6% in a partition, 1.4% at the top | partition: VDD 0.49%, VSS 0.43% (sign-off `ir` passes); top: VDD 4.44%, VSS 32.9% (run 5, a grid fault mended for run 6) | run 6 partition, run 5 top; runs/*/ir_*.png |
+| Pre-route RC against OpenRCX | median within 10%, 90% of nets over 20 um within 20% | partition: 86.1% within 20% (miss); top 68.0% (run 5) | run 6 partition, scripts/rc_correlation.tcl |
+| Stage margins | post-CTS WNS less margin within 20 ps of routed | partition 7.8 ps, top -23.0 ps (both pass, run 5) | run 5, runs/stage_margins.rst |
+| Partition size | ceiling 52,000 cells | 43,865 synthesized (sign-off `size` passes); 53,860 routed | run 6 |
+| Top size | ceiling 30,000 cells (synthesis up to 1.5 times) | 46,882 synthesized (sign-off `size` passes) | run 5 |
 | Outline | about 2:1 | 671.544 x 338.040 um (227,009 um2), 1.99 to 1 | RTL freeze |
 | Coverage | 90% lines and branches | top 99.8% and 99.1%, partition 99.6% and 98.6% | make check |
-| Mutants | 26 of 30, 14 of 20 | top 29 of 30 and 20 of 20, partition: sign-off `mutants` passes | make check, run 5 |
+| Mutants | 26 of 30, 14 of 20 | top and partition: sign-off `mutants` passes | run 5 top, run 6 partition |
+| Power | (estimate) | partition 51.0 mW, top 465.3 mW with the eight partitions | sign-off `power` |
 
-Closed: the specification and interface, the review table's findings that a bench run closes
-(doc/design_review.rst), the full RTL at both levels, the reference model, both benches with their
-function checks, the protocol models, the four-state reset check, constraints of both modes, placement
-of both levels at 1.0 GHz, and the partition's first pass to GDS and views. At the partition, sign-off's
-DRC, LVS (traced), gate-level bench, coverage, mutants, clocks, crossings, equivalence, routing and
-power pass. The project's own checks (scan shift through every chain, flat timing, RC correlation,
-utilization, channels, SLVT, stage margins) are written, run by `make own-checks`, and each was seen
-to fail on a broken input.
+Closed: the specification and interface, the review table's findings that a bench run closes and
+DR-14 (doc/design_review.rst), the full RTL at both levels, the reference model, both benches with
+their function checks, the protocol models, the four-state reset check, constraints of both modes,
+the partition's pass to GDS and views with its IR drop and slew within limits, and the top's first
+whole sign-off run. At the partition, sign-off's DRC, LVS (traced), gate-level bench, coverage,
+mutants, clocks, crossings, equivalence, routing, power, IR and slew pass. The project's own checks
+(scan shift through every chain, flat timing, RC correlation, utilization, channels, SLVT, stage
+margins) are written, run by `make own-checks`, and each was seen to fail on a broken input.
 
-Open: the partition's setup miss of 3.7 ps and 12 slew misses (for a routed ECO stage, not yet
-written), its IR drop, the RC correlation of long signal nets, the top's clock tree (latency and skew
-against the limits), the top's detailed routing and sign-off run, and flat timing on the extracted
-top (its first figures use the top's placement estimate). Scan chains are stitched by placement, and the worst hold endpoints after the partition's
-tree were scan inputs where a chain hop crosses clock leaves; 8,595 hold buffers went in, and
-reordering the chains by leaf after the tree, which should save most of them, is not done.
+Open: the partition's setup and hold misses (a routed ECO stage is not written yet); the top of run 6
+from routing on, with its sign-off run and flat timing; the pool's clock insertion against 600 ps
+(the partition's own tree takes about 300 ps of it, 70 ps of which is the tree builder's delay chain
+at its root); the top's IR drop on VDD and the 10 LVS shorts of run 5 between top scan nets and the
+partitions' pin margins (the partition's abstract now blocks that margin); the RC correlation of long
+signal nets; and chain reordering by clock leaf, which should remove most of the hold buffers on scan
+hops.
 
 ## Layout of the repository
 
