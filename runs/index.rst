@@ -34,7 +34,9 @@ Area is the die.
 - Report excerpts of run 6, partition (run 5's are in the history at commit 6485f87):
   ``prs_engine/signoff.txt`` (verdict and failing items), ``paths.txt`` (worst setup and hold paths),
   ``route.txt`` (stage timing, balancing, congestion, area, cells), ``final.png`` (routed layout),
-  ``ir_vdd.png`` and ``ir_vss.png`` (static drop maps), and ``signoff.csv`` (sign-off's recorded
-  figures).
+  ``ir_vdd.png`` and ``ir_vss.png`` (static drop maps), ``congestion.png`` (global-route use after
+  repair, ``scripts/congestion_map.py``: each layer scaled to the router's own report), and
+  ``signoff.csv`` (sign-off's recorded figures).
 - Report excerpts of run 5, top: ``omuran_prs/signoff.txt`` (the first whole sign-off run),
-  ``ir_vdd.png`` and ``ir_vss.png``, ``final.png``, ``route.txt``, ``flat_timing.txt``.
+  ``ir_vdd.png`` and ``ir_vss.png``, ``congestion.png`` (global route, ``scripts/congestion_map.py``),
+  ``final.png``, ``route.txt``, ``flat_timing.txt``.
