@@ -24,7 +24,9 @@ the partition is routed with no marker, extracted, streamed to GDS and has run t
 command: SIGNOFF FAIL with 24 checks passed; IR drop (VDD 0.49%, VSS 0.43%) and slew now pass, and
 setup (-16.4 ps on 5 endpoints) and hold at FF (-6.7 ps on 19) fail, for a routed ECO stage that is
 not written yet. The top of run 6 is placed and has its new clock tree (sinks within 661 to 706 ps at
-SS on placement parasitics, against 582 to 832 ps in run 5); its routing, GDS, sign-off and flat
+SS on placement parasitics, against 582 to 832 ps in run 5; setup +22.3 ps and hold +2.1 ps after
+the tree's repair), and is globally routed without overflow (setup -57.1 ps, hold -53.7 ps at FF on
+global-route parasitics, with no hold repair there); its detailed routing, GDS, sign-off and flat
 timing are the open steps of this run. The top of run 5 ran the whole `signoff` command:
 SIGNOFF FAIL with 21 checks passed (runs/omuran_prs/signoff.txt); each failing item is in
 `signoff/pending` with its cause and the change made for run 6.
