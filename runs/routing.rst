@@ -250,3 +250,15 @@ modes. Scan shift passes through all 4 chains on the routed netlist. RC correlat
 over 20 um within 20% (miss). The sign-off path (``prs_engine/paths.txt``) shows 70 ps of the tree
 builder's delay chain at the partition's root, which the partition keeps; removing it there as well
 would take that much off the pool's insertion.
+
+Routed ECO round, trial (``flow/lib/eco.tcl``, not yet a stage of make): on the partition's run 6
+database with its OpenRCX SPEF at SS and FF, ``repair_timing`` estimated setup at +9.6 ps after three
+Vt swaps and hold at +3.0 ps after 44 hold buffers. Routing only the 98 touched nets stopped on
+DRT-1231 (a pin of an untouched register without an access point), so the round now routes every
+signal net again on its guides; that trial was still running when this record was written.
+
+The top, run 6: the tree's repair left setup at +22.3 ps and hold at +2.1 ps (placement parasitics);
+global route has no overflow (M2 38.6%, M3 23.1%, M4 33.2%, M5 16.0%, M6 24.9%, M7 1.1%), with setup
+at -57.1 ps and hold at -53.7 ps at FF on global-route parasitics after repair_design and setup
+repair. Hold repair there ran 50 minutes without the incremental route and 14 with it, each time with
+no end in sight, and was stopped; the top now takes no hold buffers at global route.
