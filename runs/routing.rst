@@ -255,10 +255,35 @@ Routed ECO round, trial (``flow/lib/eco.tcl``, not yet a stage of make): on the 
 database with its OpenRCX SPEF at SS and FF, ``repair_timing`` estimated setup at +9.6 ps after three
 Vt swaps and hold at +3.0 ps after 44 hold buffers. Routing only the 98 touched nets stopped on
 DRT-1231 (a pin of an untouched register without an access point), so the round now routes every
-signal net again on its guides; that trial was still running when this record was written.
+signal net again on its guides: 53 minutes at 6 threads, 0 markers, and after OpenRCX the flow's
+report reads setup +18.3 ps and hold +10.5 ps at SS, hold +1.9 ps at FF (``func``) and +3.7 ps at FF
+(``shift``), against -16.4 and -6.7 ps before. The round is not yet a stage of make, and sign-off has
+not read its result.
 
 The top, run 6: the tree's repair left setup at +22.3 ps and hold at +2.1 ps (placement parasitics);
 global route has no overflow (M2 38.6%, M3 23.1%, M4 33.2%, M5 16.0%, M6 24.9%, M7 1.1%), with setup
 at -57.1 ps and hold at -53.7 ps at FF on global-route parasitics after repair_design and setup
 repair. Hold repair there ran 50 minutes without the incremental route and 14 with it, each time with
 no end in sight, and was stopped; the top now takes no hold buffers at global route.
+
+The top, run 6, routed: detailed routing ended with 0 markers (72 minutes); 69,249 cells (run 5:
+76,745), 1,160 of them balancing delay buffers. The flow's extraction reads setup -74.7 ps and hold
+-65.2 ps at SS, -75.1 ps at FF (``omuran_prs/route.txt``).
+
+Flat timing of run 6 (``omuran_prs/flat_timing.txt``), both levels routed and extracted, at SS:
+
+=================================  ===============  ===============  ========
+figure                             run 5            run 6            limit
+=================================  ===============  ===============  ========
+largest clock arrival              935.3 ps         827.1 ps         600 ps
+skew over all 78,669 sinks         370.4 ps         213.6 ps         100 ps
+inside each partition              288 to 291 ps    284 to 286 ps    350 ps
+partition clock pins               447 to 501 ps    409 to 457 ps    --
+setup, paths across partition edges  -76.8 ps       +36.9 ps         0
+hold, paths across partition edges   -24.5 ps       -90.2 ps         0
+=================================  ===============  ===============  ========
+
+The latest sinks are the reorder's registers behind its small clock gates; the earliest are the
+partitions' SRAMs (one stage early on purpose). The partitions' pins spread 48 ps between the west
+and east columns, where the balancing on placement parasitics had them equal. Hold is worse because
+the top took no hold buffers at global route.

@@ -23,24 +23,26 @@ Run 6 (flow of commit 02f3b79 and later) rebuilt both levels from synthesis with
 the partition is routed with no marker, extracted, streamed to GDS and has run the whole `signoff`
 command: SIGNOFF FAIL with 24 checks passed; IR drop (VDD 0.49%, VSS 0.43%) and slew now pass, and
 setup (-16.4 ps on 5 endpoints) and hold at FF (-6.7 ps on 19) fail, for a routed ECO stage that is
-not written yet. The top of run 6 is placed and has its new clock tree (sinks within 661 to 706 ps at
-SS on placement parasitics, against 582 to 832 ps in run 5; setup +22.3 ps and hold +2.1 ps after
-the tree's repair), and is globally routed without overflow (setup -57.1 ps, hold -53.7 ps at FF on
-global-route parasitics, with no hold repair there); its detailed routing, GDS, sign-off and flat
-timing are the open steps of this run. The top of run 5 ran the whole `signoff` command:
+not written yet. The top of run 6 has its new clock tree (sinks within 661 to 706 ps at SS on
+placement parasitics, against 582 to 832 ps in run 5), is routed with no marker left, extracted by
+the flow (setup -74.7 ps, hold -65.2 ps at SS, -75.1 ps at FF; no hold repair at global route) and
+streamed to GDS; flat timing of the pool reads a largest clock arrival of 827.1 ps and a skew of
+213.6 ps at SS (run 5: 935.3 and 370.4). Its whole sign-off run is open. A routed ECO round for
+the partition (flow/lib/eco.tcl, a trial not yet in make) brought its flow figures to setup
++18.3 ps and hold +1.9 ps at FF. The top of run 5 ran the whole `signoff` command:
 SIGNOFF FAIL with 21 checks passed (runs/omuran_prs/signoff.txt); each failing item is in
 `signoff/pending` with its cause and the change made for run 6.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, `func`, SS 0.63 V 100 C, 5% OCV, 30 ps | 1.000 ns met after routing | partition: setup WNS -16.4 ps (5 of 16,826 endpoints, sign-off); top: -346 ps (sign-off, run 5) | run 6 partition, run 5 top; runs/prs_engine/signoff.txt, runs/omuran_prs/signoff.txt |
-| Hold at SS and FF, 8 ps | met in both modes | partition: -6.7 ps at FF on 19 endpoints, both modes (sign-off); top: -276 ps at SS, -239 ps at FF (sign-off, run 5) | run 6 partition, run 5 top |
+| Core clock, `func`, SS 0.63 V 100 C, 5% OCV, 30 ps | 1.000 ns met after routing | partition: setup WNS -16.4 ps (5 of 16,826 endpoints, sign-off); top: -74.7 ps (flat timing, run 6), -346 ps (sign-off, run 5) | run 6 partition, runs 5 and 6 top; runs/prs_engine/signoff.txt, runs/omuran_prs/ |
+| Hold at SS and FF, 8 ps | met in both modes | partition: -6.7 ps at FF on 19 endpoints, both modes (sign-off); top: -90.2 ps at SS, -80.5 ps at FF (flat timing, run 6), -276 ps at SS (sign-off, run 5) | run 6 partition, runs 5 and 6 top |
 | Scan shift 100 MHz | met in `shift` | partition: setup met, hold -6.7 ps at FF (sign-off); all 4 chains shift in simulation on the routed netlist | run 6, tests/run_scan_shift.sh |
 | Header link 450 ps, vector link 500 ps | SDC budgets from the mean clock arrival | written; sign-off `sdc` and `constrained` pass at both levels | run 6 partition, run 5 top |
 | Throughput | 1,000 headers per 1,000 cycles | 1000 | top bench `test=workload` |
 | Latency, six-state header alone | at most 40 cycles | 37 on every partition | top bench `test=latency` |
 | Clock insertion | 350 ps in a partition | partition: register sinks 265 to 309 ps at SS after balancing (placement parasitics); sign-off `clocks` passes | run 6, runs/prs_engine/route.txt |
-| Clock insertion and skew of the pool | 600 ps, skew 100 ps | run 5 (flat timing, extracted): largest arrival 935.3 ps, skew 370.4 ps at SS; run 6 top on placement parasitics: 661 to 706 ps | run 5, runs/omuran_prs/flat_timing.txt; run 6 |
+| Clock insertion and skew of the pool | 600 ps, skew 100 ps | miss: largest arrival 827.1 ps, skew 213.6 ps at SS; inside each partition 284 to 286 ps (flat timing, both levels extracted; run 5: 935.3 and 370.4) | run 6, runs/omuran_prs/flat_timing.txt |
 | SLVT share | at most 28% of cells | partition 0.2% (89 of 53,860), top 0.5% (run 5) | run 6 partition, scripts/check_targets.tcl |
 | Partition utilization | 54% | 53.89% of the core less macros and halos, scan netlist | run 6, scripts/check_targets.tcl |
 | Channels between partitions | at most 12 um | 10.368 um | run 5, scripts/check_targets.tcl |
@@ -64,8 +66,8 @@ mutants, clocks, crossings, equivalence, routing, power, IR and slew pass. The p
 (scan shift through every chain, flat timing, RC correlation, utilization, channels, SLVT, stage
 margins) are written, run by `make own-checks`, and each was seen to fail on a broken input.
 
-Open: the partition's setup and hold misses (a routed ECO stage is not written yet); the top of run 6
-from routing on, with its sign-off run and flat timing; the pool's clock insertion against 600 ps
+Open: the partition's setup and hold misses (the routed ECO round is a trial, not yet a stage of make
+or read by sign-off); the top of run 6's whole sign-off run and its hold repair after routing; the pool's clock insertion against 600 ps
 (the partition's own tree takes about 300 ps of it, 70 ps of which is the tree builder's delay chain
 at its root); the top's IR drop on VDD and the 10 LVS shorts of run 5 between top scan nets and the
 partitions' pin margins (the partition's abstract now blocks that margin); the RC correlation of long
