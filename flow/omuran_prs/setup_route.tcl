@@ -12,7 +12,7 @@ set grt_repair 1
 # Incremental global route during the repair
 set grt_incremental 1
 # No hold buffers at global route (a budget of 0 stops that repair at once):
-# on global-route parasitics the top's hold repair ran past 20 minutes with or
-# without the incremental route (run 6, stopped both times). Hold is repaired
+# on global-route parasitics the top's hold repair ran 50 minutes without the
+# incremental route and 14 with it, with no end in sight (run 6, stopped). Hold is repaired
 # after the tree; what the route adds is left for a routed ECO.
 set hold_buffer_percent 0
