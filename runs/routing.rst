@@ -287,3 +287,11 @@ The latest sinks are the reorder's registers behind its small clock gates; the e
 partitions' SRAMs (one stage early on purpose). The partitions' pins spread 48 ps between the west
 and east columns, where the balancing on placement parasitics had them equal. Hold is worse because
 the top took no hold buffers at global route.
+
+The top, run 6, in part through sign-off (``omuran_prs/signoff_run6.txt``, ``--only`` crossings, lvs,
+ir, slack, clocks and electrical): LVS now finds no short (run 5: 10, mended by the partition's
+abstract) and crossings pass; the failures there are only run 5's pending rows that nothing fails
+under any more. Setup misses by 74.7 ps on 121 endpoints (run 5: 346 ps on 537), hold by 85.8 ps at
+SS and 77.8 ps at FF on 2,101 endpoints (run 5: 276 and 239 ps on 7,151). 601 pins break the slew
+limit, up to 1.35 ns: one TIELOx1 drives 452 inputs in ``u_column0``, the return chain's far-end
+constant, which the hierarchy keeps; the flow does not split tie fanout yet.
