@@ -27,7 +27,9 @@ not written yet. The top of run 6 has its new clock tree (sinks within 661 to 70
 placement parasitics, against 582 to 832 ps in run 5), is routed with no marker left, extracted by
 the flow (setup -74.7 ps, hold -65.2 ps at SS, -75.1 ps at FF; no hold repair at global route) and
 streamed to GDS; flat timing of the pool reads a largest clock arrival of 827.1 ps and a skew of
-213.6 ps at SS (run 5: 935.3 and 370.4). Its whole sign-off run is open. A routed ECO round for
+213.6 ps at SS (run 5: 935.3 and 370.4). Part of its sign-off run (runs/omuran_prs/signoff_run6.txt)
+finds no LVS short any more (run 5: 10) and passes crossings; setup misses by 74.7 ps and hold by
+85.8 ps. Its whole sign-off run is open. A routed ECO round for
 the partition (flow/lib/eco.tcl, a trial not yet in make) brought its flow figures to setup
 +18.3 ps and hold +1.9 ps at FF. The top of run 5 ran the whole `signoff` command:
 SIGNOFF FAIL with 21 checks passed (runs/omuran_prs/signoff.txt); each failing item is in
@@ -68,9 +70,9 @@ margins) are written, run by `make own-checks`, and each was seen to fail on a b
 
 Open: the partition's setup and hold misses (the routed ECO round is a trial, not yet a stage of make
 or read by sign-off); the top of run 6's whole sign-off run and its hold repair after routing; the pool's clock insertion against 600 ps
-(the partition's own tree takes about 300 ps of it, 70 ps of which is the tree builder's delay chain
-at its root); the top's IR drop on VDD and the 10 LVS shorts of run 5 between top scan nets and the
-partitions' pin margins (the partition's abstract now blocks that margin); the RC correlation of long
+(the partition's own tree takes about 285 ps of it, 70 ps of which is the tree builder's delay chain
+at its root); the top's IR drop on VDD; the top's slew misses (one tie cell drives 452 inputs in
+`u_column0`); the RC correlation of long
 signal nets; and chain reordering by clock leaf, which should remove most of the hold buffers on scan
 hops.
 
