@@ -297,4 +297,4 @@ limit, up to 1.35 ns: one TIELOx1 drives 452 inputs in ``u_column0``, the return
 constant, which the hierarchy keeps; the flow does not split tie fanout yet.
 The clocks check of that run: port skew 55.2 ps at SS against 50 on 163 of 2,658 port registers
 (run 5: 86.4 ps on 244), clock-pin slew 71.2 ps at TT against 60 at 64 registers behind the reorder's
-small gates (run 5: 189 ps at 576). IR: VDD 4.43% (run 5: 4.44%); VSS was still running.
+small gates (run 5: 189 ps at 576). IR: VDD 4.43% (run 5: 4.44%), VSS 4.97% (run 5: 32.9%).
