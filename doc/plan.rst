@@ -411,6 +411,16 @@ Changes since the freeze, each with its reason:
   the reset chain (synchronizer, distribution, destination and partition registers) had acted.
   Synthesis drops the flag, but ABC maps the partition differently with it in the source, so both
   levels were rebuilt from synthesis (run 6).
+- ``eng_barrel``, ``eng_landing``, ``eng_rotator``: the S1 window selects (rotate amount, landing
+  entry and upper half) are registered in eight copies, one for each 32-bit slice of the window.
+  Reason: the partition's worst setup path in run 6 (-16.4 ps at SS) ran from ``s1_rotate[5]``
+  through four buffers, about 300 ps, that fanned one register out to some 1,500 select inputs of
+  the landing words and the rotator. The copies add 48 registers; the die keeps its frozen size
+  and the scan netlist now fills 54.6% of the free core.
+- ``prs_spine_col``: column 0 starts the return chain and no longer reads its chain inputs.
+  Reason: in run 6 the top's constant chain input reached 452 OR gates of ``u_column0`` through
+  the kept hierarchy, driven by one tie cell, which broke the slew limit on 601 pins. Those gates
+  are now two-input; the tie that remains drives 17 inputs.
 
 The outline follows from the measured partition: 144.72 x 127.44 um at 54% utilization of its scan
 netlist, eight of them in two rows of four with 10.368 um channels, a 30.24 um head, a 30.24 um tail and

@@ -44,8 +44,8 @@ module eng_barrel
   output logic                binding,
   output logic                s0_entry,
   output logic                store_second,
-  output logic                window_entry,
-  output logic                window_upper,
+  output logic [SELECT_COPIES-1:0] window_entry,
+  output logic [SELECT_COPIES-1:0] window_upper,
   output logic                landing_release,
   output logic                landing_release_entry,
 
@@ -57,7 +57,7 @@ module eng_barrel
 
   // Window and transition entry (S1)
   output logic                s1_from_landing,
-  output logic [5:0]          s1_rotate,
+  output logic [SELECT_COPIES-1:0][5:0] s1_rotate,
   output logic [5:0]          s1_valid_bytes,
   output logic [1:0]          s1_bank,
 
@@ -125,6 +125,9 @@ module eng_barrel
 
   // S1, S2, S3 and X2
   logic                s1_step;
+  (* keep *) logic [SELECT_COPIES-1:0] entry_copies;
+  (* keep *) logic [SELECT_COPIES-1:0] upper_copies;
+  (* keep *) logic [SELECT_COPIES-1:0][5:0] rotate_copies;
   logic                s2_step;
   logic                s2_ok;
   logic [15:0]         s2_length;
@@ -250,21 +253,25 @@ module eng_barrel
       s1_step <= 1'b0;
       s1_bank <= '0;
       s1_from_landing <= 1'b0;
-      window_entry <= 1'b0;
-      s1_rotate <= '0;
+      entry_copies <= '0;
+      upper_copies <= '0;
+      rotate_copies <= '0;
       s1_valid_bytes <= '0;
     end else begin
       s1_step <= tr_grant;
       s1_bank <= tr_bank;
       s1_from_landing <= s0_held;
-      window_entry <= s0_entry;
-      s1_rotate <= s0_offset[5:0];
+      entry_copies <= {SELECT_COPIES{s0_entry}};
+      upper_copies <= {SELECT_COPIES{s0_offset[5]}};
+      rotate_copies <= {SELECT_COPIES{s0_offset[5:0]}};
       s1_valid_bytes <= s0_valid_bytes;
     end
   end
 
   // Landing words: the offset is below 64 while the entry is held
-  assign window_upper = s1_rotate[5];
+  assign window_entry = entry_copies;
+  assign window_upper = upper_copies;
+  assign s1_rotate = rotate_copies;
 
   // S2 controls
   always_ff @(posedge clk) begin

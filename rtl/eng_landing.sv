@@ -35,8 +35,8 @@ module eng_landing
   output logic [BEAT_W-1:0]   store_odd,
 
   // Window words (S1)
-  input  logic                window_entry,
-  input  logic                window_upper,
+  input  logic [SELECT_COPIES-1:0] window_entry,
+  input  logic [SELECT_COPIES-1:0] window_upper,
   output logic [BEAT_W-1:0]   window_even,
   output logic [BEAT_W-1:0]   window_odd,
 
@@ -212,16 +212,23 @@ module eng_landing
     end
   end
 
-  // Window words: the offset is below 64 while the entry is held
+  // Window words: the offset is below 64 while the entry is held. Each 32-bit
+  // slice takes its own copy of the selects.
+  localparam int SLICE_W = BEAT_W / SELECT_COPIES;
+
   always_comb begin
     window_even = '0;
     window_odd = '0;
-    for (int e = 0; e < LANDING_ENTRIES; e++) begin
-      logic chosen;
-      chosen = window_entry == e[0];
-      window_even |= (chosen && !window_upper) ? beat[e][0] : '0;
-      window_even |= (chosen && window_upper) ? beat[e][2] : '0;
-      window_odd |= chosen ? beat[e][1] : '0;
+    for (int c = 0; c < SELECT_COPIES; c++) begin
+      for (int e = 0; e < LANDING_ENTRIES; e++) begin
+        logic chosen;
+        chosen = window_entry[c] == e[0];
+        window_even[SLICE_W * c +: SLICE_W] |= (chosen && !window_upper[c])
+                                               ? beat[e][0][SLICE_W * c +: SLICE_W] : '0;
+        window_even[SLICE_W * c +: SLICE_W] |= (chosen && window_upper[c])
+                                               ? beat[e][2][SLICE_W * c +: SLICE_W] : '0;
+        window_odd[SLICE_W * c +: SLICE_W] |= chosen ? beat[e][1][SLICE_W * c +: SLICE_W] : '0;
+      end
     end
   end
 

@@ -31,6 +31,10 @@ package eng_pkg;
   parameter int CFG_AGE_LIMIT = 8;
   parameter int HEADER_BYTES = 128;
 
+  // Copies of the S1 window selects, one per 32-bit slice of a word; one
+  // register drove 1,500 select inputs over 300 ps of buffers (run 6 setup report)
+  parameter int SELECT_COPIES = 8;
+
   // Fields from the second entry
   parameter int SECOND_FIELDS = (EXTRACTS > 4) ? EXTRACTS - 4 : 0;
 

@@ -3,7 +3,8 @@
 // The source is the header store or, while the thread holds its landing entry, the landing
 // buffer; {odd, even} rotated by offset[5:0] puts the word at the offset in the low half.
 // The rotator is three stages of one-hot 4:1 selects (16, 4 and 1 bytes apart) whose
-// selects come from registers, so only the data path follows the SRAM output.
+// selects come from registers, so only the data path follows the SRAM output. Each
+// eighth of a stage decodes its own copy of the rotate amount.
 module eng_rotator
   import eng_pkg::*;
 (
@@ -18,7 +19,7 @@ module eng_rotator
 
   // S1 controls
   input  logic                from_landing,
-  input  logic [5:0]          rotate,
+  input  logic [SELECT_COPIES-1:0][5:0] rotate,
   input  logic [5:0]          valid_bytes,
 
   // Windows of S2 and S3
@@ -31,9 +32,9 @@ module eng_rotator
 
   logic [2*BEAT_W-1:0] store_source;
   logic [2*BEAT_W-1:0] landing_source;
-  logic [3:0]          select_a;
-  logic [3:0]          select_b;
-  logic [3:0]          select_c;
+  logic [SELECT_COPIES-1:0][3:0] select_a;
+  logic [SELECT_COPIES-1:0][3:0] select_b;
+  logic [SELECT_COPIES-1:0][3:0] select_c;
   logic [8*A_BYTES-1:0] stage_a;
   logic [8*B_BYTES-1:0] stage_b;
   logic [WINDOW_W-1:0] window;
@@ -41,12 +42,14 @@ module eng_rotator
   assign store_source = {store_odd, store_even};
   assign landing_source = {landing_odd, landing_even};
 
-  // One-hot selects
+  // One-hot selects, one set per copy
   always_comb begin
-    for (int q = 0; q < 4; q++) begin
-      select_a[q] = rotate[5:4] == 2'(q);
-      select_b[q] = rotate[3:2] == 2'(q);
-      select_c[q] = rotate[1:0] == 2'(q);
+    for (int c = 0; c < SELECT_COPIES; c++) begin
+      for (int q = 0; q < 4; q++) begin
+        select_a[c][q] = rotate[c][5:4] == 2'(q);
+        select_b[c][q] = rotate[c][3:2] == 2'(q);
+        select_c[c][q] = rotate[c][1:0] == 2'(q);
+      end
     end
   end
 
@@ -54,10 +57,12 @@ module eng_rotator
   always_comb begin
     stage_a = '0;
     for (int i = 0; i < A_BYTES; i++) begin
+      int c;
+      c = i * SELECT_COPIES / A_BYTES;
       for (int q = 0; q < 4; q++) begin
-        stage_a[8 * i +: 8] |= (select_a[q] && !from_landing)
+        stage_a[8 * i +: 8] |= (select_a[c][q] && !from_landing)
                                ? store_source[8 * ((i + 16 * q) % 64) +: 8] : 8'h00;
-        stage_a[8 * i +: 8] |= (select_a[q] && from_landing)
+        stage_a[8 * i +: 8] |= (select_a[c][q] && from_landing)
                                ? landing_source[8 * ((i + 16 * q) % 64) +: 8] : 8'h00;
       end
     end
@@ -67,8 +72,10 @@ module eng_rotator
   always_comb begin
     stage_b = '0;
     for (int i = 0; i < B_BYTES; i++) begin
+      int c;
+      c = i * SELECT_COPIES / B_BYTES;
       for (int q = 0; q < 4; q++) begin
-        stage_b[8 * i +: 8] |= select_b[q] ? stage_a[8 * (i + 4 * q) +: 8] : 8'h00;
+        stage_b[8 * i +: 8] |= select_b[c][q] ? stage_a[8 * (i + 4 * q) +: 8] : 8'h00;
       end
     end
   end
@@ -78,9 +85,11 @@ module eng_rotator
     window = '0;
     for (int i = 0; i < WINDOW_BYTES; i++) begin
       logic valid;
+      int c;
       valid = 6'(i) < valid_bytes && !reset;
+      c = i * SELECT_COPIES / WINDOW_BYTES;
       for (int q = 0; q < 4; q++) begin
-        window[8 * i +: 8] |= (select_c[q] && valid) ? stage_b[8 * (i + q) +: 8] : 8'h00;
+        window[8 * i +: 8] |= (select_c[c][q] && valid) ? stage_b[8 * (i + q) +: 8] : 8'h00;
       end
     end
   end

@@ -93,8 +93,8 @@ module prs_engine
   logic                binding;
   logic                s0_entry;
   logic                store_second;
-  logic                window_entry;
-  logic                window_upper;
+  logic [SELECT_COPIES-1:0] window_entry;
+  logic [SELECT_COPIES-1:0] window_upper;
   logic                landing_release;
   logic                landing_release_entry;
   logic [BEAT_W-1:0]   landing_store_even;
@@ -112,7 +112,7 @@ module prs_engine
 
   // Window
   logic                s1_from_landing;
-  logic [5:0]          s1_rotate;
+  logic [SELECT_COPIES-1:0][5:0] s1_rotate;
   logic [5:0]          s1_valid_bytes;
   logic [1:0]          s1_bank;
   logic [WINDOW_W-1:0] window_s2;

@@ -82,6 +82,7 @@ module prs_spine_col
   localparam int SOUTH = COLUMN + NUM_COL;
   localparam bit REL_EXTRA = COLUMN >= 2;
   localparam bit CHAIN_REGISTER = (COLUMN % 2) == 1;
+  localparam bit CHAIN_FIRST = COLUMN == 0;
 
   logic              local_rst_n;
   logic [BEATS-1:0]  north_select;
@@ -194,11 +195,20 @@ module prs_spine_col
     assign eng_rel_tag = stage_tag;
   end
 
-  // Return chain merge: idle partitions drive zero
-  assign merge_valid = chain_in_valid | north_rv_valid | south_rv_valid;
-  assign merge_data = chain_in_data | north_rv_data | south_rv_data;
-  assign merge_meta = chain_in_meta | north_rv_meta | south_rv_meta;
-  assign merge_kind = chain_in_kind | north_rv_kind | south_rv_kind;
+  // Return chain merge: idle partitions drive zero. Column 0 starts the chain and
+  // leaves its chain inputs unread, so that the kept hierarchy builds no gates on a
+  // constant (run 6 had one tie cell driving 452 inputs there).
+  if (CHAIN_FIRST) begin : g_chain_start
+    assign merge_valid = north_rv_valid | south_rv_valid;
+    assign merge_data = north_rv_data | south_rv_data;
+    assign merge_meta = north_rv_meta | south_rv_meta;
+    assign merge_kind = north_rv_kind | south_rv_kind;
+  end else begin : g_chain_merge
+    assign merge_valid = chain_in_valid | north_rv_valid | south_rv_valid;
+    assign merge_data = chain_in_data | north_rv_data | south_rv_data;
+    assign merge_meta = chain_in_meta | north_rv_meta | south_rv_meta;
+    assign merge_kind = chain_in_kind | north_rv_kind | south_rv_kind;
+  end
 
   // Chain register in columns 1 and 3
   if (CHAIN_REGISTER) begin : g_chain_register

@@ -47,3 +47,9 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_hdr_per_kcycle"
 min = 1000
+
+# Outline fixed at RTL freeze: 671.544 x 338.040 um, about 2:1, from the partition's
+# measured size at 54% utilization and the plan's head, spine, tail and channels.
+[[goal]]
+figure = "die_area_um2"
+max = 227009

@@ -41,5 +41,11 @@ set die_h [expr {max(round(($core_h + 2 * $core_margin) / 2.16),
 set core_w [expr {$core_area / ($die_h - 2 * $core_margin)}]
 set die_w [expr {max(round(($core_w + 2 * $core_margin) / 0.432),
   ceil(($core_w_min + 2 * $core_margin) / 0.432 - 1e-6)) * 0.432}]
-puts [format "prs_engine: cell area %.1f um2, macros %.1f um2, die %.3f x %.3f um" \
+puts [format "prs_engine: cell area %.1f um2, macros %.1f um2, die by the sizing rule %.3f x %.3f um" \
   $cell_area $macro_area $die_w $die_h]
+
+# The outline was fixed at RTL freeze from the rule above, so the die keeps
+# that size; RTL changes since then move the utilization instead, which the
+# floorplan check holds within a point of 54%.
+set die_w 144.720
+set die_h 127.440
