@@ -137,3 +137,172 @@ risk), low (cost or margin).
      - closed: run 5's sign-off counts each partition with the 51.01 mW of its own power run, SRAM
        estimates included; the top's total of 465.27 mW is the eight partitions' 408.08 mW and the
        top's own 57.19 mW, and its IR run loads the grid with it (runs/omuran_prs/signoff.txt).
+   * - DR-15
+     - Pool clock over budget in run 6: largest arrival 827.1 ps and skew 213.6 ps at SS against 600
+       and 100. The west-edge trunk takes 409 to 457 ps to the partition pins, 95 ps of it a delay
+       chain that waits for the top's late registers; the partition root spends about 70 ps in three
+       delay buffers; the top's small reorder gates sit three stages above a leaf, with their enables
+       75 ps short and 71 ps of clock slew at their registers.
+     - high
+     - One clock budget for both levels, written in the specification before the run (Clocking and
+       budgets); port on the die's centre line; trunk buffers driving four parts each; delay only
+       where a measured figure asks for it.
+     - flat timing of both routed levels: insertion at most 600 ps and skew at most 100 ps at SS and
+       FF, each partition at most 350 ps inside; sign-off ``clocks`` at both levels
+     - open
+   * - DR-16
+     - Top hold does not close: hold repair at global route ran 50 and then 14 minutes without
+       ending and was stopped, so no hold buffer went in; 2,101 endpoints miss at FF, worst -77.8 ps
+       (``u_eng6/cmp_vec_tag[4]`` into ``u_reorder/cmp_vec_tag_q[40]_reg``). The cause is the skew of
+       DR-15.
+     - high
+     - Skew first (DR-15); hold repair after the tree and at global route bounded in buffers, and
+       a routed ECO stage for what is left.
+     - sign-off hold at SS, TT and FF in both modes; hold buffers by endpoint class in runs/
+     - open
+   * - DR-17
+     - Top IR drop 4.43% on VDD and 4.97% on VSS against 1.4% (run 6): each partition's current
+       enters the top grid at a single node at its centre, 31 mV deep.
+     - high
+     - Find where the analysis attaches a block's current; mend the grid or abstract where they are
+       at fault, or else stand in with an own analysis that spreads the current over the block's
+       supply pins.
+     - top ``ir`` at most 1.4% per rail, or the own figure at most 1.4% with the tool's fault listed
+     - open
+   * - DR-18
+     - One tie cell drove 452 inputs in ``u_column0`` (601 pins over the slew limit, run 6): the
+       return chain's constant west end passed into the column through the kept hierarchy.
+     - medium
+     - Column 0 leaves its chain inputs unread (RTL, listed under the freeze's changes).
+     - top sign-off ``electrical``
+     - open
+   * - DR-19
+     - The partition took 8,595 hold buffers at its tree stage (16% of its cells), most on scan hops
+       between leaves and on SRAM inputs; the top 9,059 in run 5.
+     - medium
+     - Chains re-stitched by clock leaf after the tree at both levels, lengths kept; scan shift
+       simulated again on the final netlist.
+     - hold buffers by class before and after, in runs/
+     - open
+   * - DR-20
+     - The routed ECO was a trial outside make; the partition's last setup miss (-16.4 ps, run 6)
+       spends about 300 ps in four buffers fanning the rotate amount out to the rotator and landing
+       words.
+     - medium
+     - Routed ECO as a stage of make at both levels; the S1 selects in eight copies (RTL, listed
+       under the freeze's changes).
+     - partition sign-off ``slack`` in both modes and all corners
+     - open
+   * - DR-21
+     - Pre-route RC misses: 86.1% of the partition's nets over 20 um within 20% and 68.0% of the
+       top's, against 90%; one wire RC stands for every signal layer.
+     - medium
+     - Per-layer resistance and capacitance fitted to OpenRCX on the routed database; the estimate
+       that the repairs before detailed routing rely on (global-route parasitics) is the one
+       correlated.
+     - RC correlation on the final databases of both levels: median within 10%, 90% within 20%
+     - open
+   * - DR-22
+     - The margin table holds one stage, measured on a top 350 ps off timing.
+     - medium
+     - A margin for each stage that repairs timing (placement, tree, global route), measured per
+       endpoint, held against the routed, extracted result of both levels.
+     - the table on the final run; post-tree WNS less its margin at most 20 ps more optimistic than
+       routed WNS at both levels
+     - open
+
+Review of the clock budget
+--------------------------
+
+The clock budget and tree plan of run 7 (specification, Clocking and budgets) was reviewed before
+the run against the requirements and the specification alone. Its findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 29 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Change
+     - State
+   * - CR-1
+     - Partition sinks span 85 ps (SRAM 225 to register 310); with run 6's 48 ps spread of the pins
+       the pool's skew is 133 ps.
+     - high
+     - Pin spread budgeted at 15 ps; partition registers 245 to 290 ps.
+     - plan changed; closed by flat timing of run 7
+   * - CR-2
+     - The SRAM window lets an SRAM clock 50 ps after the register that drives its inputs, or 85 ps
+       early, which the arbitration path to the SRAM pins does not budget.
+     - medium
+     - SRAM clock stated as its nearest leaf less one stage, checked per SRAM after the tree.
+     - plan changed; the check is open
+   * - CR-3
+     - From the new port the farthest partition pin is 443 um away, not 270: about 228 ps at SS,
+       over the 200 ps first written.
+     - high
+     - Budget re-derived from 443 um: pins 215 to 230 ps.
+     - plan changed; closed by flat timing of run 7
+   * - CR-4
+     - With 30 to 60 ps of routed growth inside a partition, registers at 310 ps reach 370 ps, over
+       350.
+     - medium
+     - Partition registers end at 290 ps.
+     - plan changed; closed by flat timing of run 7
+   * - CR-5
+     - About 70% of a partition's registers sit behind 16 large gates (thread, landing beat and
+       egress slot) with subtrees of their own; a gate pin at leaf level puts its registers two
+       stages later, at about 380 ps. The specification's gate list leaves out the landing and top
+       gates.
+     - high
+     - Not changed in run 7: the builder balances the gated and ungated registers (265 to 309 ps in
+       run 6) by the delay chain at the partition's root. Cloning the large gates into leaf-sized
+       gates is the fix that would remove that chain.
+     - open
+   * - CR-6
+     - FF row: 140 + 215 = 355, over the FF window's end of 350.
+     - low
+     - FF figures derived as SS times 0.69 throughout.
+     - plan changed
+   * - CR-7
+     - The partition's port budgets give no clock reference; with a propagated tree an output
+       register at 310 ps leaves 60 ps to the pin.
+     - medium
+     - Both levels count port budgets from the mean clock arrival at the registers (already so in
+       the constraints); the text now says so.
+     - plan changed
+   * - CR-8
+     - Eight partition pins among 14,661 sinks never move the balancing quantile, so the top's
+       registers would not wait for the partitions.
+     - medium
+     - The balancing target is at least the latest partition sink (clock_balance.tcl).
+     - flow changed; closed by flat timing of run 7
+   * - CR-9
+     - No published latency for the neighbours to balance to.
+     - medium
+     - The routed mean clock arrival at SS and FF goes into the integration notes.
+     - open until the final run
+   * - CR-10
+     - The 128 um from the port to the root buffer has no repeater, and the channel may hold no
+       top logic.
+     - low
+     - That wire is declared part of the chip's clock net, driven at the port constraints' slew.
+     - plan changed
+   * - CR-11
+     - Header inputs at FF: capture registers up to 65 ps after the mean need that much hold delay
+       on about 1,090 bits.
+     - low
+     - None yet: hold repair adds the delay, counted in the hold buffers by class.
+     - open
+   * - CR-12
+     - Partition ports have no minimum-delay budget; a spine register feeding a partition input
+       needs 73 ps of delay at FF with 65 ps of skew.
+     - low
+     - None yet: flat timing checks hold across the boundary.
+     - open
+   * - CR-13
+     - No shift-mode delays on ``scan_in``, ``scan_out`` and ``scan_en``.
+     - low
+     - None yet.
+     - open

@@ -359,15 +359,56 @@ setup and 8 ps hold. Insertion at most 350 ps inside a partition and 600 ps from
 skew at most 100 ps over all sinks of the pool. The top's tree balances its registers to the partitions'
 pin latency plus their internal insertion.
 
-How the trees are built (run 6 on): in the partition the tree builder makes the register tree, with the
-SRAMs' clock pins hung one stage above the nearest register leaf. At the top the builder's leaf buffers
-stay with their registers and the rest of its tree goes: the leaves are grouped into taps of 50 um
-squares, the small clock gates (at most 16 registers) are sized up under buffers of their own, and
-repeated H-trees run from a root buffer at ``clk`` to the partitions' clock pins and, from the same hub,
-to the taps and the large gates. At both levels every subtree whose latest sink is earlier than the
-99.5% quantile of the sinks' arrivals at SS then gets a delay chain ahead of it, as high in the tree as
-the subtree allows; a partition counts as sinks at its pin's arrival plus its view's latest clock tree
-path.
+The clock budget below splits the 600 ps and the 100 ps between the levels. Latency is counted from
+``clk`` at the top port, with the driving cell of the port constraints, to the clock pin of each
+sink. Every figure is at the slow corner (SS) first and the fast corner (FF) second, and the limit
+column is the specification's.
+
+=======================================  ===============  ===============  ==================
+Segment                                  SS budget (ps)   FF budget (ps)   Run 6 (SS / FF)
+=======================================  ===============  ===============  ==================
+port to a partition's ``clk`` pin        215 to 230       148 to 160       409-457 / 281-318
+partition pin to its registers           245 to 290       170 to 200       265-309 (tree stage)
+partition SRAM clock pin                 leaf - 35 or so  leaf - 25        about 230
+port to the top's registers              420 to 520       290 to 360       525-706 (tree stage)
+any sink of the pool                     420 to 520       290 to 360       limit 600, skew 100
+=======================================  ===============  ===============  ==================
+
+The eight partition pins may spread by 15 ps at most, because a partition's own sinks already span
+up to 80 ps (its SRAMs one stage early, its registers 245 to 290 ps behind the pin). The window of
+the last row is 100 ps wide and ends 80 ps below the insertion limit, since the routed tree came out
+30 to 60 ps later than the tree stage's estimate in runs 5 and 6; inside a partition the same
+growth keeps the latest register under the 350 ps of the specification. The FF figures are the SS
+figures times 0.69, the ratio that run 6 measured. The top's own registers are the ones that wait:
+the balancing target is never below the latest partition sink, so the top's register trunk gets a
+delay chain when its registers come in early, and nothing else does.
+
+The port budgets of both levels count from the mean clock arrival at the registers. The routed
+figures of that mean at SS and FF, which the neighbours balance to, are given in the integration
+notes.
+
+The port sits on the north edge over the channel between the second and third columns, so that the
+trunk starts on the die's vertical centre line. From the west edge (run 6) the trunk to the far
+column alone took 314 ps before any balancing, and every other sink then waited for it. From the
+centre the farthest partition pin is about 443 um of wire away (128 um down the channel, 41 um to
+the hub, 274 um to the pin), against about 610 um before. The 128 um from the pin to the root
+buffer has no repeater, since the channel holds no top logic: that wire belongs to the chip's
+clock net, and chip integration drives it with at most the slew of the port constraints' driving
+cell.
+
+How the trees are built (run 7 on): in the partition the tree builder makes the register tree, with
+the SRAMs' clock pins hung one stage above the nearest register leaf, and its large clock gates on
+the builder's macro tree. At the top the builder's leaf buffers stay with their registers and the
+rest of its tree goes. A root buffer in the spine below the port feeds a hub at the centre of the
+partitions' pins. From the hub one H-tree reaches the eight pins and another the top's taps (the
+leaf buffers grouped by 50 um squares), its small clock gates (at most 16 registers, sized up and
+grouped under buffers of their own at leaf level) and its large gates. Each trunk buffer drives up
+to four parts, which halves the depth of the binary tree of run 6, and every branch longer than
+90 um has a repeater. The trunk buffers are BUFx16f and the clock nets route on M4 to M7 at the
+top (M4 to M6 in a partition). After the tree, every subtree whose latest sink is earlier than the
+99.5% quantile of all sinks at SS gets a delay chain, as high in the tree as the subtree allows; a
+partition counts as sinks at its pin's arrival plus its view's latest clock tree path. With the
+budget above the only subtree that should wait is the top's register trunk, for the partitions.
 
 Port budgets of the top (from the mean clock arrival at the registers): header link 450 ps input and
 output delay, vector link 500 ps, minimum 0. Every functional top port is registered next to its pin; the partitions' scan pins pass
