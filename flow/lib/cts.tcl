@@ -156,6 +156,12 @@ if {$balance_stage > 0} {
     $partition_latency $balance_exclude $balance_passes $report_dir/cts_balance_chains.txt
   read_constraints $::env(SDC) $strict
 }
+# Scan chains re-stitched by clock leaf: fewer hops across leaves to repair for hold
+if {![info exists scan_reorder] || $scan_reorder} {
+  source $lib_dir/scan.tcl
+  scan_reorder_by_leaf scan_out* $out_dir/sync_regs.txt $report_dir/scan_reorder.txt
+  step scan_reorder
+}
 detailed_placement
 estimate_parasitics -placement
 
