@@ -37,5 +37,6 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   }
   set_wire_rc -signal -layers [layer_range {*}$signal_layers($block)]
   set_wire_rc -clock -layers [layer_range {*}$clock_layers($block)]
+  source [file dirname [info script]]/../flow/lib/layer_rc.tcl
   estimate_parasitics -placement -spef_file $::env(SPEF)
 }

@@ -81,15 +81,19 @@ proc read_constraints {sdc strict} {
   }
 }
 
-# Wire parasitics from the kit, over this level's signal and clock layers
+# Wire parasitics: the kit's, over this level's signal and clock layers, then
+# each layer's resistance and capacitance as fitted to OpenRCX on a routed
+# database of this level (layer_rc.tcl, generated)
+set layer_rc [file join [file dirname [file normalize [info script]]] layer_rc.tcl]
 proc set_parasitics {} {
-  global set_rc extra_layer_rc signal_layers clock_layers block
+  global set_rc extra_layer_rc signal_layers clock_layers block layer_rc
   source $set_rc
   foreach {layer res} $extra_layer_rc {
     set_layer_rc -layer $layer -resistance $res
   }
   set_wire_rc -signal -layers [layer_range {*}$signal_layers($block)]
   set_wire_rc -clock -layers [layer_range {*}$clock_layers($block)]
+  source $layer_rc
 }
 
 # Routing layer names from first to last, e.g. M2 M6 -> M2 M3 M4 M5 M6
