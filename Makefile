@@ -114,7 +114,7 @@ floorplan-omuran_prs: $(BUILD)/omuran_prs/2_floorplan.odb
 
 $(BUILD)/%/floorplan.stamp: FORCE $(BUILD)/%/1_synth.v
 	@$(STAMP) $@ $(SETUP) $(BUILD)/$*/1_synth.v $(call sdc_files,$*) $(call view_files,$*) \
-		$(FLOW_LIB)/common.tcl $(FLOW_LIB)/floorplan.tcl $(FLOW_LIB)/floorplan_procs.tcl \
+		$(FLOW_LIB)/common.tcl $(FLOW_LIB)/layer_rc.tcl $(FLOW_LIB)/floorplan.tcl $(FLOW_LIB)/floorplan_procs.tcl \
 		$(FLOW_LIB)/scan.tcl $(FLOW_LIB)/image.py \
 		$(wildcard flow/$*/setup.tcl flow/$*/floorplan.tcl flow/$*/pdn.tcl)
 
@@ -138,7 +138,7 @@ place-omuran_prs: $(BUILD)/omuran_prs/3_place.odb
 
 $(BUILD)/%/place.stamp: FORCE $(BUILD)/%/2_floorplan.odb
 	@$(STAMP) $@ $(BUILD)/$*/2_floorplan.odb $(call sdc_files,$*) $(FLOW_LIB)/place.tcl \
-		$(FLOW_LIB)/scan.tcl $(FLOW_LIB)/common.tcl $(FLOW_LIB)/floorplan_procs.tcl \
+		$(FLOW_LIB)/scan.tcl $(FLOW_LIB)/common.tcl $(FLOW_LIB)/layer_rc.tcl $(FLOW_LIB)/floorplan_procs.tcl \
 		$(wildcard flow/$*/setup_place.tcl)
 
 $(BUILD)/%/3_2_place_dp.odb: $(BUILD)/%/place.stamp
@@ -149,7 +149,7 @@ $(BUILD)/%/3_2_place_dp.odb: $(BUILD)/%/place.stamp
 # Timing repair at placement, a stage of its own
 $(BUILD)/%/place_repair.stamp: FORCE $(BUILD)/%/3_2_place_dp.odb
 	@$(STAMP) $@ $(BUILD)/$*/3_2_place_dp.odb $(call sdc_files,$*) $(FLOW_LIB)/place_repair.tcl \
-		$(FLOW_LIB)/scan.tcl $(FLOW_LIB)/common.tcl $(FLOW_LIB)/floorplan_procs.tcl \
+		$(FLOW_LIB)/scan.tcl $(FLOW_LIB)/common.tcl $(FLOW_LIB)/layer_rc.tcl $(FLOW_LIB)/floorplan_procs.tcl \
 		$(FLOW_LIB)/image.py $(wildcard flow/$*/setup_place.tcl)
 
 $(BUILD)/%/3_place.odb: $(BUILD)/%/place_repair.stamp
@@ -170,7 +170,8 @@ cts-omuran_prs: $(BUILD)/omuran_prs/4_cts.odb
 
 $(BUILD)/%/cts.stamp: FORCE $(BUILD)/%/3_place.odb
 	@$(STAMP) $@ $(BUILD)/$*/3_place.odb $(call sdc_files,$*) $(FLOW_LIB)/cts.tcl \
-		$(FLOW_LIB)/clock_procs.tcl $(FLOW_LIB)/clock_balance.tcl $(FLOW_LIB)/common.tcl \
+		$(FLOW_LIB)/clock_procs.tcl $(FLOW_LIB)/clock_balance.tcl $(FLOW_LIB)/common.tcl $(FLOW_LIB)/layer_rc.tcl \
+		$(FLOW_LIB)/scan.tcl \
 		$(FLOW_LIB)/floorplan_procs.tcl $(wildcard flow/$*/setup_cts.tcl flow/$*/clock_tree.tcl)
 
 $(BUILD)/%/4_cts.odb: $(BUILD)/%/cts.stamp
@@ -193,7 +194,7 @@ gds-omuran_prs: $(BUILD)/omuran_prs/6_final.gds
 
 $(BUILD)/%/grt.stamp: FORCE $(BUILD)/%/4_cts.odb
 	@$(STAMP) $@ $(BUILD)/$*/4_cts.odb $(call sdc_files,$*) $(FLOW_LIB)/route.tcl \
-		$(FLOW_LIB)/clock_procs.tcl $(FLOW_LIB)/common.tcl \
+		$(FLOW_LIB)/clock_procs.tcl $(FLOW_LIB)/common.tcl $(FLOW_LIB)/layer_rc.tcl \
 		$(wildcard flow/$*/setup_cts.tcl flow/$*/setup_route.tcl)
 
 $(BUILD)/%/5_1_grt.odb: $(BUILD)/%/grt.stamp
@@ -202,13 +203,25 @@ $(BUILD)/%/5_1_grt.odb: $(BUILD)/%/grt.stamp
 	head -8 $(BUILD)/$*/reports/grt_timing.txt
 
 $(BUILD)/%/drt.stamp: FORCE $(BUILD)/%/5_1_grt.odb
-	@$(STAMP) $@ $(BUILD)/$*/5_1_grt.odb $(FLOW_LIB)/droute.tcl $(FLOW_LIB)/common.tcl \
+	@$(STAMP) $@ $(BUILD)/$*/5_1_grt.odb $(FLOW_LIB)/droute.tcl $(FLOW_LIB)/common.tcl $(FLOW_LIB)/layer_rc.tcl \
 		$(BUILD)/setup/layout.tcl $(wildcard flow/$*/setup_route.tcl)
 
-$(BUILD)/%/6_final.odb: $(BUILD)/%/drt.stamp
+$(BUILD)/%/5_3_droute.odb: $(BUILD)/%/drt.stamp
 	$(call stage_env,$*) $(OPENROAD) $(FLOW_LIB)/droute.tcl > $(BUILD)/$*/drt.log 2>&1 \
 		|| { grep -A4 -E "Error|ERROR" $(BUILD)/$*/drt.log | head -30; exit 1; }
 	cat $(BUILD)/$*/reports/drt_summary.txt
+
+# Routed ECO: timing repair on the routed, extracted database; its output is
+# the final database that the reports, views, GDS and sign-off read
+$(BUILD)/%/eco.stamp: FORCE $(BUILD)/%/5_3_droute.odb
+	@$(STAMP) $@ $(BUILD)/$*/5_3_droute.odb $(call sdc_files,$*) $(FLOW_LIB)/eco.tcl \
+		$(FLOW_LIB)/clock_procs.tcl $(FLOW_LIB)/common.tcl $(FLOW_LIB)/layer_rc.tcl $(BUILD)/setup/layout.tcl \
+		$(wildcard flow/$*/setup_cts.tcl flow/$*/setup_route.tcl)
+
+$(BUILD)/%/6_final.odb: $(BUILD)/%/eco.stamp
+	$(call stage_env,$*) $(OPENROAD) $(FLOW_LIB)/eco.tcl > $(BUILD)/$*/eco.log 2>&1 \
+		|| { grep -A4 -E "Error|ERROR" $(BUILD)/$*/eco.log | head -30; exit 1; }
+	cat $(BUILD)/$*/reports/eco_timing.txt $(BUILD)/$*/reports/eco_summary.txt
 	sed -E 's/^cell \{?(clk|delaybuf)[^ ]* /cell (clock-tree) /' $(BUILD)/$*/6_final.boxes \
 		> $(BUILD)/$*/6_final_picture.boxes
 	$(KLAYOUT) -zz -r $(FLOW_LIB)/image.py -rd boxes=$(BUILD)/$*/6_final_picture.boxes \
@@ -216,7 +229,7 @@ $(BUILD)/%/6_final.odb: $(BUILD)/%/drt.stamp
 
 $(BUILD)/%/final.stamp: FORCE $(BUILD)/%/6_final.odb
 	@$(STAMP) $@ $(BUILD)/$*/6_final.odb $(call sdc_files,$*) $(FLOW_LIB)/final.tcl \
-		$(FLOW_LIB)/clock_procs.tcl $(FLOW_LIB)/common.tcl $(BUILD)/setup/layout.tcl
+		$(FLOW_LIB)/clock_procs.tcl $(FLOW_LIB)/common.tcl $(FLOW_LIB)/layer_rc.tcl $(BUILD)/setup/layout.tcl
 
 $(BUILD)/%/6_final.spef: $(BUILD)/%/final.stamp
 	$(call stage_env,$*) $(OPENROAD) $(FLOW_LIB)/final.tcl > $(BUILD)/$*/final.log 2>&1 \
@@ -253,7 +266,7 @@ views-prs_engine: $(BUILD)/prs_engine/views/prs_engine_SS.lib
 
 $(BUILD)/prs_engine/views.stamp: FORCE $(BUILD)/prs_engine/6_final.spef
 	@$(STAMP) $@ $(BUILD)/prs_engine/6_final.odb $(BUILD)/prs_engine/6_final.spef \
-		$(call sdc_files,prs_engine) $(FLOW_LIB)/views.tcl $(FLOW_LIB)/common.tcl
+		$(call sdc_files,prs_engine) $(FLOW_LIB)/views.tcl $(FLOW_LIB)/common.tcl $(FLOW_LIB)/layer_rc.tcl
 
 # One corner per session of views.tcl on database $(1), into folder $(2); the SS
 # session also writes the abstract LEF
@@ -278,7 +291,7 @@ views-grt-prs_engine: $(BUILD)/prs_engine/views_grt/prs_engine_SS.lib
 
 $(BUILD)/prs_engine/views_grt.stamp: FORCE $(BUILD)/prs_engine/5_1_grt.odb
 	@$(STAMP) $@ $(BUILD)/prs_engine/5_1_grt.odb $(call sdc_files,prs_engine) \
-		$(FLOW_LIB)/views.tcl $(FLOW_LIB)/common.tcl
+		$(FLOW_LIB)/views.tcl $(FLOW_LIB)/common.tcl $(FLOW_LIB)/layer_rc.tcl
 
 $(BUILD)/prs_engine/views_grt/prs_engine_SS.lib: $(BUILD)/prs_engine/views_grt.stamp
 	$(call views_recipe,$(BUILD)/prs_engine/5_1_grt.odb,$(BUILD)/prs_engine/views_grt,,tree)
@@ -327,7 +340,7 @@ ci-views: $(BUILD)/prs_engine/views_gpl/prs_engine_SS.lib
 
 $(BUILD)/prs_engine/views_gpl.stamp: FORCE $(BUILD)/prs_engine/3_1_gpl.odb
 	@$(STAMP) $@ $(BUILD)/prs_engine/3_1_gpl.odb $(call sdc_files,prs_engine) \
-		$(FLOW_LIB)/views.tcl $(FLOW_LIB)/common.tcl
+		$(FLOW_LIB)/views.tcl $(FLOW_LIB)/common.tcl $(FLOW_LIB)/layer_rc.tcl
 
 $(BUILD)/prs_engine/views_gpl/prs_engine_SS.lib: $(BUILD)/prs_engine/views_gpl.stamp
 	$(call views_recipe,$(BUILD)/prs_engine/3_1_gpl.odb,$(BUILD)/prs_engine/views_gpl)
@@ -487,3 +500,4 @@ check-early-omuran_prs: check-synth-omuran_prs check-views
 # ============================================================================
 
 include model/murphi/model.mk
+include flow/handoff.mk

@@ -5,9 +5,9 @@ Each check that the project writes was run once on a deliberately broken input, 
 repository under build/, and failed as it should. The broken copies are not committed. All runs were
 made at commits between 029dc6f and 344b66c, on the RTL and benches of those commits.
 
-==========================================  ==========================================  ==================================================
+==========================================  ==========================================  ============================================================
 Check                                       Broken input                                What it printed
-==========================================  ==========================================  ==================================================
+==========================================  ==========================================  ============================================================
 ``scripts/check_floorplan.tcl``             placed partition with one bank turned MY,   ``check_floorplan prs_engine: 6 check(s) failed``,
                                             ``rel_tag[0]`` on the north edge, one SI    exit 1 (halos, scan_chains, utilization,
                                             tied to its own QN, utilization setting     pin_sides, macro_orientation, top_settings)
@@ -25,7 +25,7 @@ landing assertion ``entry_free``            partition bench that ignores its lan
 ``sim/check_sram_pins.py``                  SRAM model copies with a 7-bit address,     four mismatches, exit 1
                                             ``we_in`` renamed, ``rd_out`` an input
 model self-test                             ten wrong model copies (little-endian key,  each fails its hand-worked case
-                                            ``>`` for ``>=`` at the end, 17 steps, ...)
+                                            ``>`` for ``>=`` at the end, 17 steps)    
 top bench                                   sixteen faults at the ports of a wrapped    each caught, by data, kind, order, reset-edge,
                                             copy (lost, duplicated, reordered output,   latency, stall or throughput checks
                                             late reset, half throughput, ...)
@@ -37,8 +37,113 @@ partition bench ``test=egress`` (case C2)   ``eng_egress`` that moves a thread i
                                             cycle of its release
 ``make model``                              release without an egress FIFO credit;      ``egress FIFO overflow``; a deadlock after 8 steps
                                             a vector that may only report from a slot
-==========================================  ==========================================  ==================================================
+==========================================  ==========================================  ============================================================
 
 Not yet written or not yet run: the scan shift simulation through every chain, flat timing across
 the hierarchy, the insertion, skew and clock-slew measurement, RC correlation and stage margins. These
 belong to the first full pass through routing.
+
+Read-back of the hand-off views
+-------------------------------
+
+``make views`` (``flow/handoff.mk``) writes the hand-off views of both levels to
+``$(BUILD)/handoff/<block>/``: the GDS (the top's holds the partition's cells), the abstract LEF,
+Liberty at SS, TT and FF (``flow/lib/views.tcl``, one session per corner; the top's reads the
+partition's hand-off views as its ``PART_VIEWS``), the final netlist, the SPEF at each corner
+(``flow/lib/handoff_spef.tcl``: one OpenRCX extraction, as the kit has one rules file, written under
+each corner's name) and the SDC of both modes with the files they source, which must be the files
+that the level's final stage read (``final.stamp``). It ends with ``scripts/check_views.tcl`` on
+each level, which reads each view back once: LEF and Liberty by OpenROAD, the netlist linked against
+the kit's cells, the SRAMs and the partition's views, each SPEF on that netlist with
+``report_parasitic_annotation``, the SDC of both modes, and the GDS by KLayout
+(``scripts/check_gds.py``: top cell, its bounding box against the LEF's SIZE, the partition's cell
+with its shapes). Its last line is ``VIEWS PASS``, or ``VIEWS FAIL (checks)`` with exit 1.
+
+Source: copies of run 6's routed files of both levels (``6_final.odb``, ``.spef``, ``.v``,
+``.gds``, ``final.stamp``) in the build folder ``/var/cache/omuran-views/b`` (``$BUILD`` below);
+views made by ``make views`` from commit f15f860 (exported to ``/var/cache/omuran-views/src``, with
+the files of this section added), whose constraint files are those of run 6. The partition's Liberty
+and LEF came out byte for byte equal to run 6's ``views/``, both levels' SPEF equal to their
+``6_final.spef`` but for the date line. In the working tree of that commit the top's
+``omuran_prs_ports.sdc`` was already edited past run 6 (a ``BUFx16f`` driving cell on ``clk``);
+there ``make views`` stopped before the top's Liberty and SDC with
+``views: constraints/omuran_prs_ports.sdc is not the file of omuran_prs's final stage
+(.../omuran_prs/final.stamp)``.
+
+Each broken copy, in ``/var/cache/omuran-views/broken/``, holds the partition's views with one view
+broken (the last row: the top's), and was read back with
+
+::
+
+   SETUP=$BUILD/setup/setup.tcl BLOCK=prs_engine HANDOFF=/var/cache/omuran-views/broken/<case> \
+     THREADS=4 openroad -no_splash -exit scripts/check_views.tcl
+   # last row: BLOCK=omuran_prs PART_VIEWS="prs_engine $BUILD/handoff/prs_engine"
+
+Every run ended with exit 1:
+
+========================  ========================================  ================================================================
+Broken view               What was broken                           What it printed
+========================  ========================================  ================================================================
+``prs_engine.lef``        ``SIZE 144.72 BY 128.52`` in place of     ``FAIL gds_size prs_engine (0.000, 0.000) to (144.720, 127.440)
+                          ``127.44``                                um, LEF SIZE 144.72 by 128.52``, ``VIEWS FAIL (gds_size)``
+``prs_engine_TT.lib``     cut at half its length (13,346 lines)     ``FAIL liberty error: [ERROR STA-1866] .../prs_engine_TT.lib
+                                                                    line 13347, unterminated string constant``, ``VIEWS FAIL
+                                                                    (liberty)``
+``prs_engine_FF.spef``    removed                                   ``FAIL files missing in .../prs_engine: prs_engine_FF.spef``,
+                                                                    ``FAIL spef error: cannot read file .../prs_engine_FF.spef.``,
+                                                                    ``VIEWS FAIL (files, spef)``
+``prs_engine_SS.spef``    net ``landing_store_even[30]`` (``*D_NET  ``FAIL spef prs_engine_SS.spef: 1 unannotated drivers of nets
+                          *1102``, driver ``u_landing/_10853_``,    with loads, e.g. {u_landing\/_10853_/Y}, 0 partially annotated;
+                          one load) removed                         ...``, ``VIEWS FAIL (spef)``
+``prs_engine.v``          master of                                 ``FAIL netlist error: [ERROR ORD-2013] instance
+                          ``g_extract[0].u_extract/_0876_``         g_extract\[0\].u_extract\/_0876_ LEF master INVx1_ASAP7_75t_Q
+                          ``INVx1_ASAP7_75t_Q`` in place of         not found.``, SPEF and SDC then not read, ``VIEWS FAIL (netlist,
+                          ``INVx1_ASAP7_75t_L``                     sdc, spef)``
+``prs_engine_func.sdc``   ``set_case_analysis 0 [get_ports          ``FAIL sdc constraints/prs_engine_func.sdc: 1 clock(s), 1
+                          scan_enable]`` (the port is ``scan_en``)  object(s) matching nothing, ...``, ``INFO sdc STA-366 port
+                                                                    'scan_enable' not found.``, ``VIEWS FAIL (sdc)``
+``prs_engine.gds``        cut at half its length                    ``FAIL gds_read .../prs_engine.gds: Unexpected end-of-file
+                                                                    (position=41880568, record number=4375482, cell=prs_engine)
+                                                                    ...``, ``VIEWS FAIL (gds_read)``
+``omuran_prs.gds``        cell ``prs_engine`` emptied (KLayout      ``FAIL gds_partition prs_engine: 8 placed in omuran_prs, 0
+                          ``Cell.clear``), its 8 instances kept     shapes, 0 child cells, ...``, ``FAIL gds_empty 177 cells;
+                                                                    without shapes: prs_engine (not allowed: prs_engine)``, ``FAIL
+                                                                    gds_top`` (its former children are now top cells), ``VIEWS FAIL
+                                                                    (gds_empty, gds_partition, gds_top)``
+========================  ========================================  ================================================================
+
+The passing run on the good views (``make -j2 BUILD=$BUILD THREADS=2 views``, 97 s, the views
+already built):
+
+::
+
+   PASS lef            SIZE 671.544 by 338.04, ORIGIN 0 0, 1625 signal and 2 supply pins
+   PASS netlist        omuran_prs.v linked: 69257 instances, 1625 ports as in the LEF
+   PASS spef           omuran_prs_SS.spef: 0 unannotated drivers of nets with loads, 0 partially
+                       annotated; left aside 8 without net, 12 on a net without load
+   PASS sdc            constraints/omuran_prs_func.sdc: 1 clock(s), 0 object(s) matching nothing,
+                       sources /opt/signoff/sdc.tcl, constraints/omuran_prs_ports.sdc
+   PASS liberty        omuran_prs_SS.lib: cell omuran_prs, 1627 pins as in the LEF, 2755 timing arc sets
+   PASS gds_size       omuran_prs (0.000, 0.000) to (671.544, 338.040) um, LEF SIZE 671.544 by 338.04
+   PASS gds_partition  prs_engine: 8 placed in omuran_prs, 549798 shapes, 124 child cells,
+                       (0.000, 0.000) to (144.720, 127.440) um
+   PASS gds_empty      179 cells; without shapes: fakeram7_64x256, fakeram_256x64
+   ...
+   prs_engine: VIEWS PASS
+   omuran_prs: VIEWS PASS
+
+(lines of the top shown; the partition's are alike: 898 signal pins, 53,866 instances, 1320 timing
+arc sets, 144.72 by 127.44 um). Drivers without parasitics are left aside only where there is no wire
+to extract. In the partition: 229 ``clkload*`` cells of the clock tree builder with no output net,
+and 104 cells of ``u_banks`` whose nets have no load (e.g. ``u_banks/_1617_`` driving
+``extract_second[62]``). In the top: 16 ``wire*`` buffers (``BUFx16f`` and ``BUFx12f``, e.g.
+``wire11721``), 8 of them with no output net and 8 on nets without load, and 4 inverters of
+``u_reorder`` on nets without load. These cells drive nothing. The GDS cells of the SRAMs are empty:
+the kit has no layout of them. The Liberty models give VDD and VSS as plain input pins
+(``write_timing_model``).
+
+Time of each view at 4 threads (one session after another): partition Liberty SS 34 s (with the
+LEF), TT 32 s, FF 30 s, SPEF 21 s; top Liberty SS 84 s (with the LEF), TT 60 s, FF 59 s, SPEF 49 s;
+the GDS and netlist copies and the SDC a few seconds; read-back 53 s (partition) and 88 s (top). The
+sessions hardly use more than one thread: ``make -j4 THREADS=1 views-files`` built all views in
+124 s.

@@ -1,5 +1,5 @@
 # Detailed routing stage: detailed route on the global guides, antenna check,
-# filler cells, the final database and DEF (written before any extraction).
+# filler cells; the routed ECO stage (eco.tcl) then makes the final database.
 # Environment: see common.tcl; also SDC, STRICT.
 set lib_dir [file dirname [info script]]
 source $lib_dir/common.tcl
@@ -41,7 +41,5 @@ puts $fh "Detailed routing of $block: $violations violation(s) left"
 puts $fh [area_report]
 close $fh
 
-write_db $out_dir/6_final.odb
-write_def $out_dir/6_final.def
-write_picture_boxes $out_dir/6_final.boxes
+write_db $out_dir/5_3_droute.odb
 step done

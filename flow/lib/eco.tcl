@@ -1,19 +1,19 @@
-# Routed ECO round (trial, not yet a stage of make): timing repair on the
-# routed, extracted database, then only what changed is placed and routed.
-# Inputs: ECO_DB (routed database with fill), ECO_SPEF (its OpenRCX SPEF, used
-# at SS and FF); output: ECO_OUT (database), with a report in
-# OUT_DIR/reports/eco_timing.txt. Environment: see common.tcl; also SDC,
-# SDC_SHIFT, STRICT.
+# Routed ECO stage: timing repair on the routed database, timed on its own
+# OpenRCX extraction; only new and resized cells move, and the signal nets are
+# routed again on their guides. With nothing to repair the database passes
+# through unchanged. Environment: see common.tcl; also SDC, SDC_SHIFT, STRICT.
 set lib_dir [file dirname [info script]]
 source $lib_dir/common.tcl
 source $lib_dir/clock_procs.tcl
 source [file dirname $::env(SETUP)]/layout.tcl
 set block_dir [file dirname $lib_dir]/$block
 set strict $::env(STRICT)
+# From routing on, fillers of every flavour stand in the rows
+set fill_cells $fill_cells_all
 
 read_physical
 read_timing_corners {ss ff}
-read_db $::env(ECO_DB)
+read_db $out_dir/5_3_droute.odb
 set ::clock_tree_built 1
 read_constraints $::env(SDC) $strict
 set_propagated_clock [all_clocks]
@@ -21,12 +21,24 @@ set_parasitics
 source $block_dir/setup_cts.tcl
 source $block_dir/setup_route.tcl
 set_dont_use $dont_use
+
+# The kit has one set of extraction rules, so both corners read one SPEF
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $out_dir/5_3_droute.spef
 foreach corner {ss ff} {
-  read_spef -corner $corner $::env(ECO_SPEF)
+  read_spef -corner $corner $out_dir/5_3_droute.spef
 }
-# Margins of the round (ps)
-set eco_setup_margin 5
-set eco_hold_margin 3
+
+# Margins of the round (ps) and the hold buffers it may add (percent of cells)
+if {![info exists eco_setup_margin]} {
+  set eco_setup_margin 5
+}
+if {![info exists eco_hold_margin]} {
+  set eco_hold_margin 3
+}
+if {![info exists eco_hold_buffer_percent]} {
+  set eco_hold_buffer_percent 2
+}
 
 proc eco_report {label} {
   global report_dir strict
@@ -47,20 +59,20 @@ file delete $report_dir/eco_timing.txt
 eco_report before
 step load
 
+remove_fillers
+
 # Every placed cell, with its master and place, to find what the repair changes
 set before {}
 foreach inst [[ord::get_db_block] getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
-
-remove_fillers
 global_route -start_incremental
 repair_timing -setup -setup_margin $eco_setup_margin
-if {[catch {repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 2} message]} {
+if {[catch {repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_hold_buffer_percent} message]} {
   puts "Warning: hold repair (func) stopped: $message"
 }
 read_constraints $::env(SDC_SHIFT) $strict
-if {[catch {repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 2} message]} {
+if {[catch {repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_hold_buffer_percent} message]} {
   puts "Warning: hold repair (shift) stopped: $message"
 }
 read_constraints $::env(SDC) $strict
@@ -71,51 +83,76 @@ set changed {}
 foreach inst [[ord::get_db_block] getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name]} {
-    lappend changed $inst
+    dict set changed $name $inst
   } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-  } elseif {[$inst getPlacementStatus] ne "FIRM"} {
-    $inst setPlacementStatus LOCKED
+    dict set changed $name $inst
   }
 }
-detailed_placement
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
+set removed 0
+foreach name [dict keys $before] {
+  if {[[ord::get_db_block] findInst $name] eq "NULL"} {
+    incr removed
   }
 }
-# Nets of the changed cells lose their wires and are routed again
-set nets {}
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set nets [$net getName] $net
+set fh [open $report_dir/eco_timing.txt a]
+puts $fh "ECO: [dict size $changed] new or resized cell(s), $removed removed"
+close $fh
+
+if {[dict size $changed] > 0 || $removed > 0} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $changed [$inst getName]] && [$inst getPlacementStatus] ne "FIRM"} {
+      $inst setPlacementStatus LOCKED
     }
   }
-}
-# Routing only those nets stopped on DRT-1231 (a pin of an untouched net
-# without an access point, run 6 trial): every signal net loses its wires and
-# keeps its guides
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net isSpecial]} {
-    continue
+  detailed_placement
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+
+  # Routing only the touched nets stopped on DRT-1231 (a pin of an untouched
+  # net without an access point, run 6 trial): every signal net loses its
+  # wires and keeps its guides
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
   }
+  global_route -end_incremental
+  step place_and_guides
+
+  set_routing_layers -signal [join $signal_layers($block) -] -clock [join $clock_layers($block) -]
+  detailed_route -output_drc $report_dir/eco_violations.rpt -droute_end_iter $droute_end_iter -verbose 1
+  step detailed_route
+
+  check_antennas -report_file $report_dir/eco_antennas.txt
+  filler_placement $fill_cells_all
+  check_placement -verbose
+  global_connect
+} else {
+  global_route -end_incremental
+  filler_placement $fill_cells_all
+  global_connect
 }
-puts "ECO: [llength $changed] new or resized cell(s) on [dict size $nets] net(s); every signal net routed again"
-global_route -end_incremental
-step place_and_guides
 
-set_routing_layers -signal [join $signal_layers($block) -] -clock [join $clock_layers($block) -]
-detailed_route -output_drc $report_dir/eco_violations.rpt -droute_end_iter $droute_end_iter -verbose 1
-step detailed_route
+# Markers left by the router (one "violation type" line each)
+set violations 0
+if {[file exists $report_dir/eco_violations.rpt]} {
+  set fh [open $report_dir/eco_violations.rpt r]
+  set violations [regexp -all -line {^\s*violation type:} [read $fh]]
+  close $fh
+}
+set fh [open $report_dir/eco_summary.txt w]
+puts $fh "Routed ECO of $block: [dict size $changed] new or resized cell(s), $removed removed, $violations violation(s) left"
+puts $fh [area_report]
+close $fh
 
-filler_placement $fill_cells_all
-check_placement -verbose
-global_connect
-write_db $::env(ECO_OUT)
+write_db $out_dir/6_final.odb
+write_def $out_dir/6_final.def
+write_picture_boxes $out_dir/6_final.boxes
 step done
