@@ -8,7 +8,8 @@
 # left. Subtrees later than the target are left alone.
 #
 # A hardened partition's clock pin counts as a sink whose arrival is the pin's
-# plus the mean clock tree path of its timing view.
+# plus the latest clock tree path of its timing view, and the target is never
+# below the latest partition.
 
 # Tree cells: buffers, inverters and clock gates
 proc balance_tree_cell {inst} {
@@ -177,6 +178,14 @@ proc balance_clock_tree {root_net corner quantile stage master partition_latency
     # The target is set once, from the tree as the builder left it
     if {$pass == 0} {
       set target [lindex $values [expr {min($n - 1, int($quantile * $n))}]]
+      # Eight partition pins are too few to move a quantile over 14,000 sinks,
+      # yet each stands for 8,000 registers: the target is at least the
+      # latest partition
+      dict for {iterm t} $arrivals {
+        if {[dict exists $partition_latency [[[$iterm getInst] getMaster] getName]]} {
+          set target [expr {max($target, $t)}]
+        }
+      }
     }
     puts $fh [format "pass %d: %d sinks, min %.1f, 1%% %.1f, median %.1f, 99%% %.1f, max %.1f, target %.1f ps" \
       $pass $n [lindex $values 0] [lindex $values [expr {$n / 100}]] [lindex $values [expr {$n / 2}]] \

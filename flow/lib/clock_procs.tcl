@@ -31,7 +31,7 @@ proc net_driver {net} {
 # True when the net is reached from the clock port through buffers and
 # inverters only (no clock gate on the way)
 proc ungated_clock_net {net} {
-  for {set depth 0} {$depth < 32} {incr depth} {
+  for {set depth 0} {$depth < 256} {incr depth} {
     set driver [net_driver $net]
     if {$driver eq "NULL"} {
       return [expr {[llength [$net getBTerms]] > 0}]

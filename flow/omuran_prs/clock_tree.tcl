@@ -4,17 +4,18 @@
 #
 # 1. Placement repair buffered the clock port's long net (four buffers, 200 ps
 #    in run 5) and the tree builder then started behind them: they go, and the
-#    tree and the trunk start at the port.
+#    tree and the trunk start at the port, over the channel at the die's
+#    centre line.
 # 2. Small clock gates and the partitions' clock pins come off the net; the
 #    tree builder takes the top's registers and the large clock gates.
-# 3. Small gates are sized up and get buffers of their own, which join the
-#    register tree's leaves.
+# 3. Small gates are sized up and join the register tree's leaf buffers.
 # 4. Above its leaf buffers the builder's tree goes. The leaves are grouped
 #    into taps by square. The partitions' pins get an H-tree of trunk_buffer
-#    from a hub at their centre, and the taps and large gates another from
-#    the same hub, fed from a root buffer at the port; every branch has a
-#    repeater at least every trunk_repeater_um (in run 5 one unrepeated 150 um
-#    branch took 87 ps, and the port's own net 112 ps).
+#    from a hub at their centre, which the port drives, and the taps another
+#    from the same hub; the large gates, sized up, are fed on straight lines
+#    from a buffer there. Every branch has a repeater at least
+#    every trunk_repeater_um (in run 5 one unrepeated 150 um branch took
+#    87 ps, and the port's own net 112 ps).
 
 # Buffers on the clock network ahead of any tree cell: placement repair's
 proc placement_clock_buffers {net} {
@@ -174,9 +175,30 @@ proc remove_unloaded_clock_cells {} {
   return $removed
 }
 
-# H-tree over the given pins as build_trunk, with repeaters on long branches;
-# returns the root buffer, whose input the caller connects
-proc build_repeated_trunk {prefix iterms master_name max_um} {
+# The given pins in two halves along the wider side of their spread
+proc split_halves {iterms} {
+  set keyed {}
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] ok x y
+    lappend xs $x
+    lappend ys $y
+    lappend keyed [list $x $y $iterm]
+  }
+  set wide_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lmap item [lsort -integer -index [expr {$wide_x ? 0 : 1}] $keyed] {lindex $item 2}]
+  set half [expr {[llength $sorted] / 2}]
+  return [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+}
+
+# H-tree over the given pins: a buffer at their centre drives up to fanout
+# parts (halves, or halves of halves), each a pin or the root of a smaller
+# tree, with repeaters on long branches; returns the root buffer, whose input
+# the caller connects. Four parts a buffer halve the depth of a binary tree:
+# in run 6 the top's taps sat nine stages below the hub.
+proc build_repeated_trunk {prefix iterms master_name max_um fanout} {
   set xs {}
   set ys {}
   foreach iterm $iterms {
@@ -188,25 +210,31 @@ proc build_repeated_trunk {prefix iterms master_name max_um} {
   set cy [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys])}]
   set inst [clock_buffer $prefix $master_name $cx $cy]
   set net [[$inst findITerm Y] getNet]
-  if {[llength $iterms] <= 2} {
-    foreach iterm $iterms side {0 1} {
-      if {$iterm ne ""} {
-        repeated_connect ${prefix}_$side $net $cx $cy $iterm $max_um $master_name
+  if {[llength $iterms] <= $fanout} {
+    set parts [lmap iterm $iterms {list $iterm}]
+  } else {
+    set parts [split_halves $iterms]
+    if {$fanout >= 4} {
+      set quarters {}
+      foreach part $parts {
+        if {[llength $part] > 1} {
+          lappend quarters {*}[split_halves $part]
+        } else {
+          lappend quarters $part
+        }
       }
+      set parts $quarters
     }
-    return $inst
   }
-  set wide_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
-    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set keyed {}
-  foreach iterm $iterms x $xs y $ys {
-    lappend keyed [list [expr {$wide_x ? $x : $y}] $iterm]
-  }
-  set sorted [lmap item [lsort -integer -index 0 $keyed] {lindex $item 1}]
-  set half [expr {[llength $sorted] / 2}]
-  foreach side {0 1} part [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
-    set child [build_repeated_trunk ${prefix}_$side $part $master_name $max_um]
-    repeated_connect ${prefix}_${side}_feed $net $cx $cy [$child findITerm A] $max_um $master_name
+  set side 0
+  foreach part $parts {
+    if {[llength $part] == 1} {
+      repeated_connect ${prefix}_$side $net $cx $cy [lindex $part 0] $max_um $master_name
+    } else {
+      set child [build_repeated_trunk ${prefix}_$side $part $master_name $max_um $fanout]
+      repeated_connect ${prefix}_${side}_feed $net $cx $cy [$child findITerm A] $max_um $master_name
+    }
+    incr side
   }
   return $inst
 }
@@ -250,43 +278,54 @@ puts "Kept [llength $leaf_inputs] register leaf buffer(s); moved [llength $large
   removed $removed cell(s) of the builder's upper tree"
 
 # The small clock gates drive up to 16 registers spread over 40 to 60 um: as
-# ICGx1 they gave them 270 ps of slew, so they take small_gate_master. They
-# sit in clusters (the reorder's 64 in 15 x 8 um), so a buffer drives those in
-# each square of gate_bin_um, and these buffers join the leaves.
+# ICGx1 they gave them 270 ps of slew, so they take small_gate_master. Each
+# joins the taps as a leaf of its own, so that its registers sit at the depth
+# of the free registers: under a buffer of their own (run 6) they were a stage
+# late, and their enables 75 ps short.
 set gate_insts [lmap iterm $gate_clock_pins {$iterm getInst}]
 foreach inst $gate_insts {
   $inst swapMaster [[ord::get_db] findMaster $small_gate_master]
 }
 set gate_clock_pins [lmap inst $gate_insts {$inst findITerm CLK}]
-set gate_buffers [build_taps clkgates $gate_clock_pins $gate_bin_um $trunk_buffer]
-set leaf_inputs [concat $leaf_inputs [lmap buffer $gate_buffers {$buffer findITerm A}]]
+set leaf_inputs [concat $leaf_inputs $gate_clock_pins]
 
 # Taps: one buffer for the leaves in each square of tap_bin_um, at their centre
 set taps [build_taps clktap $leaf_inputs $tap_bin_um $trunk_buffer]
 
 # Trunks: the partitions' pins take the shortest path, an H-tree of their own
-# whose root (the hub, at their centre) also feeds another H-tree over the
-# taps and the large gates. A root buffer at the port feeds the hub, with a repeater
-# at least every trunk_repeater_um on every branch.
-set port_box [[lindex [$clock_port getBPins] 0] getBBox]
-set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
-set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+# whose root (the hub, at their centre) also feeds an H-tree over the taps
+# and the lines to the large gates, with a repeater at least every
+# trunk_repeater_um on every branch. The port lies over a channel, where no cell may stand: its
+# wire runs straight down to the hub. (A root buffer at the spine's edge below
+# the port cost a stage, 41 ps, in the first trial of run 7.)
 foreach iterm [$clock_net getITerms] {
   $iterm disconnect
 }
-set root [clock_buffer clkroot $trunk_buffer $port_x $port_y]
-[$root findITerm A] connect $clock_net
-set root_net [[$root findITerm Y] getNet]
-set hub [build_repeated_trunk clktrunk $part_clock_pins $trunk_buffer $trunk_repeater_um]
+set hub [build_repeated_trunk clktrunk $part_clock_pins $trunk_buffer $trunk_repeater_um $trunk_fanout]
+[$hub findITerm A] connect $clock_net
 lassign [[$hub findITerm A] getAvgXY] ok hub_x hub_y
-set feeds [repeated_connect clkhub_feed $root_net $port_x $port_y [$hub findITerm A] \
-  $trunk_repeater_um $trunk_buffer]
+set feeds 0
 set hub_net [[$hub findITerm Y] getNet]
-set reg_sinks [concat [lmap tap $taps {$tap findITerm A}] $large_gate_pins]
-set reg_trunk [build_repeated_trunk clkregs $reg_sinks $trunk_buffer $trunk_repeater_um]
+set reg_sinks [lmap tap $taps {$tap findITerm A}]
+set reg_trunk [build_repeated_trunk clkregs $reg_sinks $trunk_buffer $trunk_repeater_um $trunk_fanout]
 incr feeds [repeated_connect clkregs_feed $hub_net $hub_x $hub_y [$reg_trunk findITerm A] \
   $trunk_repeater_um $trunk_buffer]
-puts "Trunks over [llength $part_clock_pins] partition(s), and over [llength $taps] tap(s) and\
+# Behind each large gate stands the builder's tree of three or four levels
+# (1,088 registers on an ingress gate), so at the taps' depth their registers
+# came last and set the balancing target for every other sink (run 7 trial:
+# 534 ps); an H-tree of their own, rooted between the ingress and egress
+# gates 640 um apart, was later still (671 ps). Each large gate is therefore
+# sized up and fed on a straight repeated line from a buffer at the hub.
+set gate_hub [clock_buffer clkgates $trunk_buffer $hub_x $hub_y]
+[$gate_hub findITerm A] connect $hub_net
+set gate_hub_net [[$gate_hub findITerm Y] getNet]
+set serial 0
+foreach inst [lmap iterm $large_gate_pins {$iterm getInst}] {
+  $inst swapMaster [[ord::get_db] findMaster $small_gate_master]
+  incr feeds [repeated_connect clkgates_[incr serial] $gate_hub_net $hub_x $hub_y \
+    [$inst findITerm CLK] $trunk_repeater_um $trunk_buffer]
+}
+puts "Trunks over [llength $part_clock_pins] partition(s), over [llength $taps] tap(s) and over\
   [llength $large_gate_pins] large gate(s); $feeds repeater(s) on the feeds"
 
 # SRAMs (none at the top) on the new register leaves
@@ -295,7 +334,7 @@ set gates [lmap iterm $gate_clock_pins {
   format "%s/%s %s" [[$iterm getInst] getName] [[$iterm getMTerm] getName] [[$iterm getNet] getName]
 }]
 set fh [open $report_dir/cts_sram_clocks.txt w]
-puts $fh "SRAM clock pins on register leaves (pin, net, distance um) and small clock gates on their buffers (pin, net):"
+puts $fh "SRAM clock pins on register leaves (pin, net, distance um) and small clock gates on their taps (pin, net):"
 puts $fh [join [concat $reconnected $gates] "\n"]
 close $fh
 

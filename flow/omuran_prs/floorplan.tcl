@@ -58,15 +58,30 @@ foreach inst $parts {
   }
 }
 
+# Clock: the north edge over the channel between the second and third
+# columns, on M7, so that the trunk starts on the die's vertical centre line.
+# From the west edge (run 6) the trunk to the far column took 314 ps before
+# any balancing.
+set clock_x0 [expr {$x0 + 2 * $part_w + $channel}]
+set x [format %.3f [expr {round(($clock_x0 + $channel / 2.0 - $core_x0) / $m7_pitch) * $m7_pitch + $core_x0}]]
+while {[dict exists $used_x "$die_h $x"] || fmod($x - $core_x0 - $m7_strap_offset + $m7_pitch,
+       $m7_strap_pitch) < $strap_span + 2 * $m7_pitch} {
+  set x [format %.3f [expr {$x + $m7_pitch}]]
+}
+dict set used_x "$die_h $x" 1
+place_pin -pin_name clk -layer M7 -location [list $x $die_h] -pin_size [list $m7_w 0.128] \
+  -force_to_die_boundary
+dict set pins_taken clk 1
+
 # Pins: header link west, vector link east. The top's own chains (32 to 39),
-# clock, reset and scan enable face the spine, between the two rows.
+# reset and scan enable face the spine, between the two rows.
 set spine_y0 [um [[[lindex $parts 4] getBBox] yMax]]
 set spine_y1 [um [[[lindex $parts 0] getBBox] yMin]]
 place_pin_groups left 1.0 [expr {$die_h - 1.0}] {
   hdr     {hdr_*}
 }
 place_pin_groups left [expr {$spine_y0 + 1.0}] [expr {$spine_y1 - 1.0}] {
-  control {clk rst_n scan_en}
+  control {rst_n scan_en}
   scan    {scan_in*}
 }
 place_pin_groups right 1.0 [expr {$die_h - 1.0}] {

@@ -9,20 +9,21 @@ set sram_clock_levels_up 1
 
 # The tree is built by clock_tree.tcl (this folder): the tree builder's leaf
 # buffers for the registers, grouped into taps; small clock gates (at most
-# small_gate_sinks registers) sized to small_gate_master under buffers of
-# their own; large gates keep the builder's tree behind them; H-trees of
-# trunk_buffer with repeaters from the port to the partitions, the taps and
-# the large gates.
+# small_gate_sinks registers) sized to small_gate_master and grouped into the
+# taps with the leaves; large gates keep the builder's tree behind them;
+# H-trees of trunk_buffer with repeaters from the port to the partitions, the
+# taps and the large gates.
 set small_gate_sinks 16
 set small_gate_master ICGx3_ASAP7_75t_R
-# Side of the squares that group the small gates under one buffer (um)
-set gate_bin_um 8
 set partition_masters prs_engine
 set trunk_buffer BUFx16f_ASAP7_75t_L
 set delay_buffer BUFx16f_ASAP7_75t_L
 set balance_tolerance 10
-# Repeater spacing on every trunk branch and feed (um)
-set trunk_repeater_um 90
+# Repeater spacing on every trunk branch and feed (um), and the parts that
+# one trunk buffer drives. At 90 um (run 6) the trunk to the far columns took
+# two repeaters of about 40 ps each; a stage of 150 um costs about the same.
+set trunk_repeater_um 150
+set trunk_fanout 4
 # Side of the squares that group the register tree's leaf buffers into taps (um)
 set tap_bin_um 50
 
