@@ -74,12 +74,15 @@ proc pad_points {net_name x0 y0} {
   return [list $pads $points]
 }
 
-# VDD pads from half a pitch in, their columns centred on a VDD strap; VSS
-# half a pitch further in both directions
+# VDD pads from the first VDD strap whose pad fits on the die, VSS half a
+# pitch further in both directions, so that both rails have a pad column over
+# or beside the head (the pool's densest strip, 15 mW per 100 x 100 um). With
+# the VDD column half a pitch in (run 6) the head's nearest VSS pads stood
+# 15 to 45 um east of it.
 set x0 1e30
 foreach box [straps VDD $layer] {
   set x [expr {([lindex $box 0] + [lindex $box 2]) / 2}]
-  if {$x >= $pitch / 2 && $x < $x0} {
+  if {$x >= $pad / 2 && $x < $x0} {
     set x0 $x
   }
 }

@@ -25,8 +25,10 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # The grid's halo, where the core grid gets no vias, stays inside the
 # placement halo: with the full 0.54 um, the spine's first VSS rails above the
 # south row and below the north row touched it and had no via along the whole
-# spine (33% VSS drop in run 5's sign-off).
-set pdn_halo_y [expr {$macro_halo_y - 0.09}]
+# spine (33% VSS drop in run 5's sign-off). At 0.45 um the M5 enclosure of
+# their M2 to M5 stacks still reached it, and 93 stacks a rail went (PDN-0195,
+# run 6); 0.36 um keeps all 125.
+set pdn_halo_y [expr {$macro_halo_y - 0.18}]
 define_pdn_grid -name parts -voltage_domains CORE -macro -cells prs_engine \
   -halo [list $macro_halo_x $pdn_halo_y $macro_halo_x $pdn_halo_y]
 add_pdn_connect -grid parts -layers {M6 M7} -cut_pitch {0.34 0.08}
