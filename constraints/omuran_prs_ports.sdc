@@ -9,12 +9,7 @@ set_timing_derate -late 1.05 -net_delay
 # drivers and loads: every input, the clock and reset too
 set period [get_property [get_clocks clk] period]
 set inputs [delete_from_list [all_inputs] [get_ports {clk rst_n}]]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $inputs
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports rst_n]
-# The chip's clock tree drives clk with a buffer of the trunk's size. Its wire
-# runs 169 um down the channel to the hub with no repeater; a BUFx4 took
-# 60 ps (98 ps of slew) to charge 128 um of it in the first trial of run 7.
-set_driving_cell -lib_cell BUFx16f_ASAP7_75t_L -pin Y [get_ports clk]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 set outside [at_mean_arrival clk]
 
