@@ -399,16 +399,18 @@ cell.
 How the trees are built (run 7 on): in the partition the tree builder makes the register tree, with
 the SRAMs' clock pins hung one stage above the nearest register leaf, and its large clock gates on
 the builder's macro tree. At the top the builder's leaf buffers stay with their registers and the
-rest of its tree goes. A root buffer in the spine below the port feeds a hub at the centre of the
-partitions' pins. From the hub one H-tree reaches the eight pins and another the top's taps (the
-leaf buffers grouped by 50 um squares), its small clock gates (at most 16 registers, sized up and
-grouped under buffers of their own at leaf level) and its large gates. Each trunk buffer drives up
-to four parts, which halves the depth of the binary tree of run 6, and every branch longer than
-90 um has a repeater. The trunk buffers are BUFx16f and the clock nets route on M4 to M7 at the
-top (M4 to M6 in a partition). After the tree, every subtree whose latest sink is earlier than the
-99.5% quantile of all sinks at SS gets a delay chain, as high in the tree as the subtree allows; a
-partition counts as sinks at its pin's arrival plus its view's latest clock tree path. With the
-budget above the only subtree that should wait is the top's register trunk, for the partitions.
+rest of its tree goes. The port drives the hub, a buffer at the centre of the partitions' pins. From
+the hub one H-tree reaches the eight pins and another the top's taps (the leaf buffers and the small
+clock gates, at most 16 registers each and sized up, grouped by 50 um squares). The twelve large
+gates, behind each of which the builder's tree has three or four levels, are sized up and fed on
+straight repeated lines from a buffer at the hub, so that their registers do not come last. Each
+trunk buffer drives up to four parts, which halves the depth of the binary tree of run 6, and every
+branch longer than 150 um has a repeater. The trunk buffers are BUFx16f and the clock nets route on
+M4 to M7 at the top (M4 to M6 in a partition). After the tree, every subtree whose latest sink is
+earlier than the target gets a delay chain, as high in the tree as the subtree allows. The target is
+the 99.5% quantile of all sinks at SS, and never below the latest partition, which counts as sinks at
+its pin's arrival plus its view's latest clock tree path. With the budget above the subtrees that
+wait are the top's, for the partitions.
 
 Port budgets of the top (from the mean clock arrival at the registers): header link 450 ps input and
 output delay, vector link 500 ps, minimum 0. Every functional top port is registered next to its pin; the partitions' scan pins pass
