@@ -32,9 +32,10 @@ module eng_rotator
 
   logic [2*BEAT_W-1:0] store_source;
   logic [2*BEAT_W-1:0] landing_source;
-  logic [SELECT_COPIES-1:0][3:0] select_a;
-  logic [SELECT_COPIES-1:0][3:0] select_b;
-  logic [SELECT_COPIES-1:0][3:0] select_c;
+  logic [6*SELECT_COPIES-1:0] rotate_bits;
+  logic [4*SELECT_COPIES-1:0] select_a;
+  logic [4*SELECT_COPIES-1:0] select_b;
+  logic [4*SELECT_COPIES-1:0] select_c;
   logic [8*A_BYTES-1:0] stage_a;
   logic [8*B_BYTES-1:0] stage_b;
   logic [WINDOW_W-1:0] window;
@@ -42,13 +43,16 @@ module eng_rotator
   assign store_source = {store_odd, store_even};
   assign landing_source = {landing_odd, landing_even};
 
-  // One-hot selects, one set per copy
+  // One-hot selects, four a copy; flat vectors, because Icarus takes no
+  // variable index into the outer dimension of a packed array
+  assign rotate_bits = rotate;
+
   always_comb begin
     for (int c = 0; c < SELECT_COPIES; c++) begin
       for (int q = 0; q < 4; q++) begin
-        select_a[c][q] = rotate[c][5:4] == 2'(q);
-        select_b[c][q] = rotate[c][3:2] == 2'(q);
-        select_c[c][q] = rotate[c][1:0] == 2'(q);
+        select_a[4 * c + q] = rotate_bits[6 * c + 4 +: 2] == 2'(q);
+        select_b[4 * c + q] = rotate_bits[6 * c + 2 +: 2] == 2'(q);
+        select_c[4 * c + q] = rotate_bits[6 * c +: 2] == 2'(q);
       end
     end
   end
@@ -60,9 +64,9 @@ module eng_rotator
       int c;
       c = i * SELECT_COPIES / A_BYTES;
       for (int q = 0; q < 4; q++) begin
-        stage_a[8 * i +: 8] |= (select_a[c][q] && !from_landing)
+        stage_a[8 * i +: 8] |= (select_a[4 * c + q] && !from_landing)
                                ? store_source[8 * ((i + 16 * q) % 64) +: 8] : 8'h00;
-        stage_a[8 * i +: 8] |= (select_a[c][q] && from_landing)
+        stage_a[8 * i +: 8] |= (select_a[4 * c + q] && from_landing)
                                ? landing_source[8 * ((i + 16 * q) % 64) +: 8] : 8'h00;
       end
     end
@@ -75,7 +79,7 @@ module eng_rotator
       int c;
       c = i * SELECT_COPIES / B_BYTES;
       for (int q = 0; q < 4; q++) begin
-        stage_b[8 * i +: 8] |= select_b[c][q] ? stage_a[8 * (i + 4 * q) +: 8] : 8'h00;
+        stage_b[8 * i +: 8] |= select_b[4 * c + q] ? stage_a[8 * (i + 4 * q) +: 8] : 8'h00;
       end
     end
   end
@@ -89,7 +93,7 @@ module eng_rotator
       valid = 6'(i) < valid_bytes && !reset;
       c = i * SELECT_COPIES / WINDOW_BYTES;
       for (int q = 0; q < 4; q++) begin
-        window[8 * i +: 8] |= (select_c[c][q] && valid) ? stage_b[8 * (i + q) +: 8] : 8'h00;
+        window[8 * i +: 8] |= (select_c[4 * c + q] && valid) ? stage_b[8 * (i + q) +: 8] : 8'h00;
       end
     end
   end
