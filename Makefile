@@ -377,33 +377,37 @@ OWN_DIR ?= $(BUILD)/own
 own-checks: scan-shift flat-timing rc-correlation check-targets stage-margins
 
 # Pre-route RC against OpenRCX, per level (the correlation table)
+rc_correlation_run = SETUP=$(SETUP) BLOCK=$(1) ODB=$(BUILD)/$(1)/6_final.odb SDC=$(SDC_$(1)) \
+	PART_VIEWS="$(PART_VIEWS_$(1))" THREADS=4 OUT_DIR=$(OWN_DIR)/rc \
+	REPORT=$(OWN_DIR)/rc/rc_$(1).txt $(OPENROAD) scripts/rc_correlation.tcl \
+	> $(OWN_DIR)/rc/rc_$(1).log 2>&1; tail -1 $(OWN_DIR)/rc/rc_$(1).log
 rc-correlation: $(BUILD)/prs_engine/6_final.odb $(BUILD)/omuran_prs/6_final.odb
 	mkdir -p $(OWN_DIR)/rc
-	for block in prs_engine omuran_prs; do \
-		SETUP=$(SETUP) BLOCK=$$block ODB=$(BUILD)/$$block/6_final.odb SDC=$(SDC_$$block) \
-		PART_VIEWS="$(PART_VIEWS_$$block)" THREADS=4 OUT_DIR=$(OWN_DIR)/rc \
-		REPORT=$(OWN_DIR)/rc/rc_$$block.txt $(OPENROAD) scripts/rc_correlation.tcl \
-		> $(OWN_DIR)/rc/rc_$$block.log 2>&1; tail -1 $(OWN_DIR)/rc/rc_$$block.log; \
-	done; ! grep -h "^RC_CORRELATION" $(OWN_DIR)/rc/rc_*.log | grep -qv PASS
+	$(call rc_correlation_run,prs_engine)
+	$(call rc_correlation_run,omuran_prs)
+	test $$(grep -h "^RC_CORRELATION PASS" $(OWN_DIR)/rc/rc_prs_engine.log $(OWN_DIR)/rc/rc_omuran_prs.log | wc -l) -eq 2
 
 # Utilization, channels and SLVT share of each routed level
+check_targets_run = SETUP=$(SETUP) BLOCK=$(1) ODB=$(BUILD)/$(1)/6_final.odb PART_VIEWS="$(PART_VIEWS_$(1))" \
+	$(OPENROAD) scripts/check_targets.tcl > $(OWN_DIR)/targets/$(1).log 2>&1; \
+	tail -1 $(OWN_DIR)/targets/$(1).log
 check-targets: $(BUILD)/prs_engine/6_final.odb $(BUILD)/omuran_prs/6_final.odb
 	mkdir -p $(OWN_DIR)/targets
-	for block in prs_engine omuran_prs; do \
-		SETUP=$(SETUP) BLOCK=$$block ODB=$(BUILD)/$$block/6_final.odb PART_VIEWS="$(PART_VIEWS_$$block)" \
-		$(OPENROAD) scripts/check_targets.tcl > $(OWN_DIR)/targets/$$block.log 2>&1; \
-		tail -1 $(OWN_DIR)/targets/$$block.log; \
-	done; ! grep -h "^CHECK_TARGETS" $(OWN_DIR)/targets/*.log | grep -qv PASS
+	$(call check_targets_run,prs_engine)
+	$(call check_targets_run,omuran_prs)
+	test $$(grep -h "^CHECK_TARGETS PASS" $(OWN_DIR)/targets/prs_engine.log $(OWN_DIR)/targets/omuran_prs.log | wc -l) -eq 2
 
-# Post-tree setup WNS less its margin against the routed, extracted WNS (the margin table)
-stage-margins: $(BUILD)/prs_engine/6_final.spef $(BUILD)/omuran_prs/6_final.spef
-	mkdir -p $(OWN_DIR)
-	python3 scripts/stage_margins.py \
-		--level prs_engine --cts-report $(BUILD)/prs_engine/reports/cts_timing.txt \
-		--routed-report $(BUILD)/prs_engine/reports/final_timing.txt \
-		--level omuran_prs --cts-report $(BUILD)/omuran_prs/reports/cts_timing.txt \
-		--routed-report $(BUILD)/omuran_prs/reports/final_timing.txt \
-		--out $(OWN_DIR)/stage_margins.rst
+# Stage margins: each repairing stage's WNS less its margin, and every
+# endpoint, against the routed, extracted level (the margin table)
+stage_margins_run = SETUP=$(SETUP) BLOCK=$(1) DB_DIR=$(BUILD)/$(1) SDC=$(SDC_$(1)) PART_VIEWS="$(PART_VIEWS_$(1))" \
+	ROUTED_PART_VIEWS="$(2)" THREADS=4 OUT_DIR=$(OWN_DIR)/margins $(OPENROAD) scripts/stage_margins.tcl \
+	> $(OWN_DIR)/margins/$(1).log 2>&1; tail -1 $(OWN_DIR)/margins/$(1).log
+stage-margins: $(FINAL_SPEFS) $(BUILD)/prs_engine/views/prs_engine_SS.lib
+	mkdir -p $(OWN_DIR)/margins
+	$(call stage_margins_run,prs_engine,)
+	$(call stage_margins_run,omuran_prs,prs_engine $(BUILD)/prs_engine/views)
+	-cat $(OWN_DIR)/margins/prs_engine_margins.txt $(OWN_DIR)/margins/omuran_prs_margins.txt
+	test $$(grep -h "^STAGE_MARGINS PASS" $(OWN_DIR)/margins/prs_engine.log $(OWN_DIR)/margins/omuran_prs.log | wc -l) -eq 2
 
 # Scan shift through all 4 partition chains and all 40 chains of the pool
 scan-shift: $(FINAL_NETLISTS)

@@ -147,3 +147,14 @@ LEF), TT 32 s, FF 30 s, SPEF 21 s; top Liberty SS 84 s (with the LEF), TT 60 s, 
 the GDS and netlist copies and the SDC a few seconds; read-back 53 s (partition) and 88 s (top). The
 sessions hardly use more than one thread: ``make -j4 THREADS=1 views-files`` built all views in
 124 s.
+
+Stage margins per endpoint
+--------------------------
+
+``scripts/stage_margins.tcl`` times each repairing stage's database with that stage's own estimate and
+the routed database with its SPEF, endpoint by endpoint. Given a wrong global-route margin (-15 ps for
+15) on run 6's partition, it printed ``FAIL grt: (WNS 4.2 - margin -15.0) - routed WNS -16.4 = 35.6 ps,
+over 20 ps`` and ``STAGE_MARGINS FAIL``, exit 1. A database folder without its SPEF failed before any
+session started: ``STAGE_MARGINS FAIL (prs_engine: missing: .../6_final.spef)``. On the correct margins
+the partition of run 6 passed and the top failed at every stage (routed setup -74.7 ps). Commit 8ba1a0f
+and later.
