@@ -156,5 +156,5 @@ the routed database with its SPEF, endpoint by endpoint. Given a wrong global-ro
 15) on run 6's partition, it printed ``FAIL grt: (WNS 4.2 - margin -15.0) - routed WNS -16.4 = 35.6 ps,
 over 20 ps`` and ``STAGE_MARGINS FAIL``, exit 1. A database folder without its SPEF failed before any
 session started: ``STAGE_MARGINS FAIL (prs_engine: missing: .../6_final.spef)``. On the correct margins
-the partition of run 6 passed and the top failed at every stage (routed setup -74.7 ps). Commit 8ba1a0f
-and later.
+the partition of run 6 passed and the top failed at every stage (routed setup -74.7 ps), with the
+script of the commit that added this section.
