@@ -279,8 +279,8 @@ largest clock arrival              935.3 ps         827.1 ps         600 ps
 skew over all 78,669 sinks         370.4 ps         213.6 ps         100 ps
 inside each partition              288 to 291 ps    284 to 286 ps    350 ps
 partition clock pins               447 to 501 ps    409 to 457 ps    --
-setup, paths across partition edges  -76.8 ps       +36.9 ps         0
-hold, paths across partition edges   -24.5 ps       -90.2 ps         0
+setup across partition edges       -76.8 ps         +36.9 ps         0
+hold across partition edges        -24.5 ps         -90.2 ps         0
 =================================  ===============  ===============  ========
 
 The latest sinks are the reorder's registers behind its small clock gates; the earliest are the
@@ -298,3 +298,45 @@ constant, which the hierarchy keeps; the flow does not split tie fanout yet.
 The clocks check of that run: port skew 55.2 ps at SS against 50 on 163 of 2,658 port registers
 (run 5: 86.4 ps on 244), clock-pin slew 71.2 ps at TT against 60 at 64 registers behind the reorder's
 small gates (run 5: 189 ps at 576). IR: VDD 4.43% (run 5: 4.44%), VSS 4.97% (run 5: 32.9%).
+
+Run 7: clock structure from one budget
+--------------------------------------
+
+Run 7 builds to the clock budget of the specification (Clocking and budgets), which was reviewed
+before the run (review table, CR-1 to CR-13). Before the run the top's tree was tried at the clock
+tree stage on a placement of run 7's top netlist with run 6's partition views; the figures below are
+the sinks' arrivals at SS on placement parasitics before balancing (min / median / max, ps), then
+after the balancing chains.
+
+==================================================  =======================  ===============  ======
+Top tree                                            Before balancing         After            Chains
+==================================================  =======================  ===============  ======
+run 6: west port, binary trunk, 90 um repeaters     525.4 / 612.1 / 695.5    661.5 - 706.0    1,160
+centre port, root buffer in the spine, 4 parts      346.1 / 492.8 / 573.4    538.9 - 584.8    1,200
+the same with the fitted clock wire RC              427.2 / 595.2 / 715.4    (stopped)
+port drives the hub, 150 um repeaters, small        315.7 / 442.9 / 534.1    497.2 - 547.1    1,836
+gates as leaves
+large gates on an H-tree of their own               309.6 / 405.3 / 673.3    634.0 - 680.1    1,269
+large gates sized up, on straight lines from the    310.4 / 417.8 / 504.6    471.1 - 518.0    1,350
+hub (taken)
+==================================================  =======================  ===============  ======
+
+The partition pins read 409 to 457 ps in run 6 (routed), 274 to 278 ps with the root buffer and 246
+to 258 ps once the port drove the hub. The root buffer below the port cost 41 ps for 39 um. The fitted
+clock wire RC of the layer fit (36 to 48 ohm/um, from the leaf nets on the lower layers) made the
+trunk three times as resistive as the kit's M4 to M7 estimate, so clock nets keep the kit's
+estimate. Behind the large gates (1,088 registers on each ingress gate) the builder's tree has three
+or four levels: as sinks of the taps' trunk their registers came last, and on an H-tree of their own,
+rooted between the ingress and egress gates 640 um apart, the ingress gates' clock pins were 480 ps
+from the port. The last three trials drove ``clk`` as by a ``BUFx16f``; sign-off allows a port driver
+of drive 8 at most, so run 7 keeps the ``BUFx4`` of every port. Behind a ``BUFx4`` the port's wire
+took 60 ps, with 98 ps of slew, over 128 um in the second trial; behind a ``BUFx16f``, 43 ps over
+169 um in the last.
+
+In the partition, the 16 large gates were cloned into 400 copies of at most 16 registers each, hung
+on the register tree like the SRAMs (CR-5). One stage above a leaf the sinks spread 172.4 / 248.2 /
+332.5 ps before balancing and 266.3 to 343.5 ps after, with 1,489 chains (run 6: 215.8 / 269.0 /
+310.7, then 265.1 to 308.8 with 186); two stages above, with ``ICGx4``, 188.9 / 346.0 / 583.4 ps.
+The copies came last: an ``ICGx3`` driving 16 registers is slower than a leaf buffer, and the nearest
+register leaf to a thread context's registers is often tens of microns away. The partition keeps the
+builder's tree and its root delay chain in run 7, and CR-5 stays open.
