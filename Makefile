@@ -214,11 +214,14 @@ $(BUILD)/%/5_3_droute.odb: $(BUILD)/%/drt.stamp
 # Routed ECO: timing repair on the routed, extracted database; its output is
 # the final database that the reports, views, GDS and sign-off read
 $(BUILD)/%/eco.stamp: FORCE $(BUILD)/%/5_3_droute.odb
-	@$(STAMP) $@ $(BUILD)/$*/5_3_droute.odb $(call sdc_files,$*) $(FLOW_LIB)/eco.tcl \
+	@$(STAMP) $@ $(BUILD)/$*/5_3_droute.odb $(call sdc_files,$*) $(FLOW_LIB)/eco.tcl $(FLOW_LIB)/extract.tcl \
 		$(FLOW_LIB)/clock_procs.tcl $(FLOW_LIB)/common.tcl $(FLOW_LIB)/layer_rc.tcl $(BUILD)/setup/layout.tcl \
 		$(wildcard flow/$*/setup_cts.tcl flow/$*/setup_route.tcl)
 
 $(BUILD)/%/6_final.odb: $(BUILD)/%/eco.stamp
+	$(call stage_env,$*) EXTRACT_DB=$(BUILD)/$*/5_3_droute.odb EXTRACT_SPEF=$(BUILD)/$*/5_3_droute.spef \
+		$(OPENROAD) $(FLOW_LIB)/extract.tcl > $(BUILD)/$*/extract.log 2>&1 \
+		|| { grep -A4 -E "Error|ERROR" $(BUILD)/$*/extract.log | head -30; exit 1; }
 	$(call stage_env,$*) $(OPENROAD) $(FLOW_LIB)/eco.tcl > $(BUILD)/$*/eco.log 2>&1 \
 		|| { grep -A4 -E "Error|ERROR" $(BUILD)/$*/eco.log | head -30; exit 1; }
 	cat $(BUILD)/$*/reports/eco_timing.txt $(BUILD)/$*/reports/eco_summary.txt

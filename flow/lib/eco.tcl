@@ -1,5 +1,5 @@
-# Routed ECO stage: timing repair on the routed database, timed on its own
-# OpenRCX extraction; only new and resized cells move, and the signal nets are
+# Routed ECO stage: timing repair on the routed database, timed on its
+# OpenRCX extraction (5_3_droute.spef); only new and resized cells move, and the signal nets are
 # routed again on their guides. With nothing to repair the database passes
 # through unchanged. Environment: see common.tcl; also SDC, SDC_SHIFT, STRICT.
 set lib_dir [file dirname [info script]]
@@ -22,12 +22,19 @@ source $block_dir/setup_cts.tcl
 source $block_dir/setup_route.tcl
 set_dont_use $dont_use
 
-# The kit has one set of extraction rules, so both corners read one SPEF
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $out_dir/5_3_droute.spef
-foreach corner {ss ff} {
-  read_spef -corner $corner $out_dir/5_3_droute.spef
+# One mode's constraints with the extracted parasitics. The kit has one set of
+# extraction rules, so both corners read one SPEF (extract.tcl, a session of
+# its own). The SPEF is read after the constraints: their loads, read later,
+# are timed wrongly until it is read again (shift-mode setup read -5.5 ns in
+# run 7's first ECO round).
+proc read_mode {sdc} {
+  global strict out_dir
+  read_constraints $sdc $strict
+  foreach corner {ss ff} {
+    read_spef -corner $corner $out_dir/5_3_droute.spef
+  }
 }
+read_mode $::env(SDC)
 
 # Margins of the round (ps) and the hold buffers it may add (percent of cells)
 if {![info exists eco_setup_margin]} {
@@ -44,7 +51,7 @@ proc eco_report {label} {
   global report_dir strict
   set fh [open $report_dir/eco_timing.txt a]
   foreach {mode sdc} [list func $::env(SDC) shift $::env(SDC_SHIFT)] {
-    read_constraints $sdc $strict
+    read_mode $sdc
     foreach corner {ss ff} {
       lassign [corner_slack $corner max] setup_wns setup_tns
       lassign [corner_slack $corner min] hold_wns hold_tns
@@ -53,7 +60,7 @@ proc eco_report {label} {
     }
   }
   close $fh
-  read_constraints $::env(SDC) $strict
+  read_mode $::env(SDC)
 }
 file delete $report_dir/eco_timing.txt
 eco_report before
@@ -66,12 +73,30 @@ set before {}
 foreach inst [[ord::get_db_block] getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
+# Global routes for every net first, with the global-route stage's layers and
+# capacity: the repair re-estimates the nets it changes from them, and with
+# no global route it crashed in the router's database callback (run 7).
+set_routing_layers -signal [join $signal_layers($block) -] -clock [join $clock_layers($block) -]
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 50 -congestion_report_file $report_dir/eco_congestion.rpt \
+  -critical_nets_percentage 0
+read_mode $::env(SDC)
+step global_route
+
+# Repair on the extracted parasitics; nets that it changes are estimated from
+# their global routes until they are routed and extracted. Setup is repaired
+# by sizing, threshold swaps and pin swaps alone, since buffering rebuilds a
+# net from its global route and stopped there (RSZ-0074) on a net whose route
+# reached 1 of its 20 pins, fresh global route or not (run 7).
 global_route -start_incremental
-repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_buffer_removal \
+  -skip_gate_cloning
 if {[catch {repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_hold_buffer_percent} message]} {
   puts "Warning: hold repair (func) stopped: $message"
 }
-read_constraints $::env(SDC_SHIFT) $strict
+read_mode $::env(SDC_SHIFT)
 if {[catch {repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_hold_buffer_percent} message]} {
   puts "Warning: hold repair (shift) stopped: $message"
 }
@@ -113,7 +138,7 @@ if {[dict size $changed] > 0 || $removed > 0} {
 
   # Routing only the touched nets stopped on DRT-1231 (a pin of an untouched
   # net without an access point, run 6 trial): every signal net loses its
-  # wires and keeps its guides
+  # wires and is routed again on the new global routes
   foreach net [[ord::get_db_block] getNets] {
     if {[$net isSpecial]} {
       continue
@@ -126,7 +151,6 @@ if {[dict size $changed] > 0 || $removed > 0} {
   global_route -end_incremental
   step place_and_guides
 
-  set_routing_layers -signal [join $signal_layers($block) -] -clock [join $clock_layers($block) -]
   detailed_route -output_drc $report_dir/eco_violations.rpt -droute_end_iter $droute_end_iter -verbose 1
   step detailed_route
 
