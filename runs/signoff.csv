@@ -15,15 +15,15 @@ omuran_prs,setup_slack_ns,-0.345961
 omuran_prs,synth_cells,46882
 omuran_prs,timed_endpoints,66516
 omuran_prs,wire_length_um,1.53464e+06
-prs_engine,cell_area_um2,7136.95
+prs_engine,cell_area_um2,7035
 prs_engine,core_area_um2,18150.4
 prs_engine,die_area_um2,18443.1
 prs_engine,excepted_endpoints,0
 prs_engine,exceptions,2
-prs_engine,hold_slack_ns,-0.006716
+prs_engine,hold_slack_ns,0.00131
 prs_engine,period_ns,1
-prs_engine,power_mw,50.9595
-prs_engine,setup_slack_ns,-0.016403
-prs_engine,synth_cells,43865
-prs_engine,timed_endpoints,34596
-prs_engine,wire_length_um,387185
+prs_engine,power_mw,51.8481
+prs_engine,setup_slack_ns,-0.009548
+prs_engine,synth_cells,44915
+prs_engine,timed_endpoints,34768
+prs_engine,wire_length_um,408457
