@@ -19,18 +19,25 @@ Run  Commit      Level         Stage        WNS (ps)    TNS (ps)   Hold      Ove
 5    4ac6115     prs_engine    routed       -3.7        -5.6       +0.9      0         0    55,452          144.72 x 127.44
 5    2731318     omuran_prs    routed       -346.0      -103,300   -276.0    0         0    --              671.544 x 338.040
 6    02f3b79     prs_engine    routed       -16.4       -37.2      -6.7      0         0    53,860          144.72 x 127.44
+7    b3b287c     prs_engine    routed       -9.5        -218.0     +1.3      0         0    52,256          144.72 x 127.44
+7    b3b287c     omuran_prs    routed       -128.2      -16,660    -64.7     0         0    65,406          671.544 x 338.040
 ===  ==========  ============  ===========  ==========  =========  ========  ========  ===  ==============  ==============
 
+Run 7's top row is the flow's extraction of the routed database before its routed ECO.
 Run 2 was made from the working tree after ``EXTRACTS`` went to 2, with flow changes that were not yet
 committed (marked +); its figures are kept for the record only. Cells are placed instances without taps.
 Area is the die.
 
 - :doc:`placement` records runs 1 to 4.
-- :doc:`routing` records run 5, the first pass through clock trees, routing and sign-off, and run 6,
-  which rebuilt both levels with balanced clock trees.
+- :doc:`routing` records run 5, the first pass through clock trees, routing and sign-off, run 6,
+  which rebuilt both levels with balanced clock trees, and run 7, built to one clock budget.
 - :doc:`checks` records the project's own checks on broken inputs.
 - Report excerpts of run 4: ``prs_engine/place.*``, ``prs_engine/synth_cells.txt`` and ``omuran_prs/``
   (placement summary and picture, ten worst paths, synthesis cells by unit).
+- Report excerpts of run 7: ``prs_engine/`` (``signoff.txt``, ``paths.txt``, ``route.txt``,
+  ``final.png``, ``ir_vdd.png``, ``ir_vss.png``, ``congestion.png``) and ``omuran_prs/``
+  (``route.txt``, ``flat_timing.txt``, ``congestion.png``, ``pool.png``, the whole pool). Run 6's
+  are in the history at commit 6058994.
 - Report excerpts of run 6, partition (run 5's are in the history at commit 6485f87):
   ``prs_engine/signoff.txt`` (verdict and failing items), ``paths.txt`` (worst setup and hold paths),
   ``route.txt`` (stage timing, balancing, congestion, area, cells), ``final.png`` (routed layout),

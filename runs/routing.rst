@@ -340,3 +340,60 @@ on the register tree like the SRAMs (CR-5). One stage above a leaf the sinks spr
 The copies came last: an ``ICGx3`` driving 16 registers is slower than a leaf buffer, and the nearest
 register leaf to a thread context's registers is often tens of microns away. The partition keeps the
 builder's tree and its root delay chain in run 7, and CR-5 stays open.
+
+Run 7: results
+--------------
+
+Both levels were rebuilt from synthesis (flow of commits 18bdd37 to b3b287c). The partition kept its
+frozen die; its scan netlist fills 54.6% of the free core (44,915 cells synthesized, run 6: 43,865).
+
+The partition's tree stage took 5,027 hold buffers (scripts/hold_classes.tcl: scan hops 740, SRAM
+inputs 851, other data 3,432; run 6: 7,416 with 5,377 on scan hops) and the top's 9,552 (scan hops
+2,435, other data 7,101; run 6: 13,766 with 7,720). The chains were re-stitched by clock leaf at both
+levels; the partition's four chains of 2,009 and 2,010 flops shift correctly on the routed netlist.
+
+The routed ECO stage failed twice on the partition before it ran: repair after ``extract_parasitics``
+in one session, and after the SPEF with ``global_route -start_incremental``, stopped on RSZ-0074 (a
+net rebuilt from a guide that reached 1 of its 20 pins), and with no global route the resizer
+crashed in the router's database callback. Shift-mode setup read -5.5 ns until the SPEF was read
+again after the mode's constraints. The stage now extracts in a session of its own, routes every net
+globally again, repairs setup by sizing alone and hold with buffers. On the partition:
+
+::
+
+   before  func  ss setup WNS    -42.5  TNS   -1291.2  hold WNS     -3.9  TNS      -7.5
+   before  func  ff setup WNS    212.7  TNS       0.0  hold WNS    -21.3  TNS   -1643.0
+   repair  setup -42.5 -> +5.6 ps (62 resized, 53 of them by threshold), 147 hold buffers
+   after   func  ss setup WNS    -11.0  TNS    -279.3  hold WNS      1.6  TNS        0.0
+   after   func  ff setup WNS    212.6  TNS       0.0  hold WNS      0.7  TNS        0.0
+
+The full reroute moved the repaired +5.6 ps to -11.0 ps; sign-off reads -9.5 ps on 57 endpoints
+(barrel phase into the egress slot vectors), and the rotate-amount path of run 6 is gone. Sign-off:
+SIGNOFF OPEN with 25 checks passed, hold met everywhere, IR drop 0.44% (prs_engine/signoff.txt).
+
+The top (65,406 cells) routed with no overflow and no marker. Before its ECO the flow reads setup
+-128.2 ps at SS (the reorder's head and successor tables) and hold -57.0 ps at SS and -64.7 ps at
+FF, with slew up to 713 ps on ``eng_cfg_data`` and ``eng_hb_meta`` registers of columns 2 and 3. At
+global route the same paths read -75.1 ps after the tree stage's +17.5: the top's placement estimate
+is 90 ps optimistic on them, as the stage margins of run 6 showed.
+
+Flat timing (omuran_prs/flat_timing.txt, the top before its ECO):
+
+=================================  ===============  ===============  ========
+Figure, SS                         Run 6            Run 7            Limit
+=================================  ===============  ===============  ========
+largest clock arrival              827.1 ps         695.6 ps         600 ps
+skew                               213.6 ps         248.5 ps         100 ps
+inside each partition              284 to 286 ps    400.5 to 402.8   350 ps
+partition clock pins               409 to 457 ps    219 to 259 ps    --
+=================================  ===============  ===============  ========
+
+The trunk met its budget's direction (pins 200 ps earlier), but two registers of each partition,
+``u_barrel/upper_copies[0]`` and ``rotate_copies[47]``, hang on a leaf buffer that the tree builder
+placed 83 um from its parent (``clkbuf_leaf_15_clk_regs``, 134 ps through it at the tree stage, and
+335 ps of slew at its input in sign-off). They arrive 400 ps after the partition pin, set the
+partition view's latest clock path (346 ps against 310 for every other register), and through it
+the top's balancing target: the top's registers were delayed to 580 to 627 ps at the tree stage.
+The next run needs a repair of late sinks after the partition's tree (reattach a sink that is later
+than the target by more than a stage to the nearest on-time leaf), and the pins' spread of 40 ps
+(columns 1 and 2 earlier) taken out of the trunk.

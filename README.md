@@ -7,74 +7,71 @@ their tenant's tables, and leave as 384-bit header vectors, in per-port arrival 
 link. The shared top `omuran_prs` holds the ingress, dispatch, spine, reorder and egress. The design is
 built in ASAP7 through the project's own Tcl flow.
 
-![Routed partition, run 5](runs/prs_engine/final.png)
+![The pool, run 7](runs/omuran_prs/pool.png)
 
-The picture is the routed partition `prs_engine` of run 5 (flow of commit 4ac6115): the four entry
-banks along the north edge, the two header SRAMs on the west and east sides, the landing buffer and
-rotator between them, the egress along the south edge where all pins stand.
+The picture is the whole pool of run 7 (flow of commit b3b287c; the top before its routed ECO), drawn
+by `scripts/pool_boxes.py` and `flow/lib/image.py` from both levels' routed databases: the eight
+partitions in two rows facing the spine, each with its four entry banks at the outer edge and its
+two header SRAMs at the sides, the head with the ingress and dispatch at the west edge, the reorder
+in the middle of the spine, and the egress in the tail at the east edge. Cells are coloured by unit.
 
 ## Status
 
-Not signed off. The RTL is frozen as of commit e5ceb9f, with one change since, which its reason
-allows (commit cec1854: the landing buffer's port checks start after reset; see the specification's
-RTL freeze section). The outline is 671.544 x 338.040 um (227,009 um2).
+Not signed off. Run 7 (flow of commits 18bdd37 to b3b287c) rebuilt both levels from synthesis to a
+clock budget written and reviewed before the run (the specification's Clocking and budgets; review
+table CR-1 to CR-13), with the clock port moved to the die's centre line, scan chains re-stitched by
+clock leaf, per-layer wire RC fitted to OpenRCX, and the routed ECO as a stage of make.
 
-Run 6 (flow of commit 02f3b79 and later) rebuilt both levels from synthesis with balanced clock trees:
-the partition is routed with no marker, extracted, streamed to GDS and has run the whole `signoff`
-command: SIGNOFF FAIL with 24 checks passed; IR drop (VDD 0.49%, VSS 0.43%) and slew now pass, and
-setup (-16.4 ps on 5 endpoints) and hold at FF (-6.7 ps on 19) fail, for a routed ECO stage that is
-not written yet. The top of run 6 has its new clock tree (sinks within 661 to 706 ps at SS on
-placement parasitics, against 582 to 832 ps in run 5), is routed with no marker left, extracted by
-the flow (setup -74.7 ps, hold -65.2 ps at SS, -75.1 ps at FF; no hold repair at global route) and
-streamed to GDS; flat timing of the pool reads a largest clock arrival of 827.1 ps and a skew of
-213.6 ps at SS (run 5: 935.3 and 370.4). Part of its sign-off run (runs/omuran_prs/signoff_run6.txt)
-finds no LVS short any more (run 5: 10) and passes crossings; setup misses by 74.7 ps and hold by
-85.8 ps. Its whole sign-off run is open. A routed ECO round for
-the partition (flow/lib/eco.tcl, a trial not yet in make) brought its flow figures to setup
-+18.3 ps and hold +1.9 ps at FF. The top of run 5 ran the whole `signoff` command:
-SIGNOFF FAIL with 21 checks passed (runs/omuran_prs/signoff.txt); each failing item is in
-`signoff/pending` with its cause and the change made for run 6.
+- The partition's whole `signoff` run says SIGNOFF OPEN with 25 checks passed
+  (runs/prs_engine/signoff.txt): hold passes at every corner in both modes, IR drop 0.44%, power
+  51.85 mW. Setup misses by 9.5 ps on 57 endpoints and one clock leaf's input reaches 335 ps of
+  slew (320); both stand in `signoff/pending`.
+- The top is routed with no marker left. Before its routed ECO, the flow's extraction reads setup
+  -128.2 ps and hold -57.0 ps at SS and -64.7 ps at FF, and slew misses on long spine nets. Its ECO
+  round and whole sign-off run are open; part of a sign-off run is in runs/omuran_prs/.
+- Flat timing of the pool (runs/omuran_prs/flat_timing.txt, the top before its ECO): largest clock
+  arrival 695.6 ps (run 6: 827.1) and skew 248.5 ps (213.6) at SS; at FF 473.0 ps and 184.7 ps.
+  The partition pins now see the clock at 219 to 259 ps (run 6: 409 to 457), but two registers of
+  each partition sit behind a leaf that the tree builder placed 83 um from its parent and arrive
+  400 ps after the partition pin, which sets the top's balancing target for every other sink.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, `func`, SS 0.63 V 100 C, 5% OCV, 30 ps | 1.000 ns met after routing | partition: setup WNS -16.4 ps (5 of 16,826 endpoints, sign-off); top: -74.7 ps (flat timing, run 6), -346 ps (sign-off, run 5) | run 6 partition, runs 5 and 6 top; runs/prs_engine/signoff.txt, runs/omuran_prs/ |
-| Hold at SS and FF, 8 ps | met in both modes | partition: -6.7 ps at FF on 19 endpoints, both modes (sign-off); top: -90.2 ps at SS, -80.5 ps at FF (flat timing, run 6), -276 ps at SS (sign-off, run 5) | run 6 partition, runs 5 and 6 top |
-| Scan shift 100 MHz | met in `shift` | partition: setup met, hold -6.7 ps at FF (sign-off); all 4 chains shift in simulation on the routed netlist | run 6, tests/run_scan_shift.sh |
-| Header link 450 ps, vector link 500 ps | SDC budgets from the mean clock arrival | written; sign-off `sdc` and `constrained` pass at both levels | run 6 partition, run 5 top |
+| Core clock, `func`, SS 0.63 V 100 C, 5% OCV, 30 ps | 1.000 ns met after routing | partition -9.5 ps on 57 of 16,912 endpoints (sign-off); top -128.2 ps before its ECO (flow extraction) | run 7, runs/prs_engine/signoff.txt, runs/omuran_prs/route.txt |
+| Hold at SS and FF, 8 ps | met in both modes | partition met (+1.3 ps at FF, sign-off); top -57.0 ps SS, -64.7 ps FF before its ECO | run 7 |
+| Scan shift 100 MHz | met in `shift` | partition: setup and hold met in sign-off; all 4 chains (2,009 and 2,010 flops) shift correctly in simulation of the routed netlist | run 7, tests/run_scan_shift.sh |
+| Header link 450 ps, vector link 500 ps | SDC budgets from the mean clock arrival | written; sign-off `sdc` and `constrained` pass at the partition (run 7) and the top (run 5) | runs 5 and 7 |
 | Throughput | 1,000 headers per 1,000 cycles | 1000 | top bench `test=workload` |
 | Latency, six-state header alone | at most 40 cycles | 37 on every partition | top bench `test=latency` |
-| Clock insertion | 350 ps in a partition | partition: register sinks 265 to 309 ps at SS after balancing (placement parasitics); sign-off `clocks` passes | run 6, runs/prs_engine/route.txt |
-| Clock insertion and skew of the pool | 600 ps, skew 100 ps | miss: largest arrival 827.1 ps, skew 213.6 ps at SS; inside each partition 284 to 286 ps (flat timing, both levels extracted; run 5: 935.3 and 370.4) | run 6, runs/omuran_prs/flat_timing.txt |
-| SLVT share | at most 28% of cells | partition 0.2% (89 of 53,860), top 0.5% (run 5) | run 6 partition, scripts/check_targets.tcl |
-| Partition utilization | 54% | 53.89% of the core less macros and halos, scan netlist | run 6, scripts/check_targets.tcl |
-| Channels between partitions | at most 12 um | 10.368 um | run 5, scripts/check_targets.tcl |
-| Spine congestion | no overflow | none at global route; M2 39%, M4 33%, M6 25% used | run 6, runs/routing.rst |
-| Static IR drop | 0.6% in a partition, 1.4% at the top | partition: VDD 0.49%, VSS 0.43% (sign-off `ir` passes); top: VDD 4.44%, VSS 32.9% (run 5, a grid fault mended for run 6) | run 6 partition, run 5 top; runs/*/ir_*.png |
-| Pre-route RC against OpenRCX | median within 10%, 90% of nets over 20 um within 20% | partition: 86.1% within 20% (miss); top 68.0% (run 5) | run 6 partition, scripts/rc_correlation.tcl |
-| Stage margins | post-CTS WNS less margin within 20 ps of routed | partition 7.8 ps, top -23.0 ps (both pass, run 5) | run 5, runs/stage_margins.rst |
-| Partition size | ceiling 52,000 cells | 43,865 synthesized (sign-off `size` passes); 53,860 routed | run 6 |
-| Top size | ceiling 30,000 cells (synthesis up to 1.5 times) | 46,882 synthesized (sign-off `size` passes) | run 5 |
-| Outline | about 2:1 | 671.544 x 338.040 um (227,009 um2), 1.99 to 1 | RTL freeze |
-| Coverage | 90% lines and branches | top 99.8% and 99.1%, partition 99.6% and 98.6% | make check |
-| Mutants | 26 of 30, 14 of 20 | top and partition: sign-off `mutants` passes | run 5 top, run 6 partition |
-| Power | (estimate) | partition 51.0 mW, top 465.3 mW with the eight partitions | sign-off `power` |
+| Clock insertion in a partition | at most 350 ps | 400.5 to 402.8 ps at SS (two late registers each); 286 ps at FF | run 7 flat timing |
+| Clock insertion and skew of the pool | 600 ps, skew 100 ps | 695.6 ps and 248.5 ps at SS, 473.0 and 184.7 at FF (miss) | run 7 flat timing |
+| SLVT share | at most 28% of cells | partition 0.3% (160 of 52,256) | run 7 |
+| Partition utilization | 54% | 54.6% of the core less macros and halos, scan netlist (the die kept at its frozen size) | run 7 floorplan |
+| Channels between partitions | at most 12 um | 10.368 um | run 7 floorplan check |
+| Static IR drop | 0.6% in a partition, 1.4% at the top | partition 0.44% (sign-off); top see runs/omuran_prs/ | run 7 |
+| Pre-route RC against OpenRCX | median within 10%, 90% of nets over 20 um within 20% | run 6 with the fitted RC: partition median 1.101, 90.8%; top 1.056, 81.3% (global-route estimate) | run 6, scripts/rc_correlation.tcl |
+| Stage margins | post-CTS WNS less margin within 20 ps of routed | run 6: partition passes every stage, top fails every stage | run 6, scripts/stage_margins.tcl |
+| Partition size | ceiling 52,000 cells | 44,915 synthesized; 52,256 routed | run 7 |
+| Top size | ceiling 30,000 cells (synthesis up to 1.5 times) | 46,890 synthesized | run 7 |
+| Outline | about 2:1, at most 227,009 um2 | 671.544 x 338.040 um (227,009 um2) | RTL freeze |
+| Coverage, mutants | 90% lines and branches; mutants killed | pass at both levels | make check, run 7 partition |
+| Power | (estimate; SRAMs by the requirements' figures) | partition 51.85 mW (run 7), top 465.3 mW with the eight partitions (run 5) | sign-off `power` |
 
-Closed: the specification and interface, the review table's findings that a bench run closes and
-DR-14 (doc/design_review.rst), the full RTL at both levels, the reference model, both benches with
-their function checks, the protocol models, the four-state reset check, constraints of both modes,
-the partition's pass to GDS and views with its IR drop and slew within limits, and the top's first
-whole sign-off run. At the partition, sign-off's DRC, LVS (traced), gate-level bench, coverage,
-mutants, clocks, crossings, equivalence, routing, power, IR and slew pass. The project's own checks
-(scan shift through every chain, flat timing, RC correlation, utilization, channels, SLVT, stage
-margins) are written, run by `make own-checks`, and each was seen to fail on a broken input.
+Closed: the specification and interface, the review table's findings that a bench run closes, DR-14,
+the full RTL at both levels with its two changes since the freeze (the S1 window selects in eight
+copies, and the return chain's constant end), both benches, the reference model, the protocol
+models, the four-state reset check, constraints of both modes, the routed ECO as a stage of make,
+the hand-off views with their read-back (`make views`), the integration notes
+(doc/integration.rst), the flow README with the set-up's check against the kit, and at the
+partition every sign-off check but setup and one clock leaf's slew.
 
-Open: the partition's setup and hold misses (the routed ECO round is a trial, not yet a stage of make
-or read by sign-off); the top of run 6's whole sign-off run and its hold repair after routing; the pool's clock insertion against 600 ps
-(the partition's own tree takes about 285 ps of it, 70 ps of which is the tree builder's delay chain
-at its root); the top's IR drop on VDD; the top's slew misses (one tie cell drives 452 inputs in
-`u_column0`); the RC correlation of long
-signal nets; and chain reordering by clock leaf, which should remove most of the hold buffers on scan
-hops.
+Open, each with its figure in `signoff/pending` and the review table: the partition's last setup
+miss and its late clock leaf (which also sets the pool's insertion and skew); the pool's clock budget
+(DR-15); the top's timing after routing (setup in the reorder, hold at FF, slew on long spine
+nets) and its whole sign-off run; the top's IR drop (own analysis with the partitions' current
+spread: 1.50% on VDD with run 6's layout, the head column the worst); RC correlation at the top
+(81.3%, where per-layer RC alone reaches at most 81.1%); the stage margins at the top; and the
+partition's clock gates at leaf depth (CR-5, two trials failed, runs/routing.rst).
 
 ## Layout of the repository
 
