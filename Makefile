@@ -356,10 +356,10 @@ $(BUILD)/prs_engine/views_gpl/prs_engine_SS.lib: $(BUILD)/prs_engine/views_gpl.s
 # The partition goes first: the top's run reads its views, GDS and verdict.
 SIGNOFF_JOBS ?= 8
 .PHONY: signoff signoff-prs_engine signoff-omuran_prs
-# Every level from the committed files to GDS, both sign-off runs and the
-# project's own checks of the routed levels; each failure is listed, none stops the rest
+# Every level from the committed files to GDS, both sign-off runs, the
+# project's own checks of the routed levels and the hand-off views; each failure is listed, none stops the rest
 signoff:
-	$(MAKE) -k signoff-prs_engine signoff-omuran_prs own-checks
+	$(MAKE) -k signoff-prs_engine signoff-omuran_prs own-checks views
 
 signoff-prs_engine: $(BUILD)/prs_engine/6_final.gds $(BUILD)/prs_engine/6_final.spef
 	$(SIGNOFF) run signoff/prs_engine.toml -j $(SIGNOFF_JOBS) --record

@@ -149,7 +149,8 @@ risk), low (cost or margin).
        where a measured figure asks for it.
      - flat timing of both routed levels: insertion at most 600 ps and skew at most 100 ps at SS and
        FF, each partition at most 350 ps inside; sign-off ``clocks`` at both levels
-     - open
+     - open: run 7 reads 695.6 ps and 248.5 ps at SS (partition pins 219 to 259 ps, run 6: 409
+       to 457), set by two late registers of each partition at 400 ps inside
    * - DR-16
      - Top hold does not close: hold repair at global route ran 50 and then 14 minutes without
        ending and was stopped, so no hold buffer went in; 2,101 endpoints miss at FF, worst -77.8 ps
@@ -183,7 +184,9 @@ risk), low (cost or margin).
      - Chains re-stitched by clock leaf after the tree at both levels, lengths kept; scan shift
        simulated again on the final netlist.
      - hold buffers by class before and after, in runs/
-     - open
+     - closed: run 7 (run records, Run 7: results): the partition's tree stage took 5,027 hold
+       buffers, 740 on scan hops (run 6: 7,416 and 5,377), the top's 9,552 and 2,435 (13,766 and
+       7,720); the partition's chains shift on the routed netlist
    * - DR-20
      - The routed ECO was a trial outside make; the partition's last setup miss (-16.4 ps, run 6)
        spends about 300 ps in four buffers fanning the rotate amount out to the rotator and landing
@@ -192,7 +195,8 @@ risk), low (cost or margin).
      - Routed ECO as a stage of make at both levels; the S1 selects in eight copies (RTL, listed
        under the freeze's changes).
      - partition sign-off ``slack`` in both modes and all corners
-     - open
+     - open: the ECO is a stage of make and the rotate-amount path is gone; run 7's partition
+       misses setup by 9.5 ps on 57 endpoints (barrel phase into the egress slots), hold passes
    * - DR-21
      - Pre-route RC misses: 86.1% of the partition's nets over 20 um within 20% and 68.0% of the
        top's, against 90%; one wire RC stands for every signal layer.

@@ -99,8 +99,10 @@ OpenSTA, Verilator, Icarus Verilog, KLayout, OpenROAD-flow-scripts' ASAP7 platfo
                                   # placement, floorplan check and early sign-off of both levels
     make gds-prs_engine           # the partition from synthesis to GDS
     make views-prs_engine         # its LEF and Liberty views (one corner per session)
-    make gds-omuran_prs           # the top on the partition's views, to GDS
-    make signoff                  # both levels, both sign-off runs and the own checks (hours)
+    make gds-omuran_prs           # the top on the partition's views, to GDS (the routed ECO included)
+    make views                    # hand-off views of both levels, each read back once
+    make own-checks               # scan shift, flat timing, RC correlation, targets, stage margins
+    make signoff                  # both levels, both sign-off runs, the own checks and the views (hours)
     make model                    # Rumur models of the release protocol (outside CI)
     tests/run_fourstate.sh        # four-state reset check in Icarus
     tests/run_model_selftest.sh   # reference model against hand-worked cases
