@@ -26,9 +26,11 @@ clock leaf, per-layer wire RC fitted to OpenRCX, and the routed ECO as a stage o
   (runs/prs_engine/signoff.txt): hold passes at every corner in both modes, IR drop 0.44%, power
   51.85 mW. Setup misses by 9.5 ps on 57 endpoints and one clock leaf's input reaches 335 ps of
   slew (320); both stand in `signoff/pending`.
-- The top is routed with no marker left. Before its routed ECO, the flow's extraction reads setup
-  -128.2 ps and hold -57.0 ps at SS and -64.7 ps at FF, and slew misses on long spine nets. Its ECO
-  round and whole sign-off run are open; part of a sign-off run is in runs/omuran_prs/.
+- The top is routed with no marker left. Before its routed ECO, part of a sign-off run
+  (runs/omuran_prs/signoff_run7.txt) reads setup -127.9 ps in the reorder, hold -64.0 ps at FF on
+  5,013 endpoints, slew up to 708 ps on long spine nets (the tie of run 6 is gone), port skew 68.5 ps
+  and clock slew 86.7 ps, and IR drop 1.45% on VDD (run 6: 4.43%) and within 1.4% on VSS (run 6:
+  4.97%); crossings pass. Its routed ECO and whole sign-off run are open.
 - Flat timing of the pool (runs/omuran_prs/flat_timing.txt, the top before its ECO): largest clock
   arrival 695.6 ps (run 6: 827.1) and skew 248.5 ps (213.6) at SS; at FF 473.0 ps and 184.7 ps.
   The partition pins now see the clock at 219 to 259 ps (run 6: 409 to 457), but two registers of
@@ -37,8 +39,8 @@ clock leaf, per-layer wire RC fitted to OpenRCX, and the routed ECO as a stage o
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, `func`, SS 0.63 V 100 C, 5% OCV, 30 ps | 1.000 ns met after routing | partition -9.5 ps on 57 of 16,912 endpoints (sign-off); top -128.2 ps before its ECO (flow extraction) | run 7, runs/prs_engine/signoff.txt, runs/omuran_prs/route.txt |
-| Hold at SS and FF, 8 ps | met in both modes | partition met (+1.3 ps at FF, sign-off); top -57.0 ps SS, -64.7 ps FF before its ECO | run 7 |
+| Core clock, `func`, SS 0.63 V 100 C, 5% OCV, 30 ps | 1.000 ns met after routing | partition -9.5 ps on 57 of 16,912 endpoints (sign-off); top -127.9 ps before its ECO (sign-off, in part) | run 7, runs/prs_engine/signoff.txt, runs/omuran_prs/route.txt |
+| Hold at SS and FF, 8 ps | met in both modes | partition met (+1.3 ps at FF, sign-off); top -56.3 ps SS, -64.0 ps FF before its ECO (sign-off, in part) | run 7 |
 | Scan shift 100 MHz | met in `shift` | partition: setup and hold met in sign-off; all 4 chains (2,009 and 2,010 flops) shift correctly in simulation of the routed netlist | run 7, tests/run_scan_shift.sh |
 | Header link 450 ps, vector link 500 ps | SDC budgets from the mean clock arrival | written; sign-off `sdc` and `constrained` pass at the partition (run 7) and the top (run 5) | runs 5 and 7 |
 | Throughput | 1,000 headers per 1,000 cycles | 1000 | top bench `test=workload` |
@@ -48,7 +50,7 @@ clock leaf, per-layer wire RC fitted to OpenRCX, and the routed ECO as a stage o
 | SLVT share | at most 28% of cells | partition 0.3% (160 of 52,256) | run 7 |
 | Partition utilization | 54% | 54.6% of the core less macros and halos, scan netlist (the die kept at its frozen size) | run 7 floorplan |
 | Channels between partitions | at most 12 um | 10.368 um | run 7 floorplan check |
-| Static IR drop | 0.6% in a partition, 1.4% at the top | partition 0.44% (sign-off); top see runs/omuran_prs/ | run 7 |
+| Static IR drop | 0.6% in a partition, 1.4% at the top | partition 0.44%; top VDD 1.45% (head column), VSS 1.08% (sign-off, before the top's ECO); own analysis with the partitions' current spread: 1.43% and 1.04% | run 7, runs/omuran_prs/signoff_run7.txt |
 | Pre-route RC against OpenRCX | median within 10%, 90% of nets over 20 um within 20% | run 6 with the fitted RC: partition median 1.101, 90.8%; top 1.056, 81.3% (global-route estimate) | run 6, scripts/rc_correlation.tcl |
 | Stage margins | post-CTS WNS less margin within 20 ps of routed | run 6: partition passes every stage, top fails every stage | run 6, scripts/stage_margins.tcl |
 | Partition size | ceiling 52,000 cells | 44,915 synthesized; 52,256 routed | run 7 |
@@ -69,7 +71,7 @@ Open, each with its figure in `signoff/pending` and the review table: the partit
 miss and its late clock leaf (which also sets the pool's insertion and skew); the pool's clock budget
 (DR-15); the top's timing after routing (setup in the reorder, hold at FF, slew on long spine
 nets) and its whole sign-off run; the top's IR drop (own analysis with the partitions' current
-spread: 1.50% on VDD with run 6's layout, the head column the worst); RC correlation at the top
+spread: 1.43% on VDD, the head column the worst); RC correlation at the top
 (81.3%, where per-layer RC alone reaches at most 81.1%); the stage margins at the top; and the
 partition's clock gates at leaf depth (CR-5, two trials failed, runs/routing.rst).
 
