@@ -160,7 +160,8 @@ risk), low (cost or margin).
      - Skew first (DR-15); hold repair after the tree and at global route bounded in buffers, and
        a routed ECO stage for what is left.
      - sign-off hold at SS, TT and FF in both modes; hold buffers by endpoint class in runs/
-     - open
+     - open: run 7's top, before its routed ECO, misses hold by 64.0 ps at FF on 5,013
+       endpoints; its ECO round added 1,642 hold buffers and stopped at its budget of 2% of the cells
    * - DR-17
      - Top IR drop 4.43% on VDD and 4.97% on VSS against 1.4% (run 6): each partition's current
        enters the top grid at a single node at its centre, 31 mV deep.
@@ -169,14 +170,18 @@ risk), low (cost or margin).
        at fault, or else stand in with an own analysis that spreads the current over the block's
        supply pins.
      - top ``ir`` at most 1.4% per rail, or the own figure at most 1.4% with the tool's fault listed
-     - open
+     - open: the VSS fault was the grid halo (93 of 125 via stacks gone on two spine rails, mended);
+       the analysis does tie a partition's current to one node at each pin shape's centre
+       (psm), and scripts/ir_spread.tcl spreads it; with both and bump columns by the head, run 7
+       reads VDD 1.45% (own: 1.43%) in the head column and VSS 1.08%
    * - DR-18
      - One tie cell drove 452 inputs in ``u_column0`` (601 pins over the slew limit, run 6): the
        return chain's constant west end passed into the column through the kept hierarchy.
      - medium
      - Column 0 leaves its chain inputs unread (RTL, listed under the freeze's changes).
      - top sign-off ``electrical``
-     - open
+     - open: the tie now drives 17 inputs and the constant gates are gone (run 7); the top's slew
+       still fails on 219 pins of long spine nets into columns 2 and 3
    * - DR-19
      - The partition took 8,595 hold buffers at its tree stage (16% of its cells), most on scan hops
        between leaves and on SRAM inputs; the top 9,059 in run 5.
@@ -205,7 +210,9 @@ risk), low (cost or margin).
        that the repairs before detailed routing rely on (global-route parasitics) is the one
        correlated.
      - RC correlation on the final databases of both levels: median within 10%, 90% within 20%
-     - open
+     - open: the fit is in the flow (flow/lib/layer_rc.tcl); on run 6 the global-route estimate
+       reads 90.8% at the partition (median 1.101) and 81.3% at the top, where per-layer RC alone
+       reaches at most 81.1%
    * - DR-22
      - The margin table holds one stage, measured on a top 350 ps off timing.
      - medium
@@ -213,7 +220,8 @@ risk), low (cost or margin).
        endpoint, held against the routed, extracted result of both levels.
      - the table on the final run; post-tree WNS less its margin at most 20 ps more optimistic than
        routed WNS at both levels
-     - open
+     - open: scripts/stage_margins.tcl measures every stage per endpoint; on run 6 the partition
+       passes every stage and the top fails every stage (routed setup -74.7 ps)
 
 Review of the clock budget
 --------------------------
@@ -235,7 +243,7 @@ the run against the requirements and the specification alone. Its findings:
        the pool's skew is 133 ps.
      - high
      - Pin spread budgeted at 15 ps; partition registers 245 to 290 ps.
-     - plan changed; closed by flat timing of run 7
+     - plan changed; open: run 7's pins spread 40 ps and its partitions reach 400 ps inside
    * - CR-2
      - The SRAM window lets an SRAM clock 50 ps after the register that drives its inputs, or 85 ps
        early, which the arbitration path to the SRAM pins does not budget.
@@ -247,13 +255,13 @@ the run against the requirements and the specification alone. Its findings:
        over the 200 ps first written.
      - high
      - Budget re-derived from 443 um: pins 215 to 230 ps.
-     - plan changed; closed by flat timing of run 7
+     - plan changed; open: run 7's pins arrive at 219 to 259 ps
    * - CR-4
      - With 30 to 60 ps of routed growth inside a partition, registers at 310 ps reach 370 ps, over
        350.
      - medium
      - Partition registers end at 290 ps.
-     - plan changed; closed by flat timing of run 7
+     - plan changed; open: run 7 has two registers a partition at 400 ps, the rest by 310
    * - CR-5
      - About 70% of a partition's registers sit behind 16 large gates (thread, landing beat and
        egress slot) with subtrees of their own; a gate pin at leaf level puts its registers two
@@ -281,7 +289,7 @@ the run against the requirements and the specification alone. Its findings:
        registers would not wait for the partitions.
      - medium
      - The balancing target is at least the latest partition sink (clock_balance.tcl).
-     - flow changed; closed by flat timing of run 7
+     - flow changed; run 7's top registers wait for the partitions (580 to 627 ps at the tree stage)
    * - CR-9
      - No published latency for the neighbours to balance to.
      - medium
