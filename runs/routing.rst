@@ -397,3 +397,8 @@ the top's balancing target: the top's registers were delayed to 580 to 627 ps at
 The next run needs a repair of late sinks after the partition's tree (reattach a sink that is later
 than the target by more than a stage to the nearest on-time leaf), and the pins' spread of 40 ps
 (columns 1 and 2 earlier) taken out of the trunk.
+
+The top's routed ECO round of run 7 added 1,642 hold buffers (its hold repair stopped at the budget
+of 2% of the cells) and then died in detailed routing, killed by the kernel for memory at 26 GB
+while a sign-off run, flat timing and two IR analyses ran beside it on the 47 GB machine. It was
+started again alone; the top's figures above are of its routed database before the round.
