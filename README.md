@@ -93,7 +93,7 @@ partition's clock gates at leaf depth (CR-5, two trials failed, runs/routing.rst
 
 ## Building
 
-Tools: the `signoff` command (the project's sign-off), Yosys with `read_slang`, OpenROAD with
+Tools: the `signoff` command (the project's sign-off; only its SIGNOFF PASS signs a level off), Yosys with `read_slang`, OpenROAD with
 OpenSTA, Verilator, Icarus Verilog, KLayout, OpenROAD-flow-scripts' ASAP7 platform in `$FLOW_HOME`
 (read where it lies), and Rumur for `make model`.
 
