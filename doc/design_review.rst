@@ -210,9 +210,9 @@ risk), low (cost or margin).
        that the repairs before detailed routing rely on (global-route parasitics) is the one
        correlated.
      - RC correlation on the final databases of both levels: median within 10%, 90% within 20%
-     - open: the fit is in the flow (flow/lib/layer_rc.tcl); on run 6 the global-route estimate
-       reads 90.8% at the partition (median 1.101) and 81.3% at the top, where per-layer RC alone
-       reaches at most 81.1%
+     - open: the fit is in the flow (flow/lib/layer_rc.tcl); on run 7 the global-route estimate
+       passes at the partition (median 1.088, 90.3%) and reads 82.8% at the top, where per-layer RC
+       alone reached at most 81.1% on run 6 (runs/tables.rst)
    * - DR-22
      - The margin table holds one stage, measured on a top 350 ps off timing.
      - medium
@@ -220,8 +220,8 @@ risk), low (cost or margin).
        endpoint, held against the routed, extracted result of both levels.
      - the table on the final run; post-tree WNS less its margin at most 20 ps more optimistic than
        routed WNS at both levels
-     - open: scripts/stage_margins.tcl measures every stage per endpoint; on run 6 the partition
-       passes every stage and the top fails every stage (routed setup -74.7 ps)
+     - open: scripts/stage_margins.tcl measures every stage per endpoint; run 7's partition passes
+       every stage (tree stage 8.2 ps, runs/tables.rst); the top failed every stage in run 6
 
 Review of the clock budget
 --------------------------

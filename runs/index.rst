@@ -32,6 +32,7 @@ Area is the die.
 - :doc:`routing` records run 5, the first pass through clock trees, routing and sign-off, run 6,
   which rebuilt both levels with balanced clock trees, and run 7, built to one clock budget.
 - :doc:`checks` records the project's own checks on broken inputs.
+- :doc:`tables` holds the correlation and margin tables of run 7.
 - Report excerpts of run 4: ``prs_engine/place.*``, ``prs_engine/synth_cells.txt`` and ``omuran_prs/``
   (placement summary and picture, ten worst paths, synthesis cells by unit).
 - Report excerpts of run 7: ``prs_engine/`` (``signoff.txt``, ``paths.txt``, ``route.txt``,

@@ -51,8 +51,8 @@ clock leaf, per-layer wire RC fitted to OpenRCX, and the routed ECO as a stage o
 | Partition utilization | 54% | 54.6% of the core less macros and halos, scan netlist (the die kept at its frozen size) | run 7 floorplan |
 | Channels between partitions | at most 12 um | 10.368 um | run 7 floorplan check |
 | Static IR drop | 0.6% in a partition, 1.4% at the top | partition 0.44%; top VDD 1.45% (head column), VSS 1.08% (sign-off, before the top's ECO); own analysis with the partitions' current spread: 1.43% and 1.04% | run 7, runs/omuran_prs/signoff_run7.txt |
-| Pre-route RC against OpenRCX | median within 10%, 90% of nets over 20 um within 20% | run 6 with the fitted RC: partition median 1.101, 90.8%; top 1.056, 81.3% (global-route estimate) | run 6, scripts/rc_correlation.tcl |
-| Stage margins | post-CTS WNS less margin within 20 ps of routed | run 6: partition passes every stage, top fails every stage | run 6, scripts/stage_margins.tcl |
+| Pre-route RC against OpenRCX | median within 10%, 90% of nets over 20 um within 20% | global-route estimate: partition median 1.088, 90.3% (pass); top 1.047, 82.8% (miss; before its ECO) | run 7, runs/tables.rst |
+| Stage margins | post-CTS WNS less margin within 20 ps of routed | partition: tree stage 8.2 ps, every stage passes (run 7); top: fails every stage (run 6) | runs/tables.rst |
 | Partition size | ceiling 52,000 cells | 44,915 synthesized; 52,256 routed | run 7 |
 | Top size | ceiling 30,000 cells (synthesis up to 1.5 times) | 46,890 synthesized | run 7 |
 | Outline | about 2:1, at most 227,009 um2 | 671.544 x 338.040 um (227,009 um2) | RTL freeze |
@@ -72,7 +72,7 @@ miss and its late clock leaf (which also sets the pool's insertion and skew); th
 (DR-15); the top's timing after routing (setup in the reorder, hold at FF, slew on long spine
 nets) and its whole sign-off run; the top's IR drop (own analysis with the partitions' current
 spread: 1.43% on VDD, the head column the worst); RC correlation at the top
-(81.3%, where per-layer RC alone reaches at most 81.1%); the stage margins at the top; and the
+(82.8%, where per-layer RC alone reached at most 81.1% on run 6); the stage margins at the top; and the
 partition's clock gates at leaf depth (CR-5, two trials failed, runs/routing.rst).
 
 ## Layout of the repository
