@@ -158,3 +158,8 @@ over 20 ps`` and ``STAGE_MARGINS FAIL``, exit 1. A database folder without its S
 session started: ``STAGE_MARGINS FAIL (prs_engine: missing: .../6_final.spef)``. On the correct margins
 the partition of run 6 passed and the top failed at every stage (routed setup -74.7 ps), with the
 script of the commit that added this section.
+
+The partition of run 7 through ``make HANDOFF_BLOCKS=prs_engine views`` (its views and their
+read-back, the top's wait for its routed ECO) printed ``prs_engine: VIEWS PASS``: LEF size 144.72 by
+127.44 equal to the GDS's box, 900 pins in the LEF, the netlist and each corner's Liberty, and every
+driver with loads annotated in each corner's SPEF.
