@@ -402,3 +402,10 @@ The top's routed ECO round of run 7 added 1,642 hold buffers (its hold repair st
 of 2% of the cells) and then died in detailed routing, killed by the kernel for memory at 26 GB
 while a sign-off run, flat timing and two IR analyses ran beside it on the 47 GB machine. It was
 started again alone; the top's figures above are of its routed database before the round.
+
+For the next run, ``clock_balance.tcl`` moves a register that is later than the balancing target by
+more than a stage to the nearest leaf whose registers are on time, and removes a leaf buffer left
+without registers. Tried on run 7's partition placement at the clock tree stage: 2 registers moved,
+the latest sink went from 377.1 to 316.7 ps after balancing (target 312.2), with 348 balancing
+buffers (run 7: 319) and the stage's timing as before (setup +13.8 ps, hold +2.8 ps at FF). Run 7's
+databases were built before this change.

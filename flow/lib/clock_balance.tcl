@@ -146,6 +146,81 @@ proc balance_pass {net target stage master prefix latest_var {added 0.0}} {
   return $inserted
 }
 
+# Registers later than the target by more than a stage sit under a leaf that
+# the tree builder put far from its parent (run 7: two registers of each
+# partition at 376 ps, the rest by 310, behind a leaf 83 um away): each moves
+# to the nearest leaf whose registers are on time. A leaf buffer left with no
+# register goes, with its dummy loads. Returns the number of registers moved.
+proc balance_late_sinks {arrivals target stage exclude} {
+  set latest {}
+  set nets {}
+  dict for {iterm t} $arrivals {
+    set inst [$iterm getInst]
+    if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set name [[$iterm getNet] getName]
+    dict set nets $name [$iterm getNet]
+    if {![dict exists $latest $name] || [dict get $latest $name] < $t} {
+      dict set latest $name $t
+    }
+  }
+  set leaves {}
+  dict for {name t} $latest {
+    set net [dict get $nets $name]
+    set driver [net_driver $net]
+    if {$t <= $target && $driver ne "NULL" && [ungated_clock_net $net]} {
+      lassign [$driver getAvgXY] ok x y
+      lappend leaves [list $x $y $net]
+    }
+  }
+  set moved 0
+  set left {}
+  dict for {iterm t} $arrivals {
+    set inst [$iterm getInst]
+    if {$t <= $target + $stage || ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
+        || [string match $exclude [[$inst getMaster] getName]] || [llength $leaves] == 0} {
+      continue
+    }
+    lassign [$iterm getAvgXY] ok x y
+    set best ""
+    set best_d 0
+    foreach leaf $leaves {
+      lassign $leaf lx ly net
+      set d [expr {abs($lx - $x) + abs($ly - $y)}]
+      if {$best eq "" || $d < $best_d} {
+        set best $net
+        set best_d $d
+      }
+    }
+    dict set left [[$iterm getNet] getName] [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $best
+    incr moved
+  }
+  dict for {name net} $left {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [$iterm getInst]
+      }
+    }
+    if {[llength [lsearch -all -inline -not -glob [lmap i $loads {$i getName}] *clkload*]] > 0} {
+      continue
+    }
+    set driver [net_driver $net]
+    foreach inst $loads {
+      odb::dbInst_destroy $inst
+    }
+    if {$driver ne "NULL"} {
+      odb::dbInst_destroy [$driver getInst]
+    }
+    odb::dbNet_destroy $net
+  }
+  return $moved
+}
+
+
 # Balance the tree under the clock port's net. Writes a short report; returns
 # the number of buffers inserted.
 #   corner: the corner whose arrivals are balanced (ss)
@@ -192,6 +267,14 @@ proc balance_clock_tree {root_net corner quantile stage master partition_latency
       [lindex $values [expr {$n * 99 / 100}]] [lindex $values end] $target]
     if {$pass == $passes} {
       break
+    }
+    if {$pass == 0} {
+      set moved [balance_late_sinks $arrivals $target $stage $exclude]
+      puts $fh "  moved $moved late register(s) to the nearest leaf on time"
+      if {$moved > 0} {
+        estimate_parasitics -placement
+        set arrivals [balance_sink_arrivals $corner $partition_latency]
+      }
     }
     array unset ::balance_latest_ps
     set ::balance_arrivals $arrivals
