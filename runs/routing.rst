@@ -409,3 +409,16 @@ without registers. Tried on run 7's partition placement at the clock tree stage:
 the latest sink went from 377.1 to 316.7 ps after balancing (target 312.2), with 348 balancing
 buffers (run 7: 319) and the stage's timing as before (setup +13.8 ps, hold +2.8 ps at FF). Run 7's
 databases were built before this change.
+
+The top's routed ECO round, run again alone, ended with no marker left: 238 cells resized for setup
+(200 by threshold), 1,642 hold buffers (1,495 in the functional mode, where the repair stopped at its
+budget of 2% of the cells, and 147 in the shift mode), 5,002 new or resized cells in all, 70,204
+cells. The flow's extraction after it:
+
+::
+
+   before  func  ss setup WNS   -128.2  TNS  -16660.1  hold WNS    -57.0  TNS   -8462.8
+   before  func  ff setup WNS    195.8  TNS       0.0  hold WNS    -64.7  TNS  -57103.0
+   after   func  ss setup WNS    -26.2  TNS    -857.9  hold WNS    -28.2  TNS     -88.4
+   after   func  ff setup WNS    193.2  TNS       0.0  hold WNS    -33.3  TNS   -6744.3
+   after   shift ss hold WNS      0.1, shift ff hold WNS 0.8

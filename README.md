@@ -30,7 +30,9 @@ clock leaf, per-layer wire RC fitted to OpenRCX, and the routed ECO as a stage o
   (runs/omuran_prs/signoff_run7.txt) reads setup -127.9 ps in the reorder, hold -64.0 ps at FF on
   5,013 endpoints, slew up to 708 ps on long spine nets (the tie of run 6 is gone), port skew 68.5 ps
   and clock slew 86.7 ps, and IR drop 1.45% on VDD (run 6: 4.43%) and within 1.4% on VSS (run 6:
-  4.97%); crossings pass. Its routed ECO and whole sign-off run are open.
+  4.97%); crossings pass. Its routed ECO round then took the flow's figures to setup -26.2 ps
+  and hold -28.2 ps at SS and -33.3 ps at FF (its hold buffers stopped at 2% of the cells); its
+  whole sign-off run is open.
 - Flat timing of the pool (runs/omuran_prs/flat_timing.txt, the top before its ECO): largest clock
   arrival 695.6 ps (run 6: 827.1) and skew 248.5 ps (213.6) at SS; at FF 473.0 ps and 184.7 ps.
   The partition pins now see the clock at 219 to 259 ps (run 6: 409 to 457), but two registers of
@@ -39,8 +41,8 @@ clock leaf, per-layer wire RC fitted to OpenRCX, and the routed ECO as a stage o
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, `func`, SS 0.63 V 100 C, 5% OCV, 30 ps | 1.000 ns met after routing | partition -9.5 ps on 57 of 16,912 endpoints (sign-off); top -127.9 ps before its ECO (sign-off, in part) | run 7, runs/prs_engine/signoff.txt, runs/omuran_prs/route.txt |
-| Hold at SS and FF, 8 ps | met in both modes | partition met (+1.3 ps at FF, sign-off); top -56.3 ps SS, -64.0 ps FF before its ECO (sign-off, in part) | run 7 |
+| Core clock, `func`, SS 0.63 V 100 C, 5% OCV, 30 ps | 1.000 ns met after routing | partition -9.5 ps on 57 of 16,912 endpoints (sign-off); top -127.9 ps before its ECO (sign-off, in part), -26.2 ps after it (flow) | run 7, runs/prs_engine/signoff.txt, runs/omuran_prs/route.txt |
+| Hold at SS and FF, 8 ps | met in both modes | partition met (+1.3 ps at FF, sign-off); top -56.3 ps SS, -64.0 ps FF before its ECO (sign-off, in part), -28.2 and -33.3 ps after it (flow) | run 7 |
 | Scan shift 100 MHz | met in `shift` | partition: setup and hold met in sign-off; all 4 chains (2,009 and 2,010 flops) shift correctly in simulation of the routed netlist | run 7, tests/run_scan_shift.sh |
 | Header link 450 ps, vector link 500 ps | SDC budgets from the mean clock arrival | written; sign-off `sdc` and `constrained` pass at the partition (run 7) and the top (run 5) | runs 5 and 7 |
 | Throughput | 1,000 headers per 1,000 cycles | 1000 | top bench `test=workload` |
