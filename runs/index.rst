@@ -20,10 +20,11 @@ Run  Commit      Level         Stage        WNS (ps)    TNS (ps)   Hold      Ove
 5    2731318     omuran_prs    routed       -346.0      -103,300   -276.0    0         0    --              671.544 x 338.040
 6    02f3b79     prs_engine    routed       -16.4       -37.2      -6.7      0         0    53,860          144.72 x 127.44
 7    b3b287c     prs_engine    routed       -9.5        -218.0     +1.3      0         0    52,256          144.72 x 127.44
-7    b3b287c     omuran_prs    routed       -128.2      -16,660    -64.7     0         0    65,406          671.544 x 338.040
+7    b3b287c     omuran_prs    routed       -26.2       -857.9     -33.3     0         0    70,204          671.544 x 338.040
 ===  ==========  ============  ===========  ==========  =========  ========  ========  ===  ==============  ==============
 
-Run 7's top row is the flow's extraction of the routed database before its routed ECO.
+Run 7's top row is the flow's extraction after its routed ECO (before it: -128.2 ps, -16,660 ps and
+-64.7 ps on 65,406 cells); its sign-off run is in part only.
 Run 2 was made from the working tree after ``EXTRACTS`` went to 2, with flow changes that were not yet
 committed (marked +); its figures are kept for the record only. Cells are placed instances without taps.
 Area is the die.
