@@ -33,8 +33,9 @@ clock leaf, per-layer wire RC fitted to OpenRCX, and the routed ECO as a stage o
   4.97%); crossings pass. Its routed ECO round then took the flow's figures to setup -26.2 ps
   and hold -28.2 ps at SS and -33.3 ps at FF (its hold buffers stopped at 2% of the cells); its
   whole sign-off run is open.
-- Flat timing of the pool (runs/omuran_prs/flat_timing.txt, the top before its ECO): largest clock
-  arrival 695.6 ps (run 6: 827.1) and skew 248.5 ps (213.6) at SS; at FF 473.0 ps and 184.7 ps.
+- Flat timing of the pool (runs/omuran_prs/flat_timing.txt, both levels after their ECO rounds):
+  largest clock arrival 678.4 ps (run 6: 827.1) and skew 232.5 ps (213.6) at SS; at FF 472.8 ps
+  and 185.5 ps; setup -26.2 ps, hold -82.0 ps at SS and -51.5 ps at FF.
   The partition pins now see the clock at 219 to 259 ps (run 6: 409 to 457), but two registers of
   each partition sit behind a leaf that the tree builder placed 83 um from its parent and arrive
   400 ps after the partition pin, which sets the top's balancing target for every other sink.
@@ -48,7 +49,7 @@ clock leaf, per-layer wire RC fitted to OpenRCX, and the routed ECO as a stage o
 | Throughput | 1,000 headers per 1,000 cycles | 1000 | top bench `test=workload` |
 | Latency, six-state header alone | at most 40 cycles | 37 on every partition | top bench `test=latency` |
 | Clock insertion in a partition | at most 350 ps | 400.5 to 402.8 ps at SS (two late registers each); 286 ps at FF | run 7 flat timing |
-| Clock insertion and skew of the pool | 600 ps, skew 100 ps | 695.6 ps and 248.5 ps at SS, 473.0 and 184.7 at FF (miss) | run 7 flat timing |
+| Clock insertion and skew of the pool | 600 ps, skew 100 ps | 678.4 ps and 232.5 ps at SS, 472.8 and 185.5 at FF (miss) | run 7 flat timing |
 | SLVT share | at most 28% of cells | partition 0.3% (160 of 52,256) | run 7 |
 | Partition utilization | 54% | 54.6% of the core less macros and halos, scan netlist (the die kept at its frozen size) | run 7 floorplan |
 | Channels between partitions | at most 12 um | 10.368 um | run 7 floorplan check |
