@@ -30,9 +30,10 @@ clock leaf, per-layer wire RC fitted to OpenRCX, and the routed ECO as a stage o
   (runs/omuran_prs/signoff_run7.txt) reads setup -127.9 ps in the reorder, hold -64.0 ps at FF on
   5,013 endpoints, slew up to 708 ps on long spine nets (the tie of run 6 is gone), port skew 68.5 ps
   and clock slew 86.7 ps, and IR drop 1.45% on VDD (run 6: 4.43%) and within 1.4% on VSS (run 6:
-  4.97%); crossings pass. Its routed ECO round then took the flow's figures to setup -26.2 ps
-  and hold -28.2 ps at SS and -33.3 ps at FF (its hold buffers stopped at 2% of the cells); its
-  whole sign-off run is open.
+  4.97%); crossings pass. After its routed ECO round, part of a sign-off run
+  (runs/omuran_prs/signoff_run7_eco.txt) reads setup -25.5 ps on 66 endpoints and hold -32.8 ps at
+  FF on 1,475 (the round's hold buffers stopped at 2% of the cells), and slew on 310 pins; its whole
+  sign-off run is open.
 - Flat timing of the pool (runs/omuran_prs/flat_timing.txt, both levels after their ECO rounds):
   largest clock arrival 678.4 ps (run 6: 827.1) and skew 232.5 ps (213.6) at SS; at FF 472.8 ps
   and 185.5 ps; setup -26.2 ps, hold -82.0 ps at SS and -51.5 ps at FF.
@@ -42,8 +43,8 @@ clock leaf, per-layer wire RC fitted to OpenRCX, and the routed ECO as a stage o
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, `func`, SS 0.63 V 100 C, 5% OCV, 30 ps | 1.000 ns met after routing | partition -9.5 ps on 57 of 16,912 endpoints (sign-off); top -127.9 ps before its ECO (sign-off, in part), -26.2 ps after it (flow) | run 7, runs/prs_engine/signoff.txt, runs/omuran_prs/route.txt |
-| Hold at SS and FF, 8 ps | met in both modes | partition met (+1.3 ps at FF, sign-off); top -56.3 ps SS, -64.0 ps FF before its ECO (sign-off, in part), -28.2 and -33.3 ps after it (flow) | run 7 |
+| Core clock, `func`, SS 0.63 V 100 C, 5% OCV, 30 ps | 1.000 ns met after routing | partition -9.5 ps on 57 of 16,912 endpoints (sign-off); top -127.9 ps before its ECO, -25.5 ps on 66 endpoints after it (sign-off, in part) | run 7, runs/prs_engine/signoff.txt, runs/omuran_prs/route.txt |
+| Hold at SS and FF, 8 ps | met in both modes | partition met (+1.3 ps at FF, sign-off); top -56.3 ps SS, -64.0 ps FF before its ECO, -27.6 and -32.8 ps after it (sign-off, in part) | run 7 |
 | Scan shift 100 MHz | met in `shift` | partition: setup and hold met in sign-off; all 4 chains (2,009 and 2,010 flops) shift correctly in simulation of the routed netlist | run 7, tests/run_scan_shift.sh |
 | Header link 450 ps, vector link 500 ps | SDC budgets from the mean clock arrival | written; sign-off `sdc` and `constrained` pass at the partition (run 7) and the top (run 5) | runs 5 and 7 |
 | Throughput | 1,000 headers per 1,000 cycles | 1000 | top bench `test=workload` |
