@@ -32,7 +32,8 @@ clock leaf, per-layer wire RC fitted to OpenRCX, and the routed ECO as a stage o
   and clock slew 86.7 ps, and IR drop 1.45% on VDD (run 6: 4.43%) and within 1.4% on VSS (run 6:
   4.97%); crossings pass. After its routed ECO round, part of a sign-off run
   (runs/omuran_prs/signoff_run7_eco.txt) reads setup -25.5 ps on 66 endpoints and hold -32.8 ps at
-  FF on 1,475 (the round's hold buffers stopped at 2% of the cells), and slew on 310 pins; its whole
+  FF on 1,475 (the round's hold buffers stopped at 2% of the cells), slew on 310 pins, port skew
+  67.9 ps and clock slew 82.2 ps; its whole
   sign-off run is open.
 - Flat timing of the pool (runs/omuran_prs/flat_timing.txt, both levels after their ECO rounds):
   largest clock arrival 678.4 ps (run 6: 827.1) and skew 232.5 ps (213.6) at SS; at FF 472.8 ps
