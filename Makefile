@@ -50,7 +50,7 @@ SDC_SHIFT_prs_engine ?= constraints/prs_engine_shift.sdc
 BLACKBOXES_omuran_prs ?= prs_engine
 BLACKBOXES_prs_engine ?=
 # Hardened partitions used by a level: master name and views folder
-PART_VIEWS_omuran_prs ?= prs_engine $(BUILD)/prs_engine/views_grt
+PART_VIEWS_omuran_prs ?= prs_engine $(BUILD)/prs_engine/views
 PART_VIEWS_prs_engine ?=
 # Clock period for synthesis (ps)
 CLOCK_PERIOD ?= 1000
@@ -64,7 +64,7 @@ stage_env = SETUP=$(SETUP) BLOCK=$(1) OUT_DIR=$(BUILD)/$(1) THREADS=$(THREADS) \
 # Constraint files of a block (the SDC sources its companions)
 sdc_files = $(SDC_$(1)) $(wildcard constraints/$(1)_*.sdc)
 # Partition views that a level reads
-PART_VIEW_FILES := $(BUILD)/prs_engine/views_grt/prs_engine.lef $(BUILD)/prs_engine/views_grt/prs_engine_SS.lib
+PART_VIEW_FILES := $(BUILD)/prs_engine/views/prs_engine.lef $(BUILD)/prs_engine/views/prs_engine_SS.lib
 view_files = $(if $(PART_VIEWS_$(1)),$(PART_VIEW_FILES))
 
 # ============================================================================
@@ -287,8 +287,10 @@ endef
 $(BUILD)/prs_engine/views/prs_engine_SS.lib: $(BUILD)/prs_engine/views.stamp
 	$(call views_recipe,$(BUILD)/prs_engine/6_final.odb,$(BUILD)/prs_engine/views,$(BUILD)/prs_engine/6_final.spef,tree)
 
-# Views of the globally routed partition (built tree, estimated parasitics):
-# the top is implemented on these, so that it starts while the partition routes
+# Views of the globally routed partition (built tree, estimated parasitics), for
+# a trial of the top that starts while the partition routes. The flow lays the
+# top out on the routed partition's views: in run 7 these views' clock latency
+# differed from the routed partition's, and the top's hold missed at sign-off.
 .PHONY: views-grt-prs_engine
 views-grt-prs_engine: $(BUILD)/prs_engine/views_grt/prs_engine_SS.lib
 

@@ -3,7 +3,7 @@
 #   SETUP=build/setup/setup.tcl BLOCK=prs_engine ODB=build/prs_engine/6_final.odb \
 #     SDC=constraints/prs_engine_func.sdc OUT_DIR=build/own/rc \
 #     openroad -no_splash -exit scripts/layer_rc_fit.tcl
-# The top also needs PART_VIEWS="prs_engine build/prs_engine/views_grt" (as in the flow).
+# The top also needs PART_VIEWS="prs_engine build/prs_engine/views" (as in the flow).
 # Fit the levels' tables, each alone and together, and write the RC file of the flow:
 #   SETUP=build/setup/setup.tcl OUT_DIR=build/own/rc RUN="run 6" OUT=flow/lib/layer_rc.tcl \
 #     TABLES="build/own/rc/layer_fit_prs_engine.csv build/own/rc/layer_fit_omuran_prs.csv" \

@@ -4,7 +4,7 @@
 #     GRT_ODB=build/prs_engine/5_1_grt.odb \
 #     SDC=constraints/prs_engine_func.sdc REPORT=build/checks/rc_prs_engine.txt \
 #     openroad -no_splash -exit scripts/rc_correlation.tcl
-# The top also needs PART_VIEWS="prs_engine build/prs_engine/views_grt" (as in the flow).
+# The top also needs PART_VIEWS="prs_engine build/prs_engine/views" (as in the flow).
 # GRT_ODB (default 5_1_grt.odb beside ODB) is the same run's database after global
 # routing. LAYER_RC (default flow/lib/layer_rc.tcl) is the RC file applied after the kit's
 # (as common.tcl, proc set_parasitics, does); LAYER_RC=kit applies the kit's file alone

@@ -6,7 +6,7 @@
 #   SETUP=build/setup/setup.tcl BLOCK=prs_engine DB_DIR=build/prs_engine \
 #     SDC=constraints/prs_engine_func.sdc OUT_DIR=build/own/margins \
 #     openroad -no_splash -exit scripts/stage_margins.tcl
-# The top also needs PART_VIEWS="prs_engine build/prs_engine/views_grt" (the
+# The top also needs PART_VIEWS="prs_engine build/prs_engine/views" (the
 # partition's views of its stages before routing) and
 # ROUTED_PART_VIEWS="prs_engine build/prs_engine/views" (those of its final
 # stage; default PART_VIEWS).

@@ -3,13 +3,12 @@ include = ["signoff/omuran_prs.limits.toml", "signoff/omuran_prs_power.toml"]
 design = "design.json"
 patience = 6
 
-# Timing views of the routed partition (make views-prs_engine), and the abstract
-# that the top was laid out on (make views-grt-prs_engine, from the globally
-# routed partition, whose outline and pins are the routed one's). CI points both
-# at the views of its globally placed partition with -D.
+# Timing views and abstract of the routed partition (make views-prs_engine),
+# which the top is laid out on. CI points both at the views of its globally
+# placed partition with -D.
 [vars]
 part_views = "build/prs_engine/views"
-part_lef_views = "build/prs_engine/views_grt"
+part_lef_views = "build/prs_engine/views"
 
 [files]
 synth = "build/omuran_prs/1_synth.v"

@@ -53,7 +53,12 @@ if {$grt_repair} {
   }
   # Slew and capacitance with the block's margin (percent), since extraction
   # reads some long nets slower than global-route parasitics do
-  repair_design -slew_margin $grt_slew_margin -cap_margin $grt_slew_margin
+  if {[info exists grt_max_wire_length]} {
+    repair_design -slew_margin $grt_slew_margin -cap_margin $grt_slew_margin \
+      -max_wire_length $grt_max_wire_length
+  } else {
+    repair_design -slew_margin $grt_slew_margin -cap_margin $grt_slew_margin
+  }
   repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100 \
     -max_utilization $repair_max_utilization
   if {[catch {repair_timing -hold -hold_margin $grt_hold_margin -setup_margin $grt_setup_margin \

@@ -14,7 +14,8 @@ set sram_clock_levels_up 1
 # H-trees of trunk_buffer with repeaters from the port to the partitions, the
 # taps and the large gates.
 set small_gate_sinks 16
-set small_gate_master ICGx3_ASAP7_75t_R
+# ICGx3 (run 7) gave 86.7 ps of clock slew at 18 registers of the reorder
+set small_gate_master ICGx5_ASAP7_75t_R
 set partition_masters prs_engine
 set trunk_buffer BUFx16f_ASAP7_75t_L
 set delay_buffer BUFx16f_ASAP7_75t_L

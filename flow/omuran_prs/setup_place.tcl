@@ -1,8 +1,10 @@
 # omuran_prs: placement variables
 set place_density 0.62
 set cell_pad 0
-# Longest wire without a buffer (um): the spine and channels carry long nets
-set max_wire_length 150
+# Longest wire without a buffer (um). At 150 um (run 7) spine nets of 136 to
+# 146 um, driven by a BUFx5 and routed on the lower layers of the channel,
+# read 9.6 kOhm and 55 fF once extracted: 707 ps of slew at sign-off
+set max_wire_length 80
 # Timing repair at placement: endpoints to repair (%), buffers it may add (% of
 # instances), utilization of the core it may reach (%)
 set repair_tns_percent 100

@@ -4,11 +4,19 @@
 set layer_adjustments {M2 0.40 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 set grt_setup_margin 5
 set grt_hold_margin 10
-set grt_slew_margin 10
+# Slew margin (percent): 10 in run 7, where the global-route estimate found 76
+# slew misses and sign-off 310
+set grt_slew_margin 30
+# Longest wire without a buffer in the repair at global route (um), as at
+# placement
+set grt_max_wire_length 80
 set droute_end_iter 64
 # Repair on global-route parasitics: off in run 5, whose clock tree left
 # setup at -346 ps and hold at -235 ps; on again with the balanced tree
 set grt_repair 1
+# Hold buffers of the routed ECO (percent of cells): at 2% (run 7) the round
+# stopped with 1,475 endpoints left at FF
+set eco_hold_buffer_percent 5
 # Incremental global route during the repair
 set grt_incremental 1
 # No hold buffers at global route (a budget of 0 stops that repair at once):
