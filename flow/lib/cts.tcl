@@ -175,15 +175,13 @@ report_worst_slack -max -digits 1 >> $report_dir/cts_pre_repair.txt
 report_worst_slack -min -digits 1 >> $report_dir/cts_pre_repair.txt
 report_tns -digits 1 >> $report_dir/cts_pre_repair.txt
 
-# Setup, then hold, in the functional mode. Hold buffers keep the stage's setup
-# margin: in run 7 two of them sat on the partition's worst setup path (92 ps
-# on u_barrel/phase[0], -9.5 ps at sign-off)
+# Setup, then hold, in the functional mode
 repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100 \
   -max_utilization $repair_max_utilization
 step repair_setup
 # Hold repair can stop at its buffer budget (RSZ-0060): the stage goes on,
 # and what is left shows in the reports below
-if {[catch {repair_timing -hold -hold_margin $cts_hold_margin -setup_margin $cts_setup_margin \
+if {[catch {repair_timing -hold -hold_margin $cts_hold_margin \
     -max_buffer_percent $hold_buffer_percent -max_utilization $repair_max_utilization} message]} {
   puts "Warning: hold repair (func) stopped: $message"
 }
@@ -192,7 +190,7 @@ step repair_hold_func
 # Hold in scan shift: the chain paths (QN to SI) are timed only there
 read_constraints $::env(SDC_SHIFT) $strict
 estimate_parasitics -placement
-if {[catch {repair_timing -hold -hold_margin $cts_hold_margin -setup_margin $cts_setup_margin \
+if {[catch {repair_timing -hold -hold_margin $cts_hold_margin \
     -max_buffer_percent $hold_buffer_percent -max_utilization $repair_max_utilization} message]} {
   puts "Warning: hold repair (shift) stopped: $message"
 }
