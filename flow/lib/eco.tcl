@@ -36,9 +36,12 @@ proc read_mode {sdc} {
 }
 read_mode $::env(SDC)
 
-# Margins of the round (ps) and the hold buffers it may add (percent of cells)
+# Margins of the round (ps) and the hold buffers it may add (percent of cells).
+# The setup margin covers what the round's hold buffers and the new routes take
+# back: in run 7 sizing reached +5.6 ps at the partition and +5.9 ps at the
+# top, and sign-off then read -9.5 ps and -25.5 ps.
 if {![info exists eco_setup_margin]} {
-  set eco_setup_margin 5
+  set eco_setup_margin 20
 }
 if {![info exists eco_hold_margin]} {
   set eco_hold_margin 3
