@@ -430,6 +430,11 @@ The partitions' density is about 2 W/mm2. Supply enters from a bump array on M9:
 under each pad. Static IR drop is limited to 2% per rail for the pool: 0.6% in a partition and 1.4% in
 the top.
 
+The top's M8 and M9 straps are 1.6 um wide, a VDD and a VSS strap every 7 um, so that each pad covers
+two or three straps of its net. The deck allows at most 2 um of width on these layers. With a pair
+every 20 um (run 7), each pad fed one strap and the top read 1.45% on VDD in the head, where the pool's
+density is highest.
+
 A partition's timing view carries no power, so the top's IR run would otherwise load its grid with its
 own cells alone, a fraction of the pool's current. The top's run therefore takes each partition's
 power from the partition's own power run, SRAM estimates included, as the partition's macro power in
