@@ -7,9 +7,9 @@ set grt_hold_margin 10
 # Slew margin (percent): 10 in run 7, where the global-route estimate found 76
 # slew misses and sign-off 310
 set grt_slew_margin 30
-# Longest wire without a buffer in the repair at global route (um), as at
-# placement
-set grt_max_wire_length 80
+# The repair at global route keeps its default longest wire: at 80 um, as at
+# placement, it had legalized five times in 40 minutes on run 8's top and was
+# stopped
 set droute_end_iter 64
 # Repair on global-route parasitics: off in run 5, whose clock tree left
 # setup at -346 ps and hold at -235 ps; on again with the balanced tree
