@@ -43,6 +43,9 @@ read_mode $::env(SDC)
 if {![info exists eco_setup_margin]} {
   set eco_setup_margin 20
 }
+if {![info exists eco_slew_margin]} {
+  set eco_slew_margin 5
+}
 if {![info exists eco_hold_margin]} {
   set eco_hold_margin 3
 }
@@ -94,6 +97,12 @@ step global_route
 # net from its global route and stopped there (RSZ-0074) on a net whose route
 # reached 1 of its 20 pins, fresh global route or not (run 7).
 global_route -start_incremental
+# Slew and capacitance first, on the extracted nets: the estimate at global
+# route missed a 68 um net from a scan flop in run 8's partition (327 ps at
+# sign-off, 320 allowed)
+if {[catch {repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin} message]} {
+  puts "Warning: repair_design stopped: $message"
+}
 repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_buffer_removal \
   -skip_gate_cloning
 if {[catch {repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_hold_buffer_percent} message]} {
