@@ -163,3 +163,43 @@ The partition of run 7 through ``make HANDOFF_BLOCKS=prs_engine views`` (its vie
 read-back, the top's wait for its routed ECO) printed ``prs_engine: VIEWS PASS``: LEF size 144.72 by
 127.44 equal to the GDS's box, 900 pins in the LEF, the netlist and each corner's Liberty, and every
 driver with loads annotated in each corner's SPEF.
+
+Mutants that survive at the partition
+-------------------------------------
+
+Sign-off's mutant check passes at the partition (run 8: 28 of 30 caught over all modules, 17 of 20
+in control logic), and five drawn mutants survive, the same five as in run 7. A probe outside the
+repository built each mutant the way the check does and hashed the trace of every output port in
+every cycle of all nine bench runs, from all-ones and from random starts: for each of the five the
+trace equals the unchanged design's. Mutants that the check records as caught change it. So no bench
+that drives and watches the ports can catch these five, and they stay as listed weaknesses of the
+bench:
+
+=====  ==============================================  ==============================================================
+No.    Mutant                                          Why no port shows it
+=====  ==============================================  ==============================================================
+3      ``eng_bank_arb``: bank chip enable stuck at 1   Idle banks read every cycle, and each consumer samples bank
+                                                       data only after its own granted access. Only power changes.
+                                                       The specification does not say that a bank is disabled
+                                                       without an access, so no bench check was added.
+6      ``eng_match``: ``entry`` loses its reset        ``s2_step`` is reset at the same edge and gates every use of
+                                                       ``entry``. The specification asks for the reset of every
+                                                       register (Reset), and no port shows this one.
+92     thread 2's clock gate without the local reset   After reset the thread's vector, tag and metadata keep old
+                                                       values, but ``busy`` is reset on the free-running clock and
+                                                       binding rewrites them before ``busy`` rises. Only the bank
+                                                       address pins differ, in cycles with chip enable low.
+95     ``eng_cfg``: queue entry 3 loses its reset      An entry's data is used only while its valid bit is set, and
+                                                       arrival writes data and valid bit at the same edge. Only the
+                                                       banks' write-data pins differ while idle.
+100    ``eng_cfg``: ``age[1]`` inverted in the hold    Once aged, ``age`` alternates between 8 and 10 instead of
+       input of the aging counter                      holding 8, and ``head_aged`` stays set. The aging time is
+                                                       unchanged (the conflict run reads the same waits), so the
+                                                       mutant is equivalent.
+=====  ==============================================  ==============================================================
+
+Mutants 6, 92 and 95 break behaviour that the specification states (every register reset, every
+gate enable ORed with the local reset, design review DR-8), which the gate-level runs from random
+starts exercise but no output shows. Mutant 3 could be caught by a bench check that no bank is
+enabled while nothing is outstanding, if the specification stated it; that check was tried outside
+the repository (all nine runs pass on the design and fail with the mutant) and was not added.
