@@ -97,12 +97,6 @@ step global_route
 # net from its global route and stopped there (RSZ-0074) on a net whose route
 # reached 1 of its 20 pins, fresh global route or not (run 7).
 global_route -start_incremental
-# Slew and capacitance first, on the extracted nets: the estimate at global
-# route missed a 68 um net from a scan flop in run 8's partition (327 ps at
-# sign-off, 320 allowed)
-if {[catch {repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin} message]} {
-  puts "Warning: repair_design stopped: $message"
-}
 repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_buffer_removal \
   -skip_gate_cloning
 if {[catch {repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_hold_buffer_percent} message]} {
@@ -113,6 +107,14 @@ if {[catch {repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percen
   puts "Warning: hold repair (shift) stopped: $message"
 }
 read_constraints $::env(SDC) $strict
+# Slew and capacitance last, on the extracted nets: the estimate at global
+# route missed a 68 um net from a scan flop in run 8's partition (327 ps at
+# sign-off, 320 allowed). Run ahead of the timing repair, it left the hold
+# repair 407 buffers instead of 29, stacked on SRAM write data, and setup at
+# -106.6 ps once routed (run 8, second round).
+if {[catch {repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin} message]} {
+  puts "Warning: repair_design stopped: $message"
+}
 step repair
 
 # Only new and resized cells move: the rest are locked while they are placed
