@@ -43,9 +43,6 @@ read_mode $::env(SDC)
 if {![info exists eco_setup_margin]} {
   set eco_setup_margin 20
 }
-if {![info exists eco_slew_margin]} {
-  set eco_slew_margin 5
-}
 if {![info exists eco_hold_margin]} {
   set eco_hold_margin 3
 }
@@ -107,13 +104,69 @@ if {[catch {repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percen
   puts "Warning: hold repair (shift) stopped: $message"
 }
 read_constraints $::env(SDC) $strict
-# Slew and capacitance last, on the extracted nets: the estimate at global
-# route missed a 68 um net from a scan flop in run 8's partition (327 ps at
-# sign-off, 320 allowed). Run ahead of the timing repair, it left the hold
-# repair 407 buffers instead of 29, stacked on SRAM write data, and setup at
-# -106.6 ps once routed (run 8, second round).
-if {[catch {repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin} message]} {
-  puts "Warning: repair_design stopped: $message"
+# Slew and capacitance last, on the extracted nets, by sizing the driver up
+# within its family: the estimate at global route missed a 68 um net from a
+# scan flop in run 8's partition (327 ps at sign-off, 320 allowed). repair_design
+# buffers from global routes and stopped there (RSZ-0074, run 8); run ahead of
+# the timing repair it also left the hold repair 407 buffers instead of 29 and
+# setup at -106.6 ps once routed.
+set violators_file $report_dir/eco_electrical_violators.txt
+set upsized 0
+for {set pass 0} {$pass < 3} {incr pass} {
+  report_check_types -max_slew -max_capacitance -violators > $violators_file
+  set drivers {}
+  set fh [open $violators_file r]
+  foreach line [split [read $fh] "\n"] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name]} {
+      continue
+    }
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
+    if {$pin eq ""} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+      dict set drivers [get_full_name $driver] $driver
+    }
+  }
+  close $fh
+  set swaps 0
+  dict for {name driver} $drivers {
+    set inst [get_cells -of_objects $driver]
+    if {[regexp {^(clk|delaybuf)} [get_full_name $inst]]} {
+      continue
+    }
+    set master [get_property $inst ref_name]
+    if {![regexp {^(.*x)([0-9]+)(f?)(_ASAP7_75t_[A-Z]+)$} $master -> family size - flavour]} {
+      continue
+    }
+    set next ""
+    set next_size 1000
+    foreach cell [get_lib_cells */${family}*${flavour}] {
+      set cell_name [get_name $cell]
+      if {![regexp "^[string map {. \\.} $family](\[0-9\]+)f?$flavour\$" $cell_name -> cell_size]} {
+        continue
+      }
+      set barred 0
+      foreach pattern $dont_use {
+        if {[string match $pattern $cell_name]} {
+          set barred 1
+        }
+      }
+      if {!$barred && $cell_size > $size && $cell_size < $next_size} {
+        set next $cell_name
+        set next_size $cell_size
+      }
+    }
+    if {$next ne ""} {
+      replace_cell [get_full_name $inst] $next
+      incr swaps
+    }
+  }
+  puts "eco: electrical pass $pass, [dict size $drivers] driver(s) over a limit, $swaps sized up"
+  incr upsized $swaps
+  if {$swaps == 0} {
+    break
+  }
 }
 step repair
 
