@@ -43,6 +43,13 @@ read_mode $::env(SDC)
 if {![info exists eco_setup_margin]} {
   set eco_setup_margin 20
 }
+# Slew limit of the kit's Liberty (ps) and the margin under it (percent)
+if {![info exists eco_slew_limit]} {
+  set eco_slew_limit 320
+}
+if {![info exists eco_slew_margin]} {
+  set eco_slew_margin 15
+}
 if {![info exists eco_hold_margin]} {
   set eco_hold_margin 3
 }
@@ -110,8 +117,12 @@ read_constraints $::env(SDC) $strict
 # buffers from global routes and stopped there (RSZ-0074, run 8); run ahead of
 # the timing repair it also left the hold repair 407 buffers instead of 29 and
 # setup at -106.6 ps once routed.
+# The slew limit is tightened by the round's margin for this, since the new
+# routes move slews: the net above read 317.6 ps before the round and 327 ps
+# after it.
 set violators_file $report_dir/eco_electrical_violators.txt
 set upsized 0
+set_max_transition [expr {(100.0 - $eco_slew_margin) / 100.0 * $eco_slew_limit}] [current_design]
 for {set pass 0} {$pass < 3} {incr pass} {
   report_check_types -max_slew -max_capacitance -violators > $violators_file
   set drivers {}
@@ -168,6 +179,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
     break
   }
 }
+set_max_transition $eco_slew_limit [current_design]
 step repair
 
 # Only new and resized cells move: the rest are locked while they are placed
