@@ -150,7 +150,9 @@ risk), low (cost or margin).
      - flat timing of both routed levels: insertion at most 600 ps and skew at most 100 ps at SS and
        FF, each partition at most 350 ps inside; sign-off ``clocks`` at both levels
      - open: run 7 reads 695.6 ps and 248.5 ps at SS (partition pins 219 to 259 ps, run 6: 409
-       to 457), set by two late registers of each partition at 400 ps inside
+       to 457), set by two late registers of each partition at 400 ps inside; run 8's partition
+       moves them (latest sink 316.7 ps at its tree stage, 291 ps mean clock arrival at sign-off),
+       and the top has not yet been built on it
    * - DR-16
      - Top hold does not close: hold repair at global route ran 50 and then 14 minutes without
        ending and was stopped, so no hold buffer went in; 2,101 endpoints miss at FF, worst -77.8 ps
@@ -173,7 +175,9 @@ risk), low (cost or margin).
      - open: the VSS fault was the grid halo (93 of 125 via stacks gone on two spine rails, mended);
        the analysis does tie a partition's current to one node at each pin shape's centre
        (psm), and scripts/ir_spread.tcl spreads it; with both and bump columns by the head, run 7
-       reads VDD 1.45% (own: 1.43%) in the head column and VSS 1.08%
+       reads VDD 1.45% (own: 1.43%) in the head column and VSS 1.08%. With M8 and M9 every 7 um
+       (run 8) the own analysis of the routed top before its ECO reads 0.69% and 0.63%; sign-off's
+       ``ir`` has not run on that grid
    * - DR-18
      - One tie cell drove 452 inputs in ``u_column0`` (601 pins over the slew limit, run 6): the
        return chain's constant west end passed into the column through the kept hierarchy.
@@ -200,8 +204,9 @@ risk), low (cost or margin).
      - Routed ECO as a stage of make at both levels; the S1 selects in eight copies (RTL, listed
        under the freeze's changes).
      - partition sign-off ``slack`` in both modes and all corners
-     - open: the ECO is a stage of make and the rotate-amount path is gone; run 7's partition
-       misses setup by 9.5 ps on 57 endpoints (barrel phase into the egress slots), hold passes
+     - closed: run 8 (run records, Run 8): the partition's whole sign-off run passes, setup
+       +15.2 ps and hold +0.3 ps at FF, with the routed ECO's setup margin at 20 ps and its drivers
+       sized up against the slew limit less 15%
    * - DR-21
      - Pre-route RC misses: 86.1% of the partition's nets over 20 um within 20% and 68.0% of the
        top's, against 90%; one wire RC stands for every signal layer.

@@ -21,6 +21,7 @@ Run  Commit      Level         Stage        WNS (ps)    TNS (ps)   Hold      Ove
 6    02f3b79     prs_engine    routed       -16.4       -37.2      -6.7      0         0    53,860          144.72 x 127.44
 7    b3b287c     prs_engine    routed       -9.5        -218.0     +1.3      0         0    52,256          144.72 x 127.44
 7    b3b287c     omuran_prs    routed       -26.2       -857.9     -33.3     0         0    70,204          671.544 x 338.040
+8    d1f34f9     prs_engine    routed       +15.2       0          +0.3      0         0    51,666          144.72 x 127.44
 ===  ==========  ============  ===========  ==========  =========  ========  ========  ===  ==============  ==============
 
 Run 7's top row is the flow's extraction after its routed ECO (before it: -128.2 ps, -16,660 ps and
@@ -31,13 +32,16 @@ Area is the die.
 
 - :doc:`placement` records runs 1 to 4.
 - :doc:`routing` records run 5, the first pass through clock trees, routing and sign-off, run 6,
-  which rebuilt both levels with balanced clock trees, and run 7, built to one clock budget.
+  which rebuilt both levels with balanced clock trees, run 7, built to one clock budget, and run 8,
+  whose partition signs off.
 - :doc:`checks` records the project's own checks on broken inputs.
-- :doc:`tables` holds the correlation and margin tables of run 7.
+- :doc:`tables` holds the correlation and margin tables of run 8 (partition) and run 7 (top).
 - Report excerpts of run 4: ``prs_engine/place.*``, ``prs_engine/synth_cells.txt`` and ``omuran_prs/``
   (placement summary and picture, ten worst paths, synthesis cells by unit).
-- Report excerpts of run 7: ``prs_engine/`` (``signoff.txt``, ``paths.txt``, ``route.txt``,
-  ``final.png``, ``ir_vdd.png``, ``ir_vss.png``, ``congestion.png``) and ``omuran_prs/``
+- Report excerpts of run 8, partition (round 8c): ``prs_engine/signoff.txt``, ``paths.txt``,
+  ``route.txt`` and ``final.png``; its ``ir_vdd.png``, ``ir_vss.png`` and ``congestion.png`` are
+  still run 7's.
+- Report excerpts of run 7: ``prs_engine/`` (in the history at this record's parent commit) and ``omuran_prs/``
   (``route.txt``, ``flat_timing.txt``, ``congestion.png``, ``pool.png``, the whole pool). Run 6's
   are in the history at commit 6058994.
 - Report excerpts of run 6, partition (run 5's are in the history at commit 6485f87):

@@ -422,3 +422,62 @@ cells. The flow's extraction after it:
    after   func  ss setup WNS    -26.2  TNS    -857.9  hold WNS    -28.2  TNS     -88.4
    after   func  ff setup WNS    193.2  TNS       0.0  hold WNS    -33.3  TNS   -6744.3
    after   shift ss hold WNS      0.1, shift ff hold WNS 0.8
+
+Run 8: late clock sinks, routed ECO margins, the top on the routed partition
+----------------------------------------------------------------------------
+
+Run 8 rebuilt the partition from its clock tree stage with the repair of late sinks, and the top
+from its floorplan on the views of run 7's routed partition (not the globally routed one), with
+M8 and M9 straps every 7 um, wires of at most 80 um at placement, ICGx5 small gates, a slew margin
+of 30% at global route and a hold budget of 5% in its routed ECO. The routed ECO's setup margin went
+from 5 to 20 ps at both levels, since in run 7 sizing had reached +5.6 ps (partition) and +5.9 ps
+(top) and the round's hold buffers and new routes then took it to -9.5 and -25.5 ps.
+
+Partition. The clock tree stage moved the two late registers of run 7 to the nearest leaf on time:
+the latest sink after balancing went from 377.1 to 316.7 ps (target 312.2 ps), with 348 balancing
+buffers and 4,720 hold buffers. A trial that gave the hold repair the stage's setup margin of 15 ps
+inserted 245 hold buffers instead of 5,027 and left FF hold at -21.6 ps on 1,348 endpoints; it was
+stopped and reverted. Global route added 635 hold buffers (setup +13.1 ps, hold -6.8 ps at FF on its
+estimate) and detailed routing left no marker. Three ECO rounds followed on the same routed database:
+
+======  ===================================================  ==========================================
+Round   ECO                                                  Result, flow's extraction after it
+======  ===================================================  ==========================================
+8a      setup to +20.4 ps (14 cells by threshold),           setup +14.6 ps, hold +4.5 SS, +0.4 FF;
+        29 hold buffers                                      sign-off: one pin at 327 ps of slew (320)
+8b      ``repair_design`` ahead of the timing repair         407 hold buffers, stacked on SRAM write
+                                                             data; setup -106.6 ps (discarded)
+8c      as 8a, then the drivers of nets over 272 ps          setup +14.2 ps, hold +5.3 SS, -0.2 FF
+        (the limit less 15%) sized up in their family: 7
+======  ===================================================  ==========================================
+
+The slew pin of round 8a, ``u_landing/_13985_/A``, is a 68 um net from a scan flop
+(``hb_data_q[189]``): 317.6 ps on the extraction before the round and 327 ps after its new routes,
+so the round sizes drivers against the limit less a margin. ``repair_design`` in the round stopped
+on a net whose global route reached 2 of its 4 pins (RSZ-0074), as buffering did in run 7.
+
+The whole sign-off run of round 8c says SIGNOFF PASS prs_engine with 27 checks passed
+(prs_engine/signoff.txt): setup +15.2 ps at SS, hold +0.3 ps at FF (the partition's thinnest figure,
+into the even header SRAM's write data), slew within 320 ps everywhere, IR drop 0.42%, power
+51.64 mW, clock slew 34.5 ps, port skew 38.3 ps, 51,666 cells. Its first run failed only on the
+pending rows that no longer had a miss under them; they were removed and the run repeated. The
+project's own checks on the same database pass: scan shift through the four chains of the routed
+netlist, utilization 54.63% and SLVT 0.2% (``scripts/check_targets.tcl``), RC correlation (median
+1.091, 90.6% within 20%) and stage margins (tables). Hold at FF is 0.3 ps: flat timing has read a
+block's hold 4 to 6 ps worse than the block alone, so the top's flat run may show misses there.
+
+Top. Placement with wires of at most 80 um has 58,064 cells (run 7: 52,914). The balancing target was
+664.3 ps, set by run 7's partition view, whose two late registers are still in it; the tree stage
+added 2,475 balancing buffers and 13,104 hold buffers (run 7: 9,552). The first global-route repair,
+with the 80 um limit as well, had legalized five times in 40 minutes and was stopped; without it the
+stage read setup -49.8 ps (the enables of the reorder's small gates) and hold -111.1 ps at SS and
+-99.8 ps at FF (reorder scan hops and ``u_column1`` chain registers), with no overflow. Detailed
+routing left no marker on 75,000 cells. Before its ECO the flow's extraction reads setup -106.7 ps,
+hold -131.5 ps at SS and -125.5 ps at FF. The ECO round did not finish: the first attempt read a
+changed ``eco.tcl`` halfway (OpenSTA's ``source`` reads a script as it runs it), and the second was
+killed by the kernel for memory (26.5 GB) beside the partition's round (22.4 GB).
+
+The own IR analysis (``scripts/ir_spread.tcl``) on the routed top before its ECO, with run 7's
+power figures and the new bump points, reads 4.81 mV (0.69%) on VDD and 4.42 mV (0.63%) on VSS,
+against 10.0 mV (1.43%) and 1.04% with the 20 um strap pitch of run 7. Sign-off's ``ir`` has not
+run on this grid.

@@ -1,9 +1,10 @@
 Correlation and margin tables
 =============================
 
-Both tables are of run 7 (flow of commits 18bdd37 to b3b287c), measured with the scripts of commit
-9250564. The top's routed database is the one before its routed ECO (final.tcl on a copy of
-``5_3_droute.odb``).
+The partition's tables are of run 8 (round 8c of its routed ECO, flow of commit d1f34f9), measured
+with the scripts of the commit that records them. The top's tables are of run 7 (flow of commits 18bdd37 to b3b287c), measured with the scripts
+of commit 9250564 on its routed database before its routed ECO (final.tcl on a copy of
+``5_3_droute.odb``); run 8's top did not finish its routed ECO.
 
 Pre-route RC against OpenRCX
 ----------------------------
@@ -21,12 +22,12 @@ Partition (RC_CORRELATION PASS):
 ::
 
    estimate      class        nets median_ratio nets_over_20 within_20%    share    median_wire
-   placement     all         53103        1.002         5890       5099    86.6%          1.007
-   placement     signal      52115        1.001         5351       4565    85.3%          1.006
-   placement     clock         988        1.011          539        534    99.1%          1.039
-   global_route  all         52482        1.088         5887       5314    90.3%          1.397
-   global_route  signal      51494        1.088         5348       4787    89.5%          1.403
-   global_route  clock         988        1.083          539        527    97.8%          1.221
+   placement     all         52514        1.003         5827       5148    88.3%          1.015
+   placement     signal      51498        1.003         5286       4609    87.2%          1.014
+   placement     clock        1016        1.015          541        539    99.6%          1.053
+   global_route  all         52128        1.091         5825       5278    90.6%          1.416
+   global_route  signal      51112        1.091         5284       4746    89.8%          1.422
+   global_route  clock        1016        1.083          541        532    98.3%          1.255
 
 Top (RC_CORRELATION FAIL, 82.8% within 20%). With per-layer lengths taken exactly from run 6's routed
 database the fit reached at most 81.1%: the misses are coupling on the spine's buses, which no
@@ -58,13 +59,14 @@ Partition (STAGE_MARGINS PASS):
    ====== ====== ========= ====== ========== ====== ========= ====== ====== ====== ====== ============= =======
    stage  margin stage WNS report routed WNS figure endpoints median    p90    p99   over margin 99/all verdict
    ====== ====== ========= ====== ========== ====== ========= ====== ====== ====== ====== ============= =======
-   place     0.0       1.3    0.0      -11.0   12.3      3779  113.0  150.4  238.0  89.5%       218/378 pass
-   cts      15.0      12.2   12.2      -11.0    8.2      3804   31.1   56.7   92.8  45.9%        73/126 pass
-   grt      15.0      -7.7   -7.7      -11.0  -11.7      3797   15.2   30.1   52.3   6.1%         32/73 pass
+   place     0.0       1.3    0.0       14.2  -12.9      3406   87.9  118.5  159.1  86.4%       139/340 pass
+   cts      15.0      13.8   13.8       14.2  -15.4      3445   29.1   60.1   80.1  38.8%        60/135 pass
+   grt      15.0      13.1   13.1       14.2  -16.1      3471    4.4   26.8   40.3   2.8%         20/83 pass
    ====== ====== ========= ====== ========== ====== ========= ====== ====== ====== ====== ============= =======
 
-At the worst endpoint every stage holds. Endpoint by endpoint, placement and the tree stage are more
-optimistic than their margins at 89.5% and 45.9% of the near-critical endpoints, and a tree-stage
-margin of 73 ps would hold at 99% of them. The top's table of run 6 failed every stage (routed setup
--74.7 ps, the reorder's paths 90 ps slower routed than placed); run 7's top table waits for its
-routed ECO.
+At the worst endpoint every stage holds, each stage's figure now below zero: the routed ECO's 20 ps
+margin leaves the routed WNS above every earlier stage's. Endpoint by endpoint, placement and the tree
+stage are more optimistic than their margins at 86.4% and 38.8% of the near-critical endpoints, and a
+tree-stage margin of 60 ps would hold at 99% of them. The top's table of run 6 failed every stage
+(routed setup -74.7 ps, the reorder's paths 90 ps slower routed than placed); the tables of runs 7
+and 8 at the top wait for a finished routed ECO.

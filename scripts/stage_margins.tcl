@@ -119,7 +119,7 @@ if {[info exists ::env(MARGIN_STAGE)]} {
       source [file dirname $lib_dir]/$block/$file
     }
     if {$stage eq "routed" && ![info exists eco_setup_margin]} {
-      set eco_setup_margin 5
+      set eco_setup_margin 20
     }
     set margins {}
     foreach line [split $text "\n"] {
