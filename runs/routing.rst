@@ -481,3 +481,19 @@ The own IR analysis (``scripts/ir_spread.tcl``) on the routed top before its ECO
 power figures and the new bump points, reads 4.81 mV (0.69%) on VDD and 4.42 mV (0.63%) on VSS,
 against 10.0 mV (1.43%) and 1.04% with the 20 um strap pitch of run 7. Sign-off's ``ir`` has not
 run on this grid.
+
+The top was then started on run 8's signed-off partition and taken to its clock tree stage (same
+flow, commit ed8fb02), to see what the partition's repair of late sinks does to the top's tree:
+
+==================================  =====================  =====================
+Top, clock tree stage               on run 7's partition   on run 8's partition
+==================================  =====================  =====================
+balancing target (SS, estimate)     664.3 ps               587.3 ps
+balancing buffers                   2,475                  1,326
+hold buffers                        13,104                 8,712
+setup / hold at SS, func            -1.7 / +6.0 ps         +19.1 / +2.9 ps
+hold at FF, func                    -1.4 ps                -1.7 ps
+==================================  =====================  =====================
+
+The target is now below the pool's 600 ps at the tree stage's estimate. The run was stopped there; the
+next run takes it through routing.
