@@ -36,6 +36,8 @@ limit.
   (runs/omuran_prs/signoff_run7_eco.txt): setup -25.5 ps on 66 endpoints, hold -32.8 ps at FF on
   1,475, slew on 310 pins, port skew 67.9 ps and clock slew 82.2 ps; before the ECO, IR drop 1.45%
   on VDD and 1.08% on VSS.
+- The top's clock tree stage on run 8's partition balances to 587.3 ps at its estimate (664.3 ps on
+  run 7's partition), with 8,712 hold buffers instead of 13,104 (runs/routing.rst, Run 8).
 - Flat timing of the pool is run 7's (runs/omuran_prs/flat_timing.txt): largest clock arrival
   678.4 ps and skew 232.5 ps at SS, 472.8 and 185.5 at FF, set by two late registers of each
   partition that run 8's partition no longer has.
