@@ -495,5 +495,9 @@ setup / hold at SS, func            -1.7 / +6.0 ps         +19.1 / +2.9 ps
 hold at FF, func                    -1.4 ps                -1.7 ps
 ==================================  =====================  =====================
 
-The target is now below the pool's 600 ps at the tree stage's estimate. The run was stopped there; the
-next run takes it through routing.
+The target is now below the pool's 600 ps at the tree stage's estimate. The same top then went
+through global route (no overflow). Before the stage's repair it read setup -21.6 ps and hold
+-26.0 ps at SS and -27.0 ps at FF (on run 7's partition: -56.3, -108.9 and -80.7 ps). After the
+repair and its incremental route it read setup -50.3 ps (``u_ingress/read_select``) and hold
+-28.2 ps at SS and -43.4 ps at FF (scan hops in ``u_ingress``), worse than before the repair; that
+cause has not yet been read. The run ended there; the next run takes it through routing.
