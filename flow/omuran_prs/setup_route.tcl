@@ -16,7 +16,12 @@ set droute_end_iter 64
 set grt_repair 1
 # Hold buffers of the routed ECO (percent of cells): at 2% (run 7) the round
 # stopped with 1,475 endpoints left at FF
-set eco_hold_buffer_percent 5
+set eco_hold_buffer_percent 8
+# Hold margin of the routed ECO: at 3 ps (run 9a) its estimate read +3.0 ps
+# after the repair, and sign-off -10.4 ps at FF on 51 endpoints once the
+# buffered header inputs were routed again; 3,422 hold buffers went in, near
+# the 5% budget
+set eco_hold_margin 15
 # Incremental global route during the repair
 set grt_incremental 1
 # No hold buffers at global route (a budget of 0 stops that repair at once):
