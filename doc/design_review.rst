@@ -81,8 +81,8 @@ risk), low (cost or margin).
      - Every clock-gate enable is the function enable OR the local reset; the reset's minimum length
        and the edges at which the ports refuse transfers are specified.
      - top bench ``test=reset``; gate-level runs from random start states
-     - open: RTL runs pass; the partition's bench passes on its routed netlist (sign-off gate
-       simulation, run 5); the top's gate-level runs wait for its sign-off run
+     - closed: run 9a, sign-off ``gatesim`` passes at the top on its synthesized and final
+       netlists, and at the partition (run 8)
    * - DR-9
      - The busiest spine cut carries about 1,770 wires; a 64 um spine leaves no tracks for local
        wiring, the clock trunk or power vias.
@@ -149,10 +149,11 @@ risk), low (cost or margin).
        where a measured figure asks for it.
      - flat timing of both routed levels: insertion at most 600 ps and skew at most 100 ps at SS and
        FF, each partition at most 350 ps inside; sign-off ``clocks`` at both levels
-     - open: run 7 reads 695.6 ps and 248.5 ps at SS (partition pins 219 to 259 ps, run 6: 409
-       to 457), set by two late registers of each partition at 400 ps inside; run 8's partition
-       moves them (latest sink 316.7 ps at its tree stage, 291 ps mean clock arrival at sign-off),
-       and the top has not yet been built on it
+     - open: run 9a on run 8's partition reads 640.7 ps and 169.3 ps at SS, 452.5 and 145.2 ps at
+       FF; each partition 325.4 to 328.1 ps inside (passes). The latest sinks are the registers
+       behind the reorder's small gates, and the partitions' pins arrive at 241 to 285 ps at SS
+       against the budget's 215 to 230. Sign-off ``clocks``: port skew passes at both levels, clock
+       slew at the top reads 60.8 ps at three registers (limit 60)
    * - DR-16
      - Top hold does not close: hold repair at global route ran 50 and then 14 minutes without
        ending and was stopped, so no hold buffer went in; 2,101 endpoints miss at FF, worst -77.8 ps
@@ -162,8 +163,10 @@ risk), low (cost or margin).
      - Skew first (DR-15); hold repair after the tree and at global route bounded in buffers, and
        a routed ECO stage for what is left.
      - sign-off hold at SS, TT and FF in both modes; hold buffers by endpoint class in runs/
-     - open: run 7's top, before its routed ECO, misses hold by 64.0 ps at FF on 5,013
-       endpoints; its ECO round added 1,642 hold buffers and stopped at its budget of 2% of the cells
+     - open: run 9a's top passes hold at SS; at TT 2 endpoints miss by 2.0 ps and at FF 51 by up
+       to 10.4 ps, all header inputs into the ingress entries, after 3,422 hold buffers of its routed
+       ECO at a 3 ps margin (now 15 ps). Before the ECO it missed by 41.2 ps on 4,049 endpoints, after
+       a global route whose incremental routes read 20 ps worse than fresh ones (mended, run 9b)
    * - DR-17
      - Top IR drop 4.43% on VDD and 4.97% on VSS against 1.4% (run 6): each partition's current
        enters the top grid at a single node at its centre, 31 mV deep.
@@ -175,9 +178,10 @@ risk), low (cost or margin).
      - open: the VSS fault was the grid halo (93 of 125 via stacks gone on two spine rails, mended);
        the analysis does tie a partition's current to one node at each pin shape's centre
        (psm), and scripts/ir_spread.tcl spreads it; with both and bump columns by the head, run 7
-       reads VDD 1.45% (own: 1.43%) in the head column and VSS 1.08%. With M8 and M9 every 7 um
-       (run 8) the own analysis of the routed top before its ECO reads 0.69% and 0.63%; sign-off's
-       ``ir`` has not run on that grid
+       reads VDD 1.45% (own: 1.43%) in the head column and VSS 1.08%. With M8 and M9 every 7 um,
+       sign-off reads 2.39% and 2.69% on run 9a, each at a partition's centre; the own analysis
+       reads 2.33% and 2.59% there with the pin shapes whole and 0.72% and 0.71% with the current
+       spread over 5 um pieces of each strap. Listed as the tool's, with the own figure standing in
    * - DR-18
      - One tie cell drove 452 inputs in ``u_column0`` (601 pins over the slew limit, run 6): the
        return chain's constant west end passed into the column through the kept hierarchy.

@@ -22,8 +22,11 @@ Run  Commit      Level         Stage        WNS (ps)    TNS (ps)   Hold      Ove
 7    b3b287c     prs_engine    routed       -9.5        -218.0     +1.3      0         0    52,256          144.72 x 127.44
 7    b3b287c     omuran_prs    routed       -26.2       -857.9     -33.3     0         0    70,204          671.544 x 338.040
 8    d1f34f9     prs_engine    routed       +15.2       0          +0.3      0         0    51,666          144.72 x 127.44
+9a   2c46381     omuran_prs    routed       +8.8        0          -10.4     0         0    73,120          671.544 x 338.040
 ===  ==========  ============  ===========  ==========  =========  ========  ========  ===  ==============  ==============
 
+Run 9a's top row is sign-off's, on run 8's partition (its tree stage at commit ed8fb02, the rest
+with the flow of 2c46381).
 Run 7's top row is the flow's extraction after its routed ECO (before it: -128.2 ps, -16,660 ps and
 -64.7 ps on 65,406 cells); its sign-off run is in part only.
 Run 2 was made from the working tree after ``EXTRACTS`` went to 2, with flow changes that were not yet
@@ -32,24 +35,29 @@ Area is the die.
 
 - :doc:`placement` records runs 1 to 4.
 - :doc:`routing` records run 5, the first pass through clock trees, routing and sign-off, run 6,
-  which rebuilt both levels with balanced clock trees, run 7, built to one clock budget, and run 8,
-  whose partition signs off.
+  which rebuilt both levels with balanced clock trees, run 7, built to one clock budget, run 8,
+  whose partition signs off, and run 9, the top on that partition.
 - :doc:`checks` records the project's own checks on broken inputs.
-- :doc:`tables` holds the correlation and margin tables of run 8 (partition) and run 7 (top).
+- :doc:`tables` holds the correlation and margin tables of run 8 (partition) and run 9a (top).
 - Report excerpts of run 4: ``prs_engine/place.*``, ``prs_engine/synth_cells.txt`` and ``omuran_prs/``
   (placement summary and picture, ten worst paths, synthesis cells by unit).
-- Report excerpts of run 8, partition (round 8c): ``prs_engine/signoff.txt``, ``paths.txt``,
+- Report excerpts of run 9a, top: ``omuran_prs/signoff.txt`` (whole sign-off run), ``paths.txt``,
+  ``route.txt``, ``flat_timing.txt`` (the pool with run 8's partition), ``final.png``,
+  ``congestion.png`` (global route), ``ir_vdd.png`` and ``ir_vss.png`` (sign-off's drop, each
+  partition's current at its centre) and ``pool.png`` (the whole pool). Run 5's whole sign-off run
+  is ``omuran_prs/signoff_run5.txt``.
+- Report excerpts of run 8, partition (round 8c): ``prs_engine/signoff.txt``, ``release.txt`` (the same
+  databases under the release bars: SIGNOFF PASS), ``paths.txt``,
   ``route.txt`` and ``final.png``; its ``ir_vdd.png``, ``ir_vss.png`` and ``congestion.png`` are
   still run 7's.
-- Report excerpts of run 7: ``prs_engine/`` (in the history at this record's parent commit) and ``omuran_prs/``
-  (``route.txt``, ``flat_timing.txt``, ``congestion.png``, ``pool.png``, the whole pool). Run 6's
-  are in the history at commit 6058994.
+- Report excerpts of run 7: ``prs_engine/`` and ``omuran_prs/`` (``route.txt``, ``flat_timing.txt``,
+  ``congestion.png``, ``pool.png``) are in the history at commit 2c46381, except
+  ``omuran_prs/signoff_run7*.txt``. Run 6's are in the history at commit 6058994.
 - Report excerpts of run 6, partition (run 5's are in the history at commit 6485f87):
   ``prs_engine/signoff.txt`` (verdict and failing items), ``paths.txt`` (worst setup and hold paths),
   ``route.txt`` (stage timing, balancing, congestion, area, cells), ``final.png`` (routed layout),
   ``ir_vdd.png`` and ``ir_vss.png`` (static drop maps), ``congestion.png`` (global-route use after
   repair, ``scripts/congestion_map.py``: each layer scaled to the router's own report), and
   ``signoff.csv`` (sign-off's recorded figures).
-- Report excerpts of run 5, top: ``omuran_prs/signoff.txt`` (the first whole sign-off run),
-  ``ir_vdd.png`` and ``ir_vss.png``, ``congestion.png`` (global route, ``scripts/congestion_map.py``),
-  ``final.png``, ``route.txt``, ``flat_timing.txt``.
+- Report excerpts of run 5, top: ``omuran_prs/signoff_run5.txt`` (the first whole sign-off run); its
+  pictures, ``route.txt`` and ``flat_timing.txt`` are in the history at commit 6485f87.

@@ -501,3 +501,75 @@ through global route (no overflow). Before the stage's repair it read setup -21.
 repair and its incremental route it read setup -50.3 ps (``u_ingress/read_select``) and hold
 -28.2 ps at SS and -43.4 ps at FF (scan hops in ``u_ingress``), worse than before the repair; that
 cause has not yet been read. The run ended there; the next run takes it through routing.
+
+Run 9: the top on the signed-off partition
+------------------------------------------
+
+Run 9a is the top of run 8's tree stage on the signed-off partition (above), taken through global
+route, detailed route, its routed ECO, GDS and a whole sign-off run with the flow of commit 2c46381.
+Run 9b is the same database from its global-route stage on, with a fresh global route after the
+repair (commit a5e760e).
+
+Global route. The stage's report after its repair read setup -50.3 ps and hold -43.4 ps at FF (TNS
+-35,333 ps), worse than before the repair (-21.6 and -27.0 ps). Its placement estimate on the same
+database reads the worst hold path of that report at +6.8 ps, so the change was in the global routes,
+not in the cells: the repair had added 54 buffers, 203 hold buffers and 121 resized cells, and moved
+three balancing buffers of the clock tree by at most 1.4 um. A fresh global route of the repaired
+database reads setup -26.8 ps and hold -21.9 ps at FF (TNS -3,662 ps), and one of the database before
+the repair -13.7 and -17.4 ps. The incremental routes that end the repair are what the report, the
+guides and so the detailed route used:
+
+=========================================  ===========  ============  ============  ==============
+Top, run 9a, func                          setup SS     hold SS       hold FF       hold TNS FF
+=========================================  ===========  ============  ============  ==============
+global route, before repair                -21.6 ps     -26.0 ps      -27.0 ps      -1,095 ps
+after repair, incremental routes           -50.3 ps     -28.2 ps      -43.4 ps      -35,333 ps
+after repair, fresh global route           -26.8 ps     -5.6 ps       -21.9 ps      -3,662 ps
+detailed route, OpenRCX (before the ECO)   -63.7 ps     -31.8 ps      -41.2 ps      -37,966 ps
+routed ECO, OpenRCX                        +8.4 ps      +2.9 ps       -9.4 ps       -89 ps
+=========================================  ===========  ============  ============  ==============
+
+The routed database before the ECO follows the incremental estimate, not the fresh one. The global-route
+stage now routes every net again after an incremental repair, for its report and guides, and the
+routed ECO of the top does the same ahead of its detailed route (``eco_fresh_route``). Run 9b, from
+the same tree stage, reads setup -21.3 ps and hold -1.8 ps at SS and -26.5 ps at FF (TNS -7,819 ps)
+after its global-route stage, with no overflow.
+
+Detailed route of run 9a left no marker on 69,698 cells (80 minutes at 8 threads). Its routed ECO
+resized 221 cells for setup (197 of them by threshold), put in 3,422 hold buffers (the budget was 5%
+of the cells, 3,485) and sized up 46 drivers against the slew limit less 15%; every net was routed
+again with no marker left, 73,120 cells. The round's hold estimate after the repair read +3.0 ps at
+its margin of 3 ps; once routed, the buffered header inputs (``hdr_data`` into the ingress entries,
+whose gated clock is the latest of the top's) came out 13 ps worse. The top's ECO now repairs hold
+to 15 ps with a budget of 8%.
+
+Sign-off of run 9a. The whole run at commit 66dbde8 says SIGNOFF FAIL with 23 checks passed
+(omuran_prs/signoff.txt, about 115 minutes at 7 jobs). Every failing item is on the pending list now
+or was a stale row of it:
+
+- Setup passes at every corner and mode: +8.8 ps at SS (``u_reorder/last_head`` into
+  ``head_tag``). Hold passes at SS; at TT 2 endpoints miss by 2.0 ps and at FF 51 by up to 10.4 ps,
+  the buffered header inputs above (omuran_prs/paths.txt).
+- Slew and capacitance pass: the 310 slew pins of run 7 are gone. Port skew passes. Clock slew
+  at TT reads 60.8 ps against 60 at three registers behind one of the reorder's small gates.
+- ``gatesim`` passes on the synthesized and final netlists (the top's gate-level runs that close
+  DR-8), and ``levels`` passes on the partition's PASS run of the same GDS and RTL.
+- IR: 2.39% on VDD and 2.69% on VSS, each at the centre of a partition (omuran_prs/ir_vdd.png:
+  one point in each partition). ``scripts/ir_spread.tcl`` with the partition's pin shapes whole, as
+  the sign-off analysis takes them, reads 2.33% and 2.59% at the same two points; with each strap
+  cut into 5 um pieces it reads 0.72% on VDD and 0.71% on VSS, at the head column. The row is listed
+  as the tool's, with the own figure standing in.
+- Power 472.2 mW, drc, lvs, routing, crossings, constraints and the goals (throughput, die area)
+  pass.
+
+The project's own checks on the same databases: flat timing fails (largest clock arrival 640.7 ps
+and skew 169.3 ps at SS, 452.5 and 145.2 ps at FF; each partition 325.4 to 328.1 ps inside, which
+passes; hold -4.0 ps at SS and -5.3 ps at FF, omuran_prs/flat_timing.txt). The latest sinks are the
+registers behind the reorder's small gates, and the earliest the partitions' SRAMs; the partitions'
+clock pins arrive at 241 to 285 ps at SS against the specification's 215 to 230. RC correlation at
+the top reads 82.5% (tables), stage margins pass at the top for the first time, and utilization,
+channels and SLVT pass (SLVT 0.5%, 393 of 73,120 cells).
+
+Run 9b (commit a5e760e, then 66dbde8 for its ECO variables) was taken from the same tree stage
+through global route with the fresh route after the repair; its detailed route was killed twice for
+memory beside run 9a's ECO and sign-off, and was started again alone.

@@ -2,9 +2,9 @@ Correlation and margin tables
 =============================
 
 The partition's tables are of run 8 (round 8c of its routed ECO, flow of commit d1f34f9), measured
-with the scripts of the commit that records them. The top's tables are of run 7 (flow of commits 18bdd37 to b3b287c), measured with the scripts
-of commit 9250564 on its routed database before its routed ECO (final.tcl on a copy of
-``5_3_droute.odb``); run 8's top did not finish its routed ECO.
+with the scripts of the commit that records them. The top's tables are of run 9a (tree stage at
+commit ed8fb02, routed ECO with the flow of commit 2c46381, on run 8's partition), on its final
+database after the routed ECO, measured with the scripts of commit 2c46381 (unchanged at 66dbde8).
 
 Pre-route RC against OpenRCX
 ----------------------------
@@ -29,19 +29,22 @@ Partition (RC_CORRELATION PASS):
    global_route  signal      51112        1.091         5284       4746    89.8%          1.422
    global_route  clock        1016        1.083          541        532    98.3%          1.255
 
-Top (RC_CORRELATION FAIL, 82.8% within 20%). With per-layer lengths taken exactly from run 6's routed
+Top (RC_CORRELATION FAIL, 82.5% within 20%). With per-layer lengths taken exactly from run 6's routed
 database the fit reached at most 81.1%: the misses are coupling on the spine's buses, which no
-per-layer figure carries.
+per-layer figure carries. Run 7 read 1.047 and 82.8% on its database before its routed ECO.
 
 ::
 
    estimate      class        nets median_ratio nets_over_20 within_20%    share    median_wire
-   placement     all         70302        0.982        18854      14067    74.6%          0.941
-   placement     signal      67549        0.981        17910      13170    73.5%          0.938
-   placement     clock        2753        1.004          944        897    95.0%          1.018
-   global_route  all         70302        1.047        18854      15609    82.8%          1.146
-   global_route  signal      67549        1.046        17910      14694    82.0%          1.142
-   global_route  clock        2753        1.062          944        915    96.9%          1.281
+   placement     all         78016        0.973        24301      17343    71.4%          0.918
+   placement     signal      75541        0.971        23355      16439    70.4%          0.915
+   placement     clock        2475        1.005          946        904    95.6%          1.026
+   global_route  all         74508        1.033        24199      19966    82.5%          1.096
+   global_route  signal      72033        1.032        23253      19054    81.9%          1.092
+   global_route  clock        2475        1.060          946        912    96.4%          1.279
+
+The global-route estimate is compared on the 74,508 nets that the global-route database and the
+routed one share by name; the 3,422 hold buffers of the routed ECO came after it.
 
 Stage margins
 -------------
@@ -67,6 +70,22 @@ Partition (STAGE_MARGINS PASS):
 At the worst endpoint every stage holds, each stage's figure now below zero: the routed ECO's 20 ps
 margin leaves the routed WNS above every earlier stage's. Endpoint by endpoint, placement and the tree
 stage are more optimistic than their margins at 86.4% and 38.8% of the near-critical endpoints, and a
-tree-stage margin of 60 ps would hold at 99% of them. The top's table of run 6 failed every stage
-(routed setup -74.7 ps, the reorder's paths 90 ps slower routed than placed); the tables of runs 7
-and 8 at the top wait for a finished routed ECO.
+tree-stage margin of 60 ps would hold at 99% of them.
+
+Top, run 9a (STAGE_MARGINS PASS):
+
+::
+
+   ====== ====== ========= ====== ========== ====== ========= ====== ====== ====== ====== ============= =======
+   stage  margin stage WNS report routed WNS figure endpoints median    p90    p99   over margin 99/all verdict
+   ====== ====== ========= ====== ========== ====== ========= ====== ====== ====== ====== ============= =======
+   place     0.0       2.4    0.0        8.4   -6.0       965   33.5  123.3  185.5  54.7%       165/253 pass
+   cts      15.0      19.1   19.1        8.4   -4.3       992   15.3   64.0   89.4  34.3%        69/161 pass
+   grt       5.0     -50.3  -50.3        8.4  -63.7      1048   -9.9   34.3   78.4  21.2%         58/77 pass
+   ====== ====== ========= ====== ========== ====== ========= ====== ====== ====== ====== ============= =======
+
+The tree stage's WNS less its 15 ps margin is 4.3 ps below the routed WNS after the ECO. The
+global-route row is the stage's report on its incremental routes (Run 9 in the routing record), which
+read 50 ps worse than a fresh global route of the same database. Endpoint by endpoint, the tree
+stage is more optimistic than its margin at 34.3% of the near-critical endpoints; 69 ps would hold
+at 99% of them. The top's table of run 6 failed every stage (routed setup -74.7 ps).
