@@ -43,7 +43,7 @@ Area is the die.
   (placement summary and picture, ten worst paths, synthesis cells by unit).
 - Report excerpts of run 9a, top: ``omuran_prs/signoff.txt`` (whole sign-off run), ``paths.txt``,
   ``route.txt``, ``flat_timing.txt`` (the pool with run 8's partition), ``final.png``,
-  ``congestion.png`` (global route), ``ir_vdd.png`` and ``ir_vss.png`` (sign-off's drop, each
+  ``congestion.png`` (global route), ``scan_shift.txt``, ``ir_vdd.png`` and ``ir_vss.png`` (sign-off's drop, each
   partition's current at its centre) and ``pool.png`` (the whole pool). Run 5's whole sign-off run
   is ``omuran_prs/signoff_run5.txt``.
 - Report excerpts of run 8, partition (round 8c): ``prs_engine/signoff.txt``, ``release.txt`` (the same

@@ -567,8 +567,9 @@ and skew 169.3 ps at SS, 452.5 and 145.2 ps at FF; each partition 325.4 to 328.1
 passes; hold -4.0 ps at SS and -5.3 ps at FF, omuran_prs/flat_timing.txt). The latest sinks are the
 registers behind the reorder's small gates, and the earliest the partitions' SRAMs; the partitions'
 clock pins arrive at 241 to 285 ps at SS against the specification's 215 to 230. RC correlation at
-the top reads 82.5% (tables), stage margins pass at the top for the first time, and utilization,
-channels and SLVT pass (SLVT 0.5%, 393 of 73,120 cells).
+the top reads 82.5% (tables), stage margins pass at the top for the first time, utilization,
+channels and SLVT pass (SLVT 0.5%, 393 of 73,120 cells), and all 40 chains of the pool shift
+correctly in simulation of both final netlists (omuran_prs/scan_shift.txt).
 
 Run 9b (commit a5e760e, then 66dbde8 for its ECO variables) was taken from the same tree stage
 through global route with the fresh route after the repair; its detailed route was killed twice for
