@@ -49,7 +49,7 @@ signed-off partition and took it through its routed ECO and a whole sign-off run
 |---|---|---|---|
 | Core clock, `func`, SS 0.63 V 100 C, 5% OCV, 30 ps | 1.000 ns met after routing | partition +15.2 ps (sign-off, pass); top +8.8 ps (sign-off, pass) | partition run 8, top run 9a |
 | Hold at SS and FF, 8 ps | met in both modes | partition met (+0.3 ps at FF, sign-off); top met at SS, -2.0 ps at TT on 2 endpoints and -10.4 ps at FF on 51 (sign-off) | partition run 8, top run 9a |
-| Scan shift 100 MHz | met in `shift` | setup met in sign-off at both levels; all 40 chains of the pool shift correctly in simulation of both final netlists (runs/omuran_prs/scan_shift.txt) | partition run 8, top run 9a, tests/run_scan_shift.sh |
+| Scan shift 100 MHz | met in `shift` | setup met in sign-off at both levels (hold at the top as in `func`); all 40 chains of the pool shift correctly in simulation of both final netlists (runs/omuran_prs/scan_shift.txt) | partition run 8, top run 9a, tests/run_scan_shift.sh |
 | Header link 450 ps, vector link 500 ps | SDC budgets from the mean clock arrival | written; sign-off `sdc` and `constrained` pass at the partition and the top | partition run 8, top run 9a |
 | Throughput | 1,000 headers per 1,000 cycles | 1000 | top bench `test=workload` |
 | Latency, six-state header alone | at most 40 cycles | 37 on every partition | top bench `test=latency` |
