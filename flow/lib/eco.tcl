@@ -53,11 +53,6 @@ if {![info exists eco_slew_margin]} {
 if {![info exists eco_hold_margin]} {
   set eco_hold_margin 3
 }
-# Guides for the round's detailed route from a fresh global route of every
-# net, rather than the repair's incremental routes
-if {![info exists eco_fresh_route]} {
-  set eco_fresh_route 0
-}
 if {![info exists eco_hold_buffer_percent]} {
   set eco_hold_buffer_percent 2
 }
@@ -233,10 +228,6 @@ if {[dict size $changed] > 0 || $removed > 0} {
     }
   }
   global_route -end_incremental
-  if {$eco_fresh_route} {
-    global_route -congestion_iterations 50 -congestion_report_file $report_dir/eco_congestion_repair.rpt \
-      -critical_nets_percentage 0
-  }
   step place_and_guides
 
   detailed_route -output_drc $report_dir/eco_violations.rpt -droute_end_iter $droute_end_iter -verbose 1

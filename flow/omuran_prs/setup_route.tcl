@@ -29,7 +29,3 @@ set grt_incremental 1
 # incremental route and 14 with it, with no end in sight (run 6, stopped). Hold is repaired
 # after the tree; what the route adds is left for a routed ECO.
 set hold_buffer_percent 0
-# Fresh global route ahead of the ECO's detailed route: at the global-route
-# stage the incremental routes read 20 ps more hold miss at FF than fresh
-# ones (run 8)
-set eco_fresh_route 1
