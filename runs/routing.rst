@@ -508,7 +508,7 @@ Run 9: the top on the signed-off partition
 Run 9a is the top of run 8's tree stage on the signed-off partition (above), taken through global
 route, detailed route, its routed ECO, GDS and a whole sign-off run with the flow of commit 2c46381.
 Run 9b is the same database from its global-route stage on, with a fresh global route after the
-repair (commit a5e760e).
+repair (commit a5e760e), which was withdrawn after its routed result (commit db45a46).
 
 Global route. The stage's report after its repair read setup -50.3 ps and hold -43.4 ps at FF (TNS
 -35,333 ps), worse than before the repair (-21.6 and -27.0 ps). Its placement estimate on the same
@@ -529,11 +529,16 @@ detailed route, OpenRCX (before the ECO)   -63.7 ps     -31.8 ps      -41.2 ps  
 routed ECO, OpenRCX                        +8.4 ps      +2.9 ps       -9.4 ps       -89 ps
 =========================================  ===========  ============  ============  ==============
 
-The routed database before the ECO follows the incremental estimate, not the fresh one. The global-route
-stage now routes every net again after an incremental repair, for its report and guides, and the
-routed ECO of the top does the same ahead of its detailed route (``eco_fresh_route``). Run 9b, from
-the same tree stage, reads setup -21.3 ps and hold -1.8 ps at SS and -26.5 ps at FF (TNS -7,819 ps)
-after its global-route stage, with no overflow.
+The routed database before the ECO follows the incremental estimate, not the fresh one. Run 9b
+tested whether the incremental routes themselves, through the guides, made the routed clock worse:
+its global-route stage routed every net again after the repair, for its report and guides. It read
+setup -21.3 ps and hold -1.8 ps at SS and -26.5 ps at FF (TNS -7,819 ps) after that stage, with no
+overflow, and then, routed from those guides with no marker, setup -74.0 ps (TNS -7,176 ps) and
+hold -30.4 ps at SS and -42.2 ps at FF (TNS -48,325 ps) on the flow's extraction. That is no better
+than run 9a (-63.7, -31.8 and -41.2 ps): the fresh route is the optimistic estimate, and the
+incremental one predicted the routed hold within 2 ps. The change was withdrawn, with the figures
+as a comment in the stage. The gap between the estimates lies in the clock nets' routes, which the
+routed database confirms; the next step is in the tree, not in the router's settings.
 
 Detailed route of run 9a left no marker on 69,698 cells (80 minutes at 8 threads). Its routed ECO
 resized 221 cells for setup (197 of them by threshold), put in 3,422 hold buffers (the budget was 5%
@@ -571,6 +576,6 @@ the top reads 82.5% (tables), stage margins pass at the top for the first time, 
 channels and SLVT pass (SLVT 0.5%, 393 of 73,120 cells), and all 40 chains of the pool shift
 correctly in simulation of both final netlists (omuran_prs/scan_shift.txt).
 
-Run 9b (commit a5e760e, then 66dbde8 for its ECO variables) was taken from the same tree stage
-through global route with the fresh route after the repair; its detailed route was killed twice for
-memory beside run 9a's ECO and sign-off, and was started again alone.
+Run 9b's detailed route was killed twice by the kernel for memory, beside run 9a's routed ECO
+(27.6 GB) and then its sign-off run (13.9 GB), and was started again alone. Its routed ECO (hold
+margin 15 ps, budget 8%) was started with this record and is not part of it.

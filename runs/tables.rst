@@ -85,7 +85,8 @@ Top, run 9a (STAGE_MARGINS PASS):
    ====== ====== ========= ====== ========== ====== ========= ====== ====== ====== ====== ============= =======
 
 The tree stage's WNS less its 15 ps margin is 4.3 ps below the routed WNS after the ECO. The
-global-route row is the stage's report on its incremental routes (Run 9 in the routing record), which
-read 50 ps worse than a fresh global route of the same database. Endpoint by endpoint, the tree
+global-route row is the stage's report on its incremental routes (Run 9 in the routing record); a
+fresh global route of the same database reads 24 ps better, and the routed result of run 9b, whose
+guides came from such a route, did not. Endpoint by endpoint, the tree
 stage is more optimistic than its margin at 34.3% of the near-critical endpoints; 69 ps would hold
 at 99% of them. The top's table of run 6 failed every stage (routed setup -74.7 ps).

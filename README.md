@@ -41,9 +41,9 @@ signed-off partition and took it through its routed ECO and a whole sign-off run
 - Flat timing of the pool on both final netlists (runs/omuran_prs/flat_timing.txt): largest clock
   arrival 640.7 ps and skew 169.3 ps at SS, 452.5 and 145.2 ps at FF (misses); each partition 325.4
   to 328.1 ps inside (passes); setup +8.4 ps, hold -4.0 ps at SS and -5.3 ps at FF.
-- The top's global-route stage now routes every net again after its incremental repair, and its
-  routed ECO repairs hold to 15 ps with an 8% budget; run 9b, with these, had not finished routing
-  when this was written.
+- The top's routed ECO now repairs hold to 15 ps with an 8% budget. Run 9b, routed from a fresh
+  global route's guides, came out no better before its ECO than run 9a (hold -42.2 ps at FF, setup
+  -74.0 ps), so that change was withdrawn; its ECO had not finished when this was written.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
