@@ -56,6 +56,13 @@ if {![info exists eco_hold_margin]} {
 if {![info exists eco_hold_buffer_percent]} {
   set eco_hold_buffer_percent 2
 }
+# Clock slew behind the clock gates (ps at SS). Sign-off bars 60 ps at TT; on
+# run 9a's top the worst register pin read 60.9 ps at TT and 80.1 ps at SS
+# (u_reorder/g_next[58], a gate driving five registers 50 um away), so 70 ps
+# at SS stands for about 53 ps at TT.
+if {![info exists eco_clock_slew_limit]} {
+  set eco_clock_slew_limit 70
+}
 
 proc eco_report {label} {
   global report_dir strict
@@ -101,6 +108,49 @@ step global_route
 # net from its global route and stopped there (RSZ-0074) on a net whose route
 # reached 1 of its 20 pins, fresh global route or not (run 7).
 global_route -start_incremental
+# Clock gates first, so that the timing repair sees their new delays: a gate
+# whose slowest load pin is over the clock slew limit at SS takes the low-Vt
+# cell of its size, or, already low-Vt, the next size of its flavour. The
+# tree's own buffers (clk*, delaybuf*) are left as built.
+set gate_swaps 0
+foreach inst [get_cells -hierarchical -filter "ref_name=~ICG*"] {
+  set net [get_nets -quiet -of_objects [get_pins -of_objects $inst -filter "direction==output"]]
+  if {$net eq ""} {
+    continue
+  }
+  set worst 0.0
+  foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst} {
+      set worst $slew
+    }
+  }
+  if {$worst <= $eco_clock_slew_limit} {
+    continue
+  }
+  set master [get_property $inst ref_name]
+  if {![regexp {^ICGx([0-9p]+)(DC)?_ASAP7_75t_([A-Z]+)$} $master -> size dc flavour]} {
+    continue
+  }
+  set next ""
+  if {$flavour eq "R"} {
+    set next ICGx${size}${dc}_ASAP7_75t_L
+  } else {
+    set sizes {1 2 2p67DC 3 4 4DC 5 5p33DC 6p67DC 8DC}
+    set at [lsearch -exact $sizes $size$dc]
+    if {$at >= 0 && $at < [llength $sizes] - 1} {
+      set next ICGx[lindex $sizes [expr {$at + 1}]]_ASAP7_75t_$flavour
+    }
+  }
+  if {$next ne "" && [get_lib_cells -quiet */$next] ne ""} {
+    puts [format "eco: clock gate %s (%s) %.1f ps at SS, now %s" [get_full_name $inst] $master $worst $next]
+    replace_cell [get_full_name $inst] $next
+    incr gate_swaps
+  } else {
+    puts [format "eco: clock gate %s (%s) %.1f ps at SS, no larger cell" [get_full_name $inst] $master $worst]
+  }
+}
+puts "eco: $gate_swaps clock gate(s) swapped for clock slew"
 repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_buffer_removal \
   -skip_gate_cloning
 if {[catch {repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_hold_buffer_percent} message]} {
