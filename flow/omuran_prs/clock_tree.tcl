@@ -301,7 +301,7 @@ set taps [build_taps clktap $leaf_inputs $tap_bin_um $trunk_buffer]
 foreach iterm [$clock_net getITerms] {
   $iterm disconnect
 }
-set hub [build_repeated_trunk clktrunk $part_clock_pins $trunk_buffer $part_trunk_repeater_um $part_trunk_fanout]
+set hub [build_repeated_trunk clktrunk $part_clock_pins $trunk_buffer $trunk_repeater_um $trunk_fanout]
 [$hub findITerm A] connect $clock_net
 lassign [[$hub findITerm A] getAvgXY] ok hub_x hub_y
 set feeds 0

@@ -25,15 +25,6 @@ set balance_tolerance 10
 # two repeaters of about 40 ps each; a stage of 150 um costs about the same.
 set trunk_repeater_um 150
 set trunk_fanout 4
-# The partitions' trunk: a binary H-tree, so that every partition pin sits at
-# the same depth and wire length from the hub (two halves 156 um either side,
-# then quarters 77.5 um either side, then the two rows 41 um up and down). In
-# run 9a the hub drove the four quarters at 77 and 233 um on one 285 um net
-# with six loads, and the pins arrived at 241 to 285 ps at SS once routed. A
-# branch of 156 um stays unrepeated: a stage costs about what 150 um of wire
-# does.
-set part_trunk_fanout 2
-set part_trunk_repeater_um 160
 # Side of the squares that group the register tree's leaf buffers into taps (um)
 set tap_bin_um 50
 
