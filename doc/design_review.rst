@@ -153,7 +153,11 @@ risk), low (cost or margin).
        FF; each partition 325.4 to 328.1 ps inside (passes). The latest sinks are the registers
        behind the reorder's small gates, and the partitions' pins arrive at 241 to 285 ps at SS
        against the budget's 215 to 230. Sign-off ``clocks``: port skew passes at both levels, clock
-       slew at the top reads 60.8 ps at three registers (limit 60)
+       slew at the top reads 60.8 ps at three registers (limit 60). Run 10's trial of a binary
+       trunk to the partitions (tree stage and global route) put the pins within 0.6 ps at the
+       tree stage but at 288.5 to 318.6 ps on global-route parasitics, later than run 9a's trunk
+       (262.3 to 303.9 ps), and was withdrawn; the hub net, on M6 after a fresh global route, is
+       moved onto M2 and M3 by the repair's incremental routes (runs/routing.rst, Run 10 trial)
    * - DR-16
      - Top hold does not close: hold repair at global route ran 50 and then 14 minutes without
        ending and was stopped, so no hold buffer went in; 2,101 endpoints miss at FF, worst -77.8 ps

@@ -579,3 +579,50 @@ correctly in simulation of both final netlists (omuran_prs/scan_shift.txt).
 Run 9b's detailed route was killed twice by the kernel for memory, beside run 9a's routed ECO
 (27.6 GB) and then its sign-off run (13.9 GB), and was started again alone. Its routed ECO (hold
 margin 15 ps, budget 8%) was started with this record and is not part of it.
+
+Run 10 trial: a binary trunk to the partitions, and where the hub net is routed
+-------------------------------------------------------------------------------
+
+The clock figures of run 9a were read stage by stage, at SS, from the tree stage's database with
+placement parasitics and from the routed database with its OpenRCX SPEF (the mean of early and late
+arrival, as the port budgets count it). The clock netlist is the same in both: every tree cell has
+its master and net, and none moved by more than 1.5 um; timed with the placement estimate, the
+routed database reads within 7 ps of the tree stage at every register and within 2.3 ps at every
+partition pin. The change is in the wires:
+
+- The hub net (``clktrunk_net``, one BUFx16f driving the four quarters of the partitions' trunk
+  and two balancing buffers) is 285 um long once routed, 102 um of it on M2 and M3, though the
+  top's clock nets are given M4 to M7. Its wire delay to the left quarters grew from 21 to 24 ps to
+  70.5 and 76.7 ps (slew 214 and 230 ps), to the right ones only to 45.3 and 51.1 ps, and the
+  partition pins spread from 19.5 ps (242.4 to 261.9 ps) to 44.5 ps (239.6 to 284.2 ps).
+- The wire of the port stage (173 um on M5) read 28 ps less than estimated, which moved every sink
+  earlier by as much.
+- The latest registers, behind ``u_reorder/g_next[29]``, moved from 587 to 640.7 ps: that gate's
+  net was routed over 106 to 116 um, 35 um of it on M7, to registers 34 to 44 um away.
+
+Run 10's trial rebuilt the top's tree on run 9a's placement with the partitions' trunk as a binary
+H-tree (commit c499f82, withdrawn in f03528c): the hub drives two halves 156 um either side, each
+half two quarters 77.5 um either side, so that every partition pin has the same depth and wire
+length. Tree stage and global route were run in a scratch folder at 4 threads; clock arrivals at SS
+(mean of early and late):
+
+=========================================  =====================  =====================
+Top, tree stage on run 9a's placement      run 9a's trunk         binary trunk (trial)
+=========================================  =====================  =====================
+partition pins, tree stage (placement)     242.4 to 261.9 ps      275.4 to 276.0 ps
+partition pins, global-route parasitics    262.3 to 303.9 ps      288.5 to 318.6 ps
+top registers, global route, median        576.5 ps               605.3 ps
+top registers, global route, max           633.5 ps               639.7 ps
+balancing target (tree stage)              587.3 ps               598.2 ps
+global route before repair, setup SS       -21.6 ps               -22.1 ps
+global route before repair, hold FF        -27.0 ps               -16.3 ps
+=========================================  =====================  =====================
+
+Equal wire at the tree stage did not give equal pins once the nets were routed, and every sink came
+later, so the trunk was withdrawn. The routes of the hub net were then compared: a fresh global
+route of the trial's tree database puts it on M6 (311 um, with M2 to M5 only at the pins), and an
+incremental start and end with nothing changed leaves it there; after the stage's repair, whose
+incremental routes make the guides, it holds 123 um of M2 and 41 um of M3, though none of its cells
+moved. So the repair's incremental routing takes the trunk off the clock layers; the routed
+database of run 9a shows the same on its hub net. Keeping the clock nets on their first routes
+through the repair and the routed ECO is the next step for the pool's clock (DR-15).
