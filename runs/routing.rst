@@ -624,5 +624,9 @@ route of the trial's tree database puts it on M6 (311 um, with M2 to M5 only at 
 incremental start and end with nothing changed leaves it there; after the stage's repair, whose
 incremental routes make the guides, it holds 123 um of M2 and 41 um of M3, though none of its cells
 moved. So the repair's incremental routing takes the trunk off the clock layers; the routed
-database of run 9a shows the same on its hub net. Keeping the clock nets on their first routes
-through the repair and the routed ECO is the next step for the pool's clock (DR-15).
+database of run 9a shows the same on its hub net. A fresh global route of run 9a's repaired
+database narrows its pins to 273.0 to 299.9 ps (26.9 ps apart, against 41.6 ps on the incremental
+routes) but puts the top's registers later (median 592.0 ps against 576.5 ps): the routes alone do
+not bring the trunk to the budget's 215 to 230 ps. Keeping the clock nets on their first routes
+through the repair and the routed ECO, and a trunk whose stages are sized on extracted wire, are the
+next steps for the pool's clock (DR-15).
