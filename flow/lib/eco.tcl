@@ -56,6 +56,15 @@ if {![info exists eco_hold_margin]} {
 if {![info exists eco_hold_buffer_percent]} {
   set eco_hold_buffer_percent 2
 }
+# Extra hold margin (ps) for the registers that capture the named input
+# ports, whose buffered inputs move once they are routed again: the round
+# raises their clock pins' hold uncertainty by this much while it repairs.
+if {![info exists eco_input_hold_ports]} {
+  set eco_input_hold_ports {}
+}
+if {![info exists eco_input_hold_extra]} {
+  set eco_input_hold_extra 0
+}
 # Clock slew behind the clock gates (ps at SS). Sign-off bars 60 ps at TT; on
 # run 9a's top the worst register pin read 60.9 ps at TT and 80.1 ps at SS
 # (u_reorder/g_next[58], a gate driving five registers 50 um away), so 70 ps
@@ -153,10 +162,44 @@ foreach inst [get_cells -hierarchical -filter "ref_name=~ICG*"] {
 puts "eco: $gate_swaps clock gate(s) swapped for clock slew"
 repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_buffer_removal \
   -skip_gate_cloning
+# The clock pins of the registers that capture the named inputs, and the
+# hold uncertainty that the SDC gives the clock
+set input_hold_pins {}
+if {$eco_input_hold_extra > 0 && [llength $eco_input_hold_ports] > 0} {
+  set capture_insts {}
+  foreach end [sta::find_timing_paths -from [get_ports $eco_input_hold_ports] -path_delay min \
+      -group_path_count 1000000 -endpoint_path_count 1] {
+    set cell [get_cells -of_objects [$end pin]]
+    dict set capture_insts [get_full_name $cell] $cell
+  }
+  dict for {name cell} $capture_insts {
+    foreach pin [get_pins -of_objects $cell] {
+      if {[get_property $pin lib_pin_name] eq "CLK"} {
+        lappend input_hold_pins $pin
+      }
+    }
+  }
+  # A pin's uncertainty replaces the clock's: read the clock's from the SDC
+  set fh [open $::env(SDC) r]
+  set sdc_text [read $fh]
+  close $fh
+  if {![regexp {set_clock_uncertainty\s+-hold\s+([0-9.]+)} $sdc_text -> clock_hold_uncertainty]} {
+    error "eco: no hold uncertainty in $::env(SDC)"
+  }
+  puts "eco: [llength $input_hold_pins] register(s) capture [join $eco_input_hold_ports { }]; their hold margin is raised by $eco_input_hold_extra ps"
+}
+proc raise_input_hold_margin {} {
+  global input_hold_pins clock_hold_uncertainty eco_input_hold_extra
+  if {[llength $input_hold_pins] > 0} {
+    set_clock_uncertainty -hold [expr {$clock_hold_uncertainty + $eco_input_hold_extra}] $input_hold_pins
+  }
+}
+raise_input_hold_margin
 if {[catch {repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_hold_buffer_percent} message]} {
   puts "Warning: hold repair (func) stopped: $message"
 }
 read_mode $::env(SDC_SHIFT)
+raise_input_hold_margin
 if {[catch {repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_hold_buffer_percent} message]} {
   puts "Warning: hold repair (shift) stopped: $message"
 }

@@ -18,10 +18,15 @@ set grt_repair 1
 # stopped with 1,475 endpoints left at FF
 set eco_hold_buffer_percent 8
 # Hold margin of the routed ECO: at 3 ps (run 9a) its estimate read +3.0 ps
-# after the repair, and sign-off -10.4 ps at FF on 51 endpoints once the
-# buffered header inputs were routed again; 3,422 hold buffers went in, near
-# the 5% budget
-set eco_hold_margin 15
+# after the repair, and sign-off -10.4 ps at FF on 51 endpoints, all of them
+# buffered header inputs that came out 13 ps worse once routed again. At 15 ps
+# for every endpoint (run 9c's first round) the repair faced 7,000 endpoints
+# and had not ended after 95 minutes and 5,572 new cells; it was stopped. The
+# margin stays small, and the registers that capture the header inputs get
+# 15 ps more.
+set eco_hold_margin 5
+set eco_input_hold_ports {hdr_valid hdr_data[*] hdr_meta[*]}
+set eco_input_hold_extra 15
 # Incremental global route during the repair
 set grt_incremental 1
 # No hold buffers at global route (a budget of 0 stops that repair at once):
