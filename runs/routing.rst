@@ -630,3 +630,45 @@ routes) but puts the top's registers later (median 592.0 ps against 576.5 ps): t
 not bring the trunk to the budget's 215 to 230 ps. Keeping the clock nets on their first routes
 through the repair and the routed ECO, and a trunk whose stages are sized on extracted wire, are the
 next steps for the pool's clock (DR-15).
+
+Run 9c: the top's routed ECO again, with the clock gates' slew and the header inputs' margin
+--------------------------------------------------------------------------------------------
+
+Run 9c is run 9a's detailed route (above) through the routed ECO again (flow of commit 3a38f42,
+report excerpts in omuran_prs/route_run9c.txt). Two rounds were stopped before it:
+
+- Hold margin 15 ps for every endpoint (commit 66dbde8): the repair faced 7,000 endpoints and had
+  added 5,572 cells after 95 minutes without ending.
+- Hold margin 5 ps, and 15 ps more on the 2,182 registers that capture the header inputs, by
+  raising their clock pins' hold uncertainty while the round repairs (commit a3be409): from a TNS of
+  -73,601 ps on 6,342 endpoints it added about 5,200 cells in 70 minutes without ending. Each
+  header register needs 40 to 65 ps at FF, where a BUFx2 gives 13 to 19 ps.
+
+The third round (commit 3a38f42) lets the hold repair use the kit's hold buffers as well (HB1xp67 to
+HB4xp67; HB4xp67 gives 34 to 40 ps at FF). Before its timing repair, each clock gate whose slowest
+load pin is over 70 ps of slew at SS takes the low-Vt cell of its size (commit ad2fbca): 18 of the
+reorder's small gates, at 70.3 to 88.1 ps, became ICGx5 LVT. Setup repair resized 209 cells (185 by
+threshold), and the hold repair ended in 12 minutes at its margin with 4,049 HB4xp67 cells; 46
+drivers were sized up for slew, every net was routed again with no marker (5,477 s for the round at
+8 threads), 73,747 cells. The flow's extraction of the result:
+
+=========================================  ===========  ============  ============
+Top, func, flow's OpenRCX                  setup SS     hold SS       hold FF
+=========================================  ===========  ============  ============
+run 9a, routed ECO (3 ps margin)           +8.4 ps      +2.9 ps       -9.4 ps (TNS -89)
+run 9c, routed ECO                         +8.2 ps      -4.4 ps       -10.9 ps (TNS -25.6)
+=========================================  ===========  ============  ============
+
+Shift mode passes hold (+12.2 ps at SS, +3.6 ps at FF). The header inputs pass. The misses at FF
+are six endpoints: scan hops into ``u_reorder/g_next[31]``, ``[61]`` and ``[14]`` (-10.9, -7.2 and
+-4.6 ps) and three egress words (-1.9 ps at worst); at SS the first two hops (-4.4 and -2.5 ps). The
+worst is a hop without logic from ``g_next[29].tag_q[5]`` to ``g_next[31].tag_q[5]``: the launching
+group's gate was one of the 18 now in LVT (40.1 ps from its clock pin to its output at FF), the
+capturing group's was not (60.8 ps), so the launch comes earlier than it did. The round's estimate had
+repaired hold to its margin with that swap in place; the round then routes every net again, the
+clock nets with the rest. How much of the miss the swap left and how much the gate nets' new routes
+added was not separated. Both causes lie in the round: in the next one, the reorder's small gates
+are swapped all alike or not at all, and the clock nets keep their routed wires.
+
+Hold buffers of the final database by class (``scripts/hold_classes.tcl``, every stage's): run 9c
+12,964 (scan hops 4,789, scan entries 14, other data 8,161); run 9a 12,337 (3,038, 14 and 9,285).

@@ -41,9 +41,17 @@ signed-off partition and took it through its routed ECO and a whole sign-off run
 - Flat timing of the pool on both final netlists (runs/omuran_prs/flat_timing.txt): largest clock
   arrival 640.7 ps and skew 169.3 ps at SS, 452.5 and 145.2 ps at FF (misses); each partition 325.4
   to 328.1 ps inside (passes); setup +8.4 ps, hold -4.0 ps at SS and -5.3 ps at FF.
-- The top's routed ECO now repairs hold to 15 ps with an 8% budget. Run 9b, routed from a fresh
-  global route's guides, came out no better before its ECO than run 9a (hold -42.2 ps at FF, setup
-  -74.0 ps), so that change was withdrawn; its ECO had not finished when this was written.
+- Run 9c took run 9a's detailed route through the routed ECO again (flow of commit 3a38f42): the
+  reorder's clock gates over 70 ps of clock slew at SS went to LVT (18 of them), hold was repaired
+  to 5 ps with 15 ps more on the registers that capture the header inputs, using the kit's hold
+  buffers (4,049 HB4xp67). On the flow's extraction: setup +8.2 ps at SS, the header inputs pass,
+  hold misses by 10.9 ps at FF on six endpoints and by 4.4 ps at SS on two (scan hops between the
+  reorder's gated groups), and the worst register clock slew at TT reads 58.9 ps. Its whole sign-off
+  run was started at commit 424d284 and is not recorded yet (runs/routing.rst, Run 9c).
+- Run 9b, routed from a fresh global route's guides, came out no better before its ECO than run 9a
+  (hold -42.2 ps at FF, setup -74.0 ps), so that change was withdrawn. Run 10's trial of a binary
+  trunk to the partitions was judged at global route and withdrawn; the repair's incremental
+  routes move the trunk's hub net onto M2 and M3 (runs/routing.rst, Run 10 trial).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -76,8 +84,10 @@ read-back (`make views`), the integration notes (doc/integration.rst), the flow 
 set-up's check against the kit, the partition (its whole sign-off run passes, run 8, also under the
 release bars), and at the top: setup, slew, port skew, gatesim, levels and the stage margins (run 9a).
 
-Open, each with its figure in `signoff/pending` and the review table: the top's hold at TT and FF
-(header inputs, 51 endpoints, -10.4 ps) and its clock slew (60.8 ps at three registers); the top's IR
+Open, each with its figure in `signoff/pending` and the review table: the top's hold at SS, TT and
+FF (run 9a at sign-off: header inputs, 51 endpoints, -10.4 ps; run 9c on the flow's extraction: six
+scan hops and egress words, -10.9 ps) and its clock slew (run 9a at sign-off: 60.8 ps at three
+registers; run 9c on the flow's extraction: 58.9 ps); the top's IR
 item, listed as the tool's with the own figure standing in; the pool's clock budget (DR-15) and flat
 timing (insertion 640.7 ps, skew 169.3 ps); RC correlation at the top (82.5%, where per-layer RC alone
 reached at most 81.1% on run 6); the partition's clock gates at leaf depth (CR-5, two trials failed,
