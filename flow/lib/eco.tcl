@@ -65,6 +65,10 @@ if {![info exists eco_input_hold_ports]} {
 if {![info exists eco_input_hold_extra]} {
   set eco_input_hold_extra 0
 }
+# 1: clock nets whose cells did not move keep their routed wires
+if {![info exists eco_keep_clock_wires]} {
+  set eco_keep_clock_wires 0
+}
 # Cells that the hold repair may use beyond the set-up's list (a block's
 # delay cells, barred elsewhere by the don't-use list)
 if {![info exists eco_hold_cells]} {
@@ -124,27 +128,15 @@ step global_route
 global_route -start_incremental
 # Clock gates first, so that the timing repair sees their new delays: a gate
 # whose slowest load pin is over the clock slew limit at SS takes the low-Vt
-# cell of its size, or, already low-Vt, the next size of its flavour. The
-# tree's own buffers (clk*, delaybuf*) are left as built.
-set gate_swaps 0
-foreach inst [get_cells -hierarchical -filter "ref_name=~ICG*"] {
-  set net [get_nets -quiet -of_objects [get_pins -of_objects $inst -filter "direction==output"]]
-  if {$net eq ""} {
-    continue
-  }
-  set worst 0.0
-  foreach pin [get_pins -of_objects $net -filter "direction==input"] {
-    set slew [get_property $pin slew_max]
-    if {$slew > $worst} {
-      set worst $slew
-    }
-  }
-  if {$worst <= $eco_clock_slew_limit} {
-    continue
-  }
-  set master [get_property $inst ref_name]
+# cell of its size, or, already low-Vt, the next size of its flavour, and so
+# does every gate of its array (the same name but for the indices, and the
+# same master), so that the array's groups keep the tree's balance among
+# them. In run 9c, 18 of the reorder's 64 small gates went to LVT alone, and
+# scan hops from their registers into a neighbour's missed hold by up to
+# 10.9 ps at FF. The tree's own buffers (clk*, delaybuf*) are left as built.
+proc clock_gate_larger {master} {
   if {![regexp {^ICGx([0-9p]+)(DC)?_ASAP7_75t_([A-Z]+)$} $master -> size dc flavour]} {
-    continue
+    return ""
   }
   set next ""
   if {$flavour eq "R"} {
@@ -157,11 +149,46 @@ foreach inst [get_cells -hierarchical -filter "ref_name=~ICG*"] {
     }
   }
   if {$next ne "" && [get_lib_cells -quiet */$next] ne ""} {
-    puts [format "eco: clock gate %s (%s) %.1f ps at SS, now %s" [get_full_name $inst] $master $worst $next]
-    replace_cell [get_full_name $inst] $next
+    return $next
+  }
+  return ""
+}
+set gate_arrays {}
+set slow_arrays {}
+foreach inst [get_cells -hierarchical -filter "ref_name=~ICG*"] {
+  set name [get_full_name $inst]
+  set master [get_property $inst ref_name]
+  set key "[regsub -all {\[[0-9]+\]} $name {[*]}] $master"
+  dict lappend gate_arrays $key $name
+  set net [get_nets -quiet -of_objects [get_pins -of_objects $inst -filter "direction==output"]]
+  if {$net eq ""} {
+    continue
+  }
+  set worst 0.0
+  foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst} {
+      set worst $slew
+    }
+  }
+  if {$worst > $eco_clock_slew_limit} {
+    puts [format "eco: clock gate %s (%s) %.1f ps at SS" $name $master $worst]
+    dict set slow_arrays $key 1
+  }
+}
+set gate_swaps 0
+foreach key [dict keys $slow_arrays] {
+  set master [lindex $key end]
+  set next [clock_gate_larger $master]
+  set members [dict get $gate_arrays $key]
+  if {$next eq ""} {
+    puts "eco: clock gate array [lindex $key 0] ($master): no larger cell"
+    continue
+  }
+  puts "eco: clock gate array [lindex $key 0] ($master, [llength $members] gate(s)) now $next"
+  foreach name $members {
+    replace_cell $name $next
     incr gate_swaps
-  } else {
-    puts [format "eco: clock gate %s (%s) %.1f ps at SS, no larger cell" [get_full_name $inst] $master $worst]
   }
 }
 puts "eco: $gate_swaps clock gate(s) swapped for clock slew"
@@ -321,16 +348,36 @@ if {[dict size $changed] > 0 || $removed > 0} {
 
   # Routing only the touched nets stopped on DRT-1231 (a pin of an untouched
   # net without an access point, run 6 trial): every signal net loses its
-  # wires and is routed again on the new global routes
+  # wires and is routed again on the new global routes. With
+  # eco_keep_clock_wires, clock nets whose cells all stand where they stood
+  # keep their routed wires: routed again in run 9c, the reorder's gate nets
+  # took new routes that the round had not timed.
+  set kept_clock_nets 0
   foreach net [[ord::get_db_block] getNets] {
     if {[$net isSpecial]} {
       continue
+    }
+    if {$eco_keep_clock_wires && [$net getSigType] eq "CLOCK"} {
+      set unmoved 1
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set name [$inst getName]
+        if {![dict exists $before $name] || [lindex [dict get $before $name] 1] ne [$inst getLocation]} {
+          set unmoved 0
+          break
+        }
+      }
+      if {$unmoved && [$net getWire] ne "NULL"} {
+        incr kept_clock_nets
+        continue
+      }
     }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
   }
+  puts "eco: $kept_clock_nets clock net(s) keep their routed wires"
   global_route -end_incremental
   step place_and_guides
 

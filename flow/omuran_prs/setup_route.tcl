@@ -40,3 +40,7 @@ set grt_incremental 1
 # incremental route and 14 with it, with no end in sight (run 6, stopped). Hold is repaired
 # after the tree; what the route adds is left for a routed ECO.
 set hold_buffer_percent 0
+# The clock nets keep their routed wires through the ECO: run 9c routed them
+# again, untimed, and missed hold by 10.9 ps at FF on scan hops between the
+# reorder's gated groups, after 18 of its 64 gates had gone to LVT
+set eco_keep_clock_wires 1
