@@ -157,7 +157,10 @@ risk), low (cost or margin).
        trunk to the partitions (tree stage and global route) put the pins within 0.6 ps at the
        tree stage but at 288.5 to 318.6 ps on global-route parasitics, later than run 9a's trunk
        (262.3 to 303.9 ps), and was withdrawn; the hub net, on M6 after a fresh global route, is
-       moved onto M2 and M3 by the repair's incremental routes (runs/routing.rst, Run 10 trial)
+       moved onto M2 and M3 by the repair's incremental routes (runs/routing.rst, Run 10 trial).
+       Run 9c, with the reorder's slow gates in LVT, reads 605.0 ps and 136.5 ps at SS, 447.5 and
+       142.4 ps at FF: the latest sink is now an SRAM behind u_eng4's pin (279.5 ps), the earliest
+       one behind u_eng2's (237.9 ps)
    * - DR-16
      - Top hold does not close: hold repair at global route ran 50 and then 14 minutes without
        ending and was stopped, so no hold buffer went in; 2,101 endpoints miss at FF, worst -77.8 ps

@@ -38,9 +38,12 @@ signed-off partition and took it through its routed ECO and a whole sign-off run
   shapes, and the partition's pins are straps across its width. `scripts/ir_spread.tcl` reproduces
   that figure with the shapes whole (2.33% and 2.59%) and reads 0.72% on VDD and 0.71% on VSS with
   each strap cut into 5 um pieces; that own figure stands in, and the item is listed as the tool's.
-- Flat timing of the pool on both final netlists (runs/omuran_prs/flat_timing.txt): largest clock
-  arrival 640.7 ps and skew 169.3 ps at SS, 452.5 and 145.2 ps at FF (misses); each partition 325.4
-  to 328.1 ps inside (passes); setup +8.4 ps, hold -4.0 ps at SS and -5.3 ps at FF.
+- Flat timing of the pool on both final netlists: run 9a (runs/omuran_prs/flat_timing.txt) read the
+  largest clock arrival at 640.7 ps and skew at 169.3 ps at SS, 452.5 and 145.2 ps at FF (misses);
+  run 9c, whose reorder gates went to LVT, reads 605.0 and 136.5 ps at SS, 447.5 and 142.4 ps at FF
+  (runs/omuran_prs/flat_timing_run9c.txt): the latest sink is now an SRAM of the partition behind
+  the latest pin (u_eng4, 279.5 ps), the earliest one behind the earliest (u_eng2, 237.9 ps). Each
+  partition is 325.4 to 328.1 ps inside (passes).
 - Run 9c took run 9a's detailed route through the routed ECO again (flow of commit 3a38f42): the
   reorder's clock gates over 70 ps of clock slew at SS went to LVT (18 of them), hold was repaired
   to 5 ps with 15 ps more on the registers that capture the header inputs, using the kit's hold
@@ -62,7 +65,7 @@ signed-off partition and took it through its routed ECO and a whole sign-off run
 | Throughput | 1,000 headers per 1,000 cycles | 1000 | top bench `test=workload` |
 | Latency, six-state header alone | at most 40 cycles | 37 on every partition | top bench `test=latency` |
 | Clock insertion in a partition | at most 350 ps | 325.4 to 328.1 ps at SS (pass) | flat timing, run 9a with run 8's partition |
-| Clock insertion and skew of the pool | 600 ps, skew 100 ps | 640.7 ps and 169.3 ps at SS, 452.5 and 145.2 ps at FF (miss) | flat timing, run 9a with run 8's partition |
+| Clock insertion and skew of the pool | 600 ps, skew 100 ps | 605.0 ps and 136.5 ps at SS, 447.5 and 142.4 ps at FF (miss; run 9a: 640.7 and 169.3 ps at SS) | flat timing, run 9c with run 8's partition (runs/omuran_prs/flat_timing_run9c.txt) |
 | SLVT share | at most 28% of cells | partition 0.2% (110 of 51,666); top 0.5% (393 of 73,120) | partition run 8, top run 9a |
 | Partition utilization | 54% | 54.63% of the core less macros and halos, scan netlist (the die kept at its frozen size) | run 8 |
 | Channels between partitions | at most 12 um | 10.368 um | run 9a (scripts/check_targets.tcl) |
@@ -89,7 +92,7 @@ FF (run 9a at sign-off: header inputs, 51 endpoints, -10.4 ps; run 9c on the flo
 scan hops and egress words, -10.9 ps) and its clock slew (run 9a at sign-off: 60.8 ps at three
 registers; run 9c on the flow's extraction: 58.9 ps); the top's IR
 item, listed as the tool's with the own figure standing in; the pool's clock budget (DR-15) and flat
-timing (insertion 640.7 ps, skew 169.3 ps); RC correlation at the top (82.5%, where per-layer RC alone
+timing (run 9c: insertion 605.0 ps, skew 136.5 ps); RC correlation at the top (82.5%, where per-layer RC alone
 reached at most 81.1% on run 6); the partition's clock gates at leaf depth (CR-5, two trials failed,
 runs/routing.rst); release 1.0 and the
 wall time of `make signoff` from a clean checkout, not measured.
