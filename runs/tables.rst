@@ -46,6 +46,19 @@ per-layer figure carries. Run 7 read 1.047 and 82.8% on its database before its 
 The global-route estimate is compared on the 74,508 nets that the global-route database and the
 routed one share by name; the 3,422 hold buffers of the routed ECO came after it.
 
+Top, run 9c (the same database before its routed ECO as run 9a; ECO with the flow of commit 3a38f42;
+scripts of commit bb3d67e): RC_CORRELATION FAIL, 82.7% within 20%.
+
+::
+
+   estimate      class        nets median_ratio nets_over_20 within_20%    share    median_wire
+   placement     all         78643        0.977        24342      17384    71.4%          0.926
+   placement     signal      76168        0.975        23398      16484    70.5%          0.923
+   placement     clock        2475        1.004          944        900    95.3%          1.022
+   global_route  all         74582        1.035        24282      20081    82.7%          1.105
+   global_route  signal      72107        1.034        23338      19172    82.1%          1.100
+   global_route  clock        2475        1.057          944        909    96.3%          1.249
+
 Stage margins
 -------------
 
@@ -90,3 +103,19 @@ fresh global route of the same database reads 24 ps better, and the routed resul
 guides came from such a route, did not. Endpoint by endpoint, the tree
 stage is more optimistic than its margin at 34.3% of the near-critical endpoints; 69 ps would hold
 at 99% of them. The top's table of run 6 failed every stage (routed setup -74.7 ps).
+
+Top, run 9c (STAGE_MARGINS PASS; the same stage databases as run 9a, routed after run 9c's ECO):
+
+::
+
+   ====== ====== ========= ====== ========== ====== ========= ====== ====== ====== ====== ============= =======
+   stage  margin stage WNS report routed WNS figure endpoints median    p90    p99   over margin 99/all verdict
+   ====== ====== ========= ====== ========== ====== ========= ====== ====== ====== ====== ============= =======
+   place     0.0       2.4    0.0        8.2   -5.8      1084   52.7  186.2  368.7  59.2%       349/370 pass
+   cts      15.0      19.1   19.1        8.2   -4.1      1112   24.6   87.2  203.2  43.2%       183/205 pass
+   grt       5.0     -50.3  -50.3        8.2  -63.5      1166   -4.2   73.7  223.4  27.4%       203/223 pass
+   ====== ====== ========= ====== ========== ====== ========= ====== ====== ====== ====== ============= =======
+
+The worst endpoint holds at every stage as in run 9a. Per endpoint the spread is wider than run 9a's
+(tree stage p99 203.2 ps against 89.4 ps, over 1,112 endpoints against 992); which endpoints make
+that difference was not read.
