@@ -49,7 +49,8 @@ Area is the die.
   ``congestion.png`` (global route), ``scan_shift.txt``, ``ir_vdd.png`` and ``ir_vss.png`` (sign-off's drop, each
   partition's current at its centre) and ``pool.png`` (the whole pool). Run 5's whole sign-off run
   is ``omuran_prs/signoff_run5.txt``.
-- Report excerpts of run 9c, top: ``omuran_prs/route_run9c.txt`` (its routed ECO and final stage).
+- Report excerpts of run 9c, top: ``omuran_prs/route_run9c.txt`` (its routed ECO and final stage),
+  ``flat_timing_run9c.txt`` and ``scan_shift_run9c.txt``; its tables are in :doc:`tables`.
 - Report excerpts of run 8, partition (round 8c): ``prs_engine/signoff.txt``, ``release.txt`` (the same
   databases under the release bars: SIGNOFF PASS), ``paths.txt``,
   ``route.txt`` and ``final.png``; its ``ir_vdd.png``, ``ir_vss.png`` and ``congestion.png`` are

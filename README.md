@@ -60,18 +60,18 @@ signed-off partition and took it through its routed ECO and a whole sign-off run
 |---|---|---|---|
 | Core clock, `func`, SS 0.63 V 100 C, 5% OCV, 30 ps | 1.000 ns met after routing | partition +15.2 ps (sign-off, pass); top +8.8 ps (sign-off, pass) | partition run 8, top run 9a |
 | Hold at SS and FF, 8 ps | met in both modes | partition met (+0.3 ps at FF, sign-off); top met at SS, -2.0 ps at TT on 2 endpoints and -10.4 ps at FF on 51 (sign-off) | partition run 8, top run 9a |
-| Scan shift 100 MHz | met in `shift` | setup met in sign-off at both levels (hold at the top as in `func`); all 40 chains of the pool shift correctly in simulation of both final netlists (runs/omuran_prs/scan_shift.txt) | partition run 8, top run 9a, tests/run_scan_shift.sh |
+| Scan shift 100 MHz | met in `shift` | setup met in sign-off at both levels (hold at the top as in `func`); all 40 chains of the pool shift correctly in simulation of both final netlists (runs 9a and 9c, runs/omuran_prs/scan_shift_run9c.txt) | partition run 8, top runs 9a and 9c, tests/run_scan_shift.sh |
 | Header link 450 ps, vector link 500 ps | SDC budgets from the mean clock arrival | written; sign-off `sdc` and `constrained` pass at the partition and the top | partition run 8, top run 9a |
 | Throughput | 1,000 headers per 1,000 cycles | 1000 | top bench `test=workload` |
 | Latency, six-state header alone | at most 40 cycles | 37 on every partition | top bench `test=latency` |
 | Clock insertion in a partition | at most 350 ps | 325.4 to 328.1 ps at SS (pass) | flat timing, run 9a with run 8's partition |
 | Clock insertion and skew of the pool | 600 ps, skew 100 ps | 605.0 ps and 136.5 ps at SS, 447.5 and 142.4 ps at FF (miss; run 9a: 640.7 and 169.3 ps at SS) | flat timing, run 9c with run 8's partition (runs/omuran_prs/flat_timing_run9c.txt) |
-| SLVT share | at most 28% of cells | partition 0.2% (110 of 51,666); top 0.5% (393 of 73,120) | partition run 8, top run 9a |
+| SLVT share | at most 28% of cells | partition 0.2% (110 of 51,666); top 0.5% (381 of 73,747) | partition run 8, top run 9c |
 | Partition utilization | 54% | 54.63% of the core less macros and halos, scan netlist (the die kept at its frozen size) | run 8 |
-| Channels between partitions | at most 12 um | 10.368 um | run 9a (scripts/check_targets.tcl) |
+| Channels between partitions | at most 12 um | 10.368 um | runs 9a and 9c (scripts/check_targets.tcl) |
 | Static IR drop | 0.6% in a partition, 1.4% at the top | partition 0.42% (sign-off); top: sign-off 2.39% and 2.69% with each partition's current at its centre (listed as the tool's), own analysis with the current spread over the partition's pins 0.72% and 0.71% | partition run 8, top run 9a |
-| Pre-route RC against OpenRCX | median within 10%, 90% of nets over 20 um within 20% | global-route estimate: partition median 1.091, 90.6% (pass, run 8); top 1.033, 82.5% (miss, run 9a) | runs/tables.rst |
-| Stage margins | post-CTS WNS less margin within 20 ps of routed | partition: every stage passes, tree stage -15.4 ps (run 8); top: every stage passes, tree stage -4.3 ps (run 9a) | runs/tables.rst |
+| Pre-route RC against OpenRCX | median within 10%, 90% of nets over 20 um within 20% | global-route estimate: partition median 1.091, 90.6% (pass, run 8); top 1.035, 82.7% (miss, run 9c; run 9a 1.033, 82.5%) | runs/tables.rst |
+| Stage margins | post-CTS WNS less margin within 20 ps of routed | partition: every stage passes, tree stage -15.4 ps (run 8); top: every stage passes, tree stage -4.1 ps (run 9c; run 9a -4.3 ps) | runs/tables.rst |
 | Partition size | ceiling 52,000 cells | 44,915 synthesized; 51,666 routed | run 8 |
 | Top size | ceiling 30,000 cells (synthesis up to 1.5 times) | 46,882 synthesized; 73,120 routed | run 9a |
 | Outline | about 2:1, at most 227,009 um2 | 671.544 x 338.040 um (227,009 um2) | RTL freeze |
