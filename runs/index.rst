@@ -23,13 +23,13 @@ Run  Commit      Level         Stage        WNS (ps)    TNS (ps)   Hold      Ove
 7    b3b287c     omuran_prs    routed       -26.2       -857.9     -33.3     0         0    70,204          671.544 x 338.040
 8    d1f34f9     prs_engine    routed       +15.2       0          +0.3      0         0    51,666          144.72 x 127.44
 9a   2c46381     omuran_prs    routed       +8.8        0          -10.4     0         0    73,120          671.544 x 338.040
-9c   3a38f42     omuran_prs    routed       +8.2        0          -10.9     0         0    73,747          671.544 x 338.040
+9c   3a38f42     omuran_prs    routed       +8.7        0          -10.7     0         0    73,747          671.544 x 338.040
 ===  ==========  ============  ===========  ==========  =========  ========  ========  ===  ==============  ==============
 
 Run 9a's top row is sign-off's, on run 8's partition (its tree stage at commit ed8fb02, the rest
 with the flow of 2c46381).
-Run 9c's top row is the flow's extraction after its routed ECO, on run 9a's detailed route (the ECO
-with the flow of 3a38f42); its whole sign-off run was started at commit 424d284 and is not recorded here.
+Run 9c's top row is sign-off's timing (its whole run started at commit 424d284; the other checks and
+the verdict are not recorded), on run 9a's detailed route with the ECO of the flow of 3a38f42.
 Run 7's top row is the flow's extraction after its routed ECO (before it: -128.2 ps, -16,660 ps and
 -64.7 ps on 65,406 cells); its sign-off run is in part only.
 Run 2 was made from the working tree after ``EXTRACTS`` went to 2, with flow changes that were not yet
@@ -50,7 +50,7 @@ Area is the die.
   partition's current at its centre) and ``pool.png`` (the whole pool). Run 5's whole sign-off run
   is ``omuran_prs/signoff_run5.txt``.
 - Report excerpts of run 9c, top: ``omuran_prs/route_run9c.txt`` (its routed ECO and final stage),
-  ``flat_timing_run9c.txt`` and ``scan_shift_run9c.txt``; its tables are in :doc:`tables`.
+  ``paths_run9c.txt`` (sign-off's worst paths), ``flat_timing_run9c.txt`` and ``scan_shift_run9c.txt``; its tables are in :doc:`tables`.
 - Report excerpts of run 8, partition (round 8c): ``prs_engine/signoff.txt``, ``release.txt`` (the same
   databases under the release bars: SIGNOFF PASS), ``paths.txt``,
   ``route.txt`` and ``final.png``; its ``ir_vdd.png``, ``ir_vss.png`` and ``congestion.png`` are

@@ -47,10 +47,13 @@ signed-off partition and took it through its routed ECO and a whole sign-off run
 - Run 9c took run 9a's detailed route through the routed ECO again (flow of commit 3a38f42): the
   reorder's clock gates over 70 ps of clock slew at SS went to LVT (18 of them), hold was repaired
   to 5 ps with 15 ps more on the registers that capture the header inputs, using the kit's hold
-  buffers (4,049 HB4xp67). On the flow's extraction: setup +8.2 ps at SS, the header inputs pass,
-  hold misses by 10.9 ps at FF on six endpoints and by 4.4 ps at SS on two (scan hops between the
-  reorder's gated groups), and the worst register clock slew at TT reads 58.9 ps. Its whole sign-off
-  run was started at commit 424d284 and is not recorded yet (runs/routing.rst, Run 9c).
+  buffers (4,049 HB4xp67). Its whole sign-off run, started at commit 424d284, had finished its timing
+  checks when this was written (runs/omuran_prs/paths_run9c.txt): setup +8.7 ps at SS, slew and
+  capacitance pass, the header inputs pass hold, and hold misses in both modes by 4.2 ps at SS (2
+  endpoints), 9.7 ps at TT (3) and 10.7 ps at FF (6), all scan hops from ``u_reorder/g_next[29]``
+  and its neighbours into the next gated group (runs/routing.rst, Run 9c). Its other checks and
+  verdict are not recorded. On the flow's extraction the worst register clock slew at TT reads
+  58.9 ps.
 - Run 9b, routed from a fresh global route's guides, came out no better before its ECO than run 9a
   (hold -42.2 ps at FF, setup -74.0 ps), so that change was withdrawn. Run 10's trial of a binary
   trunk to the partitions was judged at global route and withdrawn; the repair's incremental
@@ -58,8 +61,8 @@ signed-off partition and took it through its routed ECO and a whole sign-off run
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, `func`, SS 0.63 V 100 C, 5% OCV, 30 ps | 1.000 ns met after routing | partition +15.2 ps (sign-off, pass); top +8.8 ps (sign-off, pass) | partition run 8, top run 9a |
-| Hold at SS and FF, 8 ps | met in both modes | partition met (+0.3 ps at FF, sign-off); top met at SS, -2.0 ps at TT on 2 endpoints and -10.4 ps at FF on 51 (sign-off) | partition run 8, top run 9a |
+| Core clock, `func`, SS 0.63 V 100 C, 5% OCV, 30 ps | 1.000 ns met after routing | partition +15.2 ps (sign-off, pass); top +8.8 ps (run 9a) and +8.7 ps (run 9c), sign-off, pass | partition run 8, top runs 9a and 9c |
+| Hold at SS and FF, 8 ps | met in both modes | partition met (+0.3 ps at FF, sign-off); top, sign-off: run 9a met at SS, -2.0 ps at TT on 2 endpoints and -10.4 ps at FF on 51 (header inputs); run 9c -4.2 ps at SS on 2, -9.7 ps at TT on 3, -10.7 ps at FF on 6 (scan hops between the reorder's gated groups) | partition run 8, top runs 9a and 9c |
 | Scan shift 100 MHz | met in `shift` | setup met in sign-off at both levels (hold at the top as in `func`); all 40 chains of the pool shift correctly in simulation of both final netlists (runs 9a and 9c, runs/omuran_prs/scan_shift_run9c.txt) | partition run 8, top runs 9a and 9c, tests/run_scan_shift.sh |
 | Header link 450 ps, vector link 500 ps | SDC budgets from the mean clock arrival | written; sign-off `sdc` and `constrained` pass at the partition and the top | partition run 8, top run 9a |
 | Throughput | 1,000 headers per 1,000 cycles | 1000 | top bench `test=workload` |
@@ -88,8 +91,8 @@ set-up's check against the kit, the partition (its whole sign-off run passes, ru
 release bars), and at the top: setup, slew, port skew, gatesim, levels and the stage margins (run 9a).
 
 Open, each with its figure in `signoff/pending` and the review table: the top's hold at SS, TT and
-FF (run 9a at sign-off: header inputs, 51 endpoints, -10.4 ps; run 9c on the flow's extraction: six
-scan hops and egress words, -10.9 ps) and its clock slew (run 9a at sign-off: 60.8 ps at three
+FF (run 9a at sign-off: header inputs, 51 endpoints, -10.4 ps; run 9c at sign-off: six scan hops
+between the reorder's gated groups, -10.7 ps at FF) and its clock slew (run 9a at sign-off: 60.8 ps at three
 registers; run 9c on the flow's extraction: 58.9 ps); the top's IR
 item, listed as the tool's with the own figure standing in; the pool's clock budget (DR-15) and flat
 timing (run 9c: insertion 605.0 ps, skew 136.5 ps); RC correlation at the top (82.5%, where per-layer RC alone
