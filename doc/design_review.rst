@@ -175,9 +175,10 @@ risk), low (cost or margin).
        ECO at a 3 ps margin. Before the ECO it missed by 41.2 ps on 4,049 endpoints,
        as the global-route stage's estimate had said; run 9b, routed from fresh guides, read the same.
        Run 9c's ECO (5 ps margin, 15 ps more on the header registers, the kit's hold buffers, 4,049
-       HB4xp67) passes the header inputs; the flow's extraction misses by 10.9 ps at FF on six
-       endpoints and 4.4 ps at SS on two, scan hops between the reorder's small-gate groups after
-       18 of its gates went to LVT and the round routed the clock nets again. Hold buffers by class
+       HB4xp67) passes the header inputs; sign-off misses by 10.7 ps at FF on six endpoints, 9.7 ps
+       at TT on three and 4.2 ps at SS on two, in both modes, scan hops between the reorder's
+       small-gate groups after 18 of its gates went to LVT and the round routed the clock nets
+       again. Hold buffers by class
        of runs 9a and 9c are in runs/routing.rst (Run 9c)
    * - DR-17
      - Top IR drop 4.43% on VDD and 4.97% on VSS against 1.4% (run 6): each partition's current
