@@ -160,7 +160,7 @@ risk), low (cost or margin).
        moved onto M2 and M3 by the repair's incremental routes (runs/routing.rst, Run 10 trial).
        Run 9c, with the reorder's slow gates in LVT, reads 605.0 ps and 136.5 ps at SS, 447.5 and
        142.4 ps at FF: the latest sink is now an SRAM behind u_eng4's pin (279.5 ps), the earliest
-       one behind u_eng2's (237.9 ps)
+       one behind u_eng2's (237.9 ps). Sign-off ``clocks`` passes at the top in run 9c (clock slew and port skew)
    * - DR-16
      - Top hold does not close: hold repair at global route ran 50 and then 14 minutes without
        ending and was stopped, so no hold buffer went in; 2,101 endpoints miss at FF, worst -77.8 ps

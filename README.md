@@ -51,9 +51,11 @@ signed-off partition and took it through its routed ECO and a whole sign-off run
   checks when this was written (runs/omuran_prs/paths_run9c.txt): setup +8.7 ps at SS, slew and
   capacitance pass, the header inputs pass hold, and hold misses in both modes by 4.2 ps at SS (2
   endpoints), 9.7 ps at TT (3) and 10.7 ps at FF (6), all scan hops from ``u_reorder/g_next[29]``
-  and its neighbours into the next gated group (runs/routing.rst, Run 9c). Its other checks and
-  verdict are not recorded. On the flow's extraction the worst register clock slew at TT reads
-  58.9 ps.
+  and its neighbours into the next gated group (runs/routing.rst, Run 9c). Its later checks, read
+  from the run's log before it ended: `clocks` passes (clock slew and port skew in both modes), and
+  drc, lvs, crossings, power, sdc, constrained and exceptions pass; `ir` reads 2.39% and 2.69% again,
+  at the same partition centres, on the tool's rows. The routing check and the verdict are not
+  recorded.
 - Run 9b, routed from a fresh global route's guides, came out no better before its ECO than run 9a
   (hold -42.2 ps at FF, setup -74.0 ps), so that change was withdrawn. Run 10's trial of a binary
   trunk to the partitions was judged at global route and withdrawn; the repair's incremental
@@ -93,7 +95,7 @@ release bars), and at the top: setup, slew, port skew, gatesim, levels and the s
 Open, each with its figure in `signoff/pending` and the review table: the top's hold at SS, TT and
 FF (run 9a at sign-off: header inputs, 51 endpoints, -10.4 ps; run 9c at sign-off: six scan hops
 between the reorder's gated groups, -10.7 ps at FF) and its clock slew (run 9a at sign-off: 60.8 ps at three
-registers; run 9c on the flow's extraction: 58.9 ps); the top's IR
+registers; run 9c at sign-off: passes); the top's IR
 item, listed as the tool's with the own figure standing in; the pool's clock budget (DR-15) and flat
 timing (run 9c: insertion 605.0 ps, skew 136.5 ps); RC correlation at the top (82.5%, where per-layer RC alone
 reached at most 81.1% on run 6); the partition's clock gates at leaf depth (CR-5, two trials failed,
