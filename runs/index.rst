@@ -28,8 +28,8 @@ Run  Commit      Level         Stage        WNS (ps)    TNS (ps)   Hold      Ove
 
 Run 9a's top row is sign-off's, on run 8's partition (its tree stage at commit ed8fb02, the rest
 with the flow of 2c46381).
-Run 9c's top row is sign-off's timing (its whole run started at commit 424d284; the other checks and
-the verdict are not recorded), on run 9a's detailed route with the ECO of the flow of 3a38f42.
+Run 9c's top row is sign-off's (whole run at commit 424d284: SIGNOFF FAIL, 27 passed, slack failed,
+ir open; ``omuran_prs/signoff_run9c.txt``), on run 9a's detailed route with the ECO of the flow of 3a38f42.
 Run 7's top row is the flow's extraction after its routed ECO (before it: -128.2 ps, -16,660 ps and
 -64.7 ps on 65,406 cells); its sign-off run is in part only.
 Run 2 was made from the working tree after ``EXTRACTS`` went to 2, with flow changes that were not yet

@@ -677,8 +677,10 @@ endpoints, -9.7 ps at TT on 3 and -10.7 ps at FF on 6. The flow's shift-mode rep
 passing, so the pending list of that run had no shift-mode hold rows; they are listed now. Read from
 the run's log before it ended: ``clocks`` passes in both modes (clock slew and port skew), drc, lvs,
 crossings, power, sdc, constrained and exceptions pass, and ``ir`` reads 2.39% on VDD and 2.69% on
-VSS at the same partition centres as run 9a, on the rows listed as the tool's. The routing check and
-the verdict were not in.
+VSS at the same partition centres as run 9a, on the rows listed as the tool's. Routing, levels and
+the goals pass (power 471.8 mW). The verdict (omuran_prs/signoff_run9c.txt) is SIGNOFF FAIL with 27
+checks passed, slack failed and ir open: the shift-mode hold items failed outside the run's pending
+list; every other failing item was on it.
 
 Hold buffers of the final database by class (``scripts/hold_classes.tcl``, every stage's): run 9c
 12,964 (scan hops 4,789, scan entries 14, other data 8,161); run 9a 12,337 (3,038, 14 and 9,285).

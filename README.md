@@ -54,8 +54,10 @@ signed-off partition and took it through its routed ECO and a whole sign-off run
   and its neighbours into the next gated group (runs/routing.rst, Run 9c). Its later checks, read
   from the run's log before it ended: `clocks` passes (clock slew and port skew in both modes), and
   drc, lvs, crossings, power, sdc, constrained and exceptions pass; `ir` reads 2.39% and 2.69% again,
-  at the same partition centres, on the tool's rows. The routing check and the verdict are not
-  recorded.
+  at the same partition centres, on the tool's rows; routing, levels and the goals pass (power
+  471.8 mW). Verdict (runs/omuran_prs/signoff_run9c.txt): SIGNOFF FAIL omuran_prs, 27 passed, failed
+  slack, open ir. The shift-mode hold items failed outside that run's pending list, whose rows were
+  added after it; every other failing item was on the list.
 - Run 9b, routed from a fresh global route's guides, came out no better before its ECO than run 9a
   (hold -42.2 ps at FF, setup -74.0 ps), so that change was withdrawn. Run 10's trial of a binary
   trunk to the partitions was judged at global route and withdrawn; the repair's incremental
