@@ -281,6 +281,12 @@ if {[catch {
   if {[dict size $arrival] < [llength $sinks]} {
     fail "[expr {[llength $sinks] - [dict size $arrival]}] clock sinks without a propagated clock"
   }
+  # every sink's latency, for scripts/clock_sinks.py
+  set sink_fh [open $::out/sink_arrivals.txt w]
+  dict for {pin time} $arrival {
+    puts $sink_fh [format "%s %.1f" $pin $time]
+  }
+  close $sink_fh
   set ranked [lsort -real -stride 2 -index 1 $arrival]
   lassign [lrange $ranked 0 1] min_pin min_latency
   lassign [lrange $ranked end-1 end] max_pin max_latency
