@@ -160,7 +160,10 @@ risk), low (cost or margin).
        moved onto M2 and M3 by the repair's incremental routes (runs/routing.rst, Run 10 trial).
        Run 9c, with the reorder's slow gates in LVT, reads 605.0 ps and 136.5 ps at SS, 447.5 and
        142.4 ps at FF: the latest sink is now an SRAM behind u_eng4's pin (279.5 ps), the earliest
-       one behind u_eng2's (237.9 ps). Sign-off ``clocks`` passes at the top in run 9c (clock slew and port skew)
+       one behind u_eng2's (237.9 ps). Sign-off ``clocks`` passes at the top in run 9c (clock slew and port skew).
+       The registers alone span 118.7 ps in run 9c: partition pins 41.6 ps apart, each
+       partition's registers about 60 ps behind its pin, the top's registers 94 ps
+       (runs/routing.rst, Clock sinks of run 9c)
    * - DR-16
      - Top hold does not close: hold repair at global route ran 50 and then 14 minutes without
        ending and was stopped, so no hold buffer went in; 2,101 endpoints miss at FF, worst -77.8 ps
@@ -271,7 +274,11 @@ the run against the requirements and the specification alone. Its findings:
        early, which the arbitration path to the SRAM pins does not budget.
      - medium
      - SRAM clock stated as its nearest leaf less one stage, checked per SRAM after the tree.
-     - plan changed; the check is open
+     - plan changed; open: in run 8's routed partition the even header SRAM is clocked 22 ps after
+       the partition's latest register and the odd one 13 ps before its earliest; the even SRAM's
+       pin hangs on a 12-load tree net with 104.7 ps of wire and 237.6 ps of slew, the banks' on
+       wires of 48.5 to 66.2 ps (``scripts/sram_clock_paths.tcl``, runs/routing.rst, Clock sinks
+       of run 9c). Fix: a clock buffer of its own beside each SRAM clock pin
    * - CR-3
      - From the new port the farthest partition pin is 443 um away, not 270: about 228 ps at SS,
        over the 200 ps first written.
