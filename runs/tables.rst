@@ -119,3 +119,34 @@ Top, run 9c (STAGE_MARGINS PASS; the same stage databases as run 9a, routed afte
 The worst endpoint holds at every stage as in run 9a. Per endpoint the spread is wider than run 9a's
 (tree stage p99 203.2 ps against 89.4 ps, over 1,112 endpoints against 992); which endpoints make
 that difference was not read.
+
+Top, third attempt at the correlation (run 9c's databases, scripts in ``scripts/rc_occupancy/``,
+entry ``run.sh``). The study first rebuilt the global-route estimate from its segments (the same
+1.035 and 82.7%), then split each 20 to 80 um net's error into length, layer mix and capacitance
+per micron. The global route's lengths and layers are nearly exact (median length ratio 1.011;
+layer shares within 0.01 to 0.02). Making them exact moves the share from 81.4% to 81.5%; making
+each net's capacitance per micron exact gives 99.6%. OpenRCX reads 0.10 to 0.15 fF/um on the
+over-estimated nets (24% of it coupling) and 0.17 to 0.26 fF/um on the under-estimated ones (68%
+coupling), against one figure per layer of 0.12 to 0.21 fF/um. The ratio follows the occupancy of
+the neighbouring tracks in the global route (0.864 in the sparsest fifth of the nets, 1.170 in the
+densest).
+
+A capacitance per layer of the form a + b x (other nets' global-route wires per track in the cells
+that the net crosses), chosen before the fit:
+
+=================================================  =======  =================
+Top, global-route estimate                         median   within 20%
+=================================================  =======  =================
+as run (per-layer figures of run 6)                1.035    82.7%
+a + b x occupancy, fitted on the same nets         1.033    90.8%
+fitted on one half of the die, judged on the other 1.033    90.3 to 90.7%
+values fitted on the partition, applied to the top 1.019    87.6%
+=================================================  =======  =================
+
+It passes only on the data that it was fitted on, by 0.3 to 1.8 points, and there is no second top
+run to judge it on. It also cannot be used by the flow as installed: ``estimate_parasitics
+-global_routing`` takes one ``set_layer_rc`` figure per layer, and the repairs at global route
+estimate each changed net again, so a correction applied per net afterwards would be lost. The
+top's correlation stays a miss after three attempts (the kit's wire RC up to run 6, per-layer
+figures fitted to OpenRCX, which reached at most 81.1% even on exact routed lengths, and the
+occupancy-dependent capacitance), with 82.7% as its best figure on the flow's own estimate.
