@@ -239,7 +239,7 @@ $(BUILD)/%/6_final.spef: $(BUILD)/%/final.stamp
 		|| { grep -A4 -E "Error|ERROR" $(BUILD)/$*/final.log | head -30; exit 1; }
 	cat $(BUILD)/$*/reports/final_timing.txt
 
-$(BUILD)/%/6_final.v: $(BUILD)/%/6_final.spef
+$(BUILD)/%/6_final.v: $(BUILD)/%/6_final.spef ;
 
 # The top's GDS holds the partition's
 PART_GDS_omuran_prs ?= $(BUILD)/prs_engine/6_final.gds
