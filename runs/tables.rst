@@ -59,6 +59,50 @@ scripts of commit bb3d67e): RC_CORRELATION FAIL, 82.7% within 20%.
    global_route  signal      72107        1.034        23338      19172    82.1%          1.100
    global_route  clock        2475        1.057          944        909    96.3%          1.249
 
+Top, third attempt at the correlation (run 9c's databases, scripts in ``scripts/rc_occupancy/``,
+entry ``run.sh``). The study first rebuilt the global-route estimate from its segments (the same
+1.035 and 82.7%), then split each 20 to 80 um net's error into length, layer mix and capacitance
+per micron. The global route's lengths and layers are nearly exact (median length ratio 1.011;
+layer shares within 0.01 to 0.02). Making them exact moves the share from 81.4% to 81.5%; making
+each net's capacitance per micron exact gives 99.6%. OpenRCX reads 0.10 to 0.15 fF/um on the
+over-estimated nets (24% of it coupling) and 0.17 to 0.26 fF/um on the under-estimated ones (68%
+coupling), against one figure per layer of 0.12 to 0.21 fF/um. The ratio follows the occupancy of
+the neighbouring tracks in the global route (0.864 in the sparsest fifth of the nets, 1.170 in the
+densest).
+
+A capacitance per layer of the form a + b x (other nets' global-route wires per track in the cells
+that the net crosses), chosen before the fit:
+
+=================================================  =======  =================
+Top, global-route estimate                         median   within 20%
+=================================================  =======  =================
+as run (per-layer figures of run 6)                1.035    82.7%
+a + b x occupancy, fitted on the same nets         1.033    90.8%
+fitted on one half of the die, judged on the other 1.033    90.3 to 90.7%
+values fitted on the partition, applied to the top 1.019    87.6%
+=================================================  =======  =================
+
+It passes only on the data that it was fitted on, by 0.3 to 1.8 points, and there is no second top
+run to judge it on. It also cannot be used by the flow as installed: ``estimate_parasitics
+-global_routing`` takes one ``set_layer_rc`` figure per layer, and the repairs at global route
+estimate each changed net again, so a correction applied per net afterwards would be lost. The
+top's correlation stays a miss after three attempts (the kit's wire RC up to run 6, per-layer
+figures fitted to OpenRCX, which reached at most 81.1% even on exact routed lengths, and the
+occupancy-dependent capacitance), with 82.7% as its best figure on the flow's own estimate.
+
+Top, run 9d (the same database before its routed ECO as runs 9a and 9c; ECO with the flow of
+commit bb3d67e; scripts of commit 4ef6349): RC_CORRELATION FAIL, 82.9% within 20%.
+
+::
+
+   estimate      class        nets median_ratio nets_over_20 within_20%    share    median_wire
+   placement     all         78634        0.977        24318      17436    71.7%          0.928
+   placement     signal      76159        0.976        23370      16532    70.7%          0.925
+   placement     clock        2475        1.005          948        904    95.4%          1.025
+   global_route  all         74582        1.036        24258      20102    82.9%          1.106
+   global_route  signal      72107        1.035        23310      19190    82.3%          1.102
+   global_route  clock        2475        1.059          948        912    96.2%          1.261
+
 Stage margins
 -------------
 
@@ -120,33 +164,17 @@ The worst endpoint holds at every stage as in run 9a. Per endpoint the spread is
 (tree stage p99 203.2 ps against 89.4 ps, over 1,112 endpoints against 992); which endpoints make
 that difference was not read.
 
-Top, third attempt at the correlation (run 9c's databases, scripts in ``scripts/rc_occupancy/``,
-entry ``run.sh``). The study first rebuilt the global-route estimate from its segments (the same
-1.035 and 82.7%), then split each 20 to 80 um net's error into length, layer mix and capacitance
-per micron. The global route's lengths and layers are nearly exact (median length ratio 1.011;
-layer shares within 0.01 to 0.02). Making them exact moves the share from 81.4% to 81.5%; making
-each net's capacitance per micron exact gives 99.6%. OpenRCX reads 0.10 to 0.15 fF/um on the
-over-estimated nets (24% of it coupling) and 0.17 to 0.26 fF/um on the under-estimated ones (68%
-coupling), against one figure per layer of 0.12 to 0.21 fF/um. The ratio follows the occupancy of
-the neighbouring tracks in the global route (0.864 in the sparsest fifth of the nets, 1.170 in the
-densest).
+Top, run 9d (STAGE_MARGINS PASS; the same stage databases, routed after run 9d's ECO; scripts of
+commit 4ef6349):
 
-A capacitance per layer of the form a + b x (other nets' global-route wires per track in the cells
-that the net crosses), chosen before the fit:
+::
 
-=================================================  =======  =================
-Top, global-route estimate                         median   within 20%
-=================================================  =======  =================
-as run (per-layer figures of run 6)                1.035    82.7%
-a + b x occupancy, fitted on the same nets         1.033    90.8%
-fitted on one half of the die, judged on the other 1.033    90.3 to 90.7%
-values fitted on the partition, applied to the top 1.019    87.6%
-=================================================  =======  =================
+   ====== ====== ========= ====== ========== ====== ========= ====== ====== ====== ====== ============= =======
+   stage  margin stage WNS report routed WNS figure endpoints median    p90    p99   over margin 99/all verdict
+   ====== ====== ========= ====== ========== ====== ========= ====== ====== ====== ====== ============= =======
+   place     0.0       2.4    0.0        6.3   -3.9      1016   39.2  174.5  368.2  57.1%       348/371 pass
+   cts      15.0      19.1   19.1        6.3   -2.2      1052   16.3   77.5  202.6  34.7%       183/214 pass
+   grt       5.0     -50.3  -50.3        6.3  -61.6      1109  -11.5   55.0  222.4  18.6%       202/232 pass
+   ====== ====== ========= ====== ========== ====== ========= ====== ====== ====== ====== ============= =======
 
-It passes only on the data that it was fitted on, by 0.3 to 1.8 points, and there is no second top
-run to judge it on. It also cannot be used by the flow as installed: ``estimate_parasitics
--global_routing`` takes one ``set_layer_rc`` figure per layer, and the repairs at global route
-estimate each changed net again, so a correction applied per net afterwards would be lost. The
-top's correlation stays a miss after three attempts (the kit's wire RC up to run 6, per-layer
-figures fitted to OpenRCX, which reached at most 81.1% even on exact routed lengths, and the
-occupancy-dependent capacitance), with 82.7% as its best figure on the flow's own estimate.
+The routed WNS is 1.9 ps lower than run 9c's, and the tree stage's figure moves from -4.1 to -2.2 ps.
