@@ -71,7 +71,7 @@ proc parent_clock_net {net} {
 # Connect each detached pin to the clock net of the nearest register whose
 # clock is not gated, or levels_up stages above that leaf; returns lines
 # "pin net distance"
-proc attach_to_register_leaves {iterms clock_port {levels_up 0}} {
+proc attach_to_register_leaves {iterms clock_port {levels_up 0} {by_driver 0}} {
   if {[llength $iterms] == 0} {
     return {}
   }
@@ -98,12 +98,32 @@ proc attach_to_register_leaves {iterms clock_port {levels_up 0}} {
   if {[llength $leaves] == 0} {
     error "attach_to_register_leaves: no register on an ungated clock leaf"
   }
+  # by_driver: the nets levels_up stages above the leaves are the candidates,
+  # and the one whose driver stands nearest to the pin is taken
+  set drivers {}
+  if {$by_driver} {
+    foreach leaf $leaves {
+      set net [lindex $leaf 2]
+      for {set level 0} {$level < $levels_up} {incr level} {
+        set parent [parent_clock_net $net]
+        if {$parent eq "NULL" || [llength [$parent getBTerms]] > 0} {
+          break
+        }
+        set net $parent
+      }
+      set driver [net_driver $net]
+      if {$driver ne "NULL" && ![dict exists $drivers [$net getName]]} {
+        lassign [$driver getAvgXY] ok x y
+        dict set drivers [$net getName] [list $x $y $net]
+      }
+    }
+  }
   set lines {}
   foreach iterm $iterms {
     lassign [$iterm getAvgXY] ok px py
     set best ""
     set best_distance 1e30
-    foreach leaf $leaves {
+    foreach leaf [expr {$by_driver ? [dict values $drivers] : $leaves}] {
       lassign $leaf x y net
       set distance [expr {abs($x - $px) + abs($y - $py)}]
       if {$distance < $best_distance} {
@@ -111,7 +131,7 @@ proc attach_to_register_leaves {iterms clock_port {levels_up 0}} {
         set best $net
       }
     }
-    for {set level 0} {$level < $levels_up} {incr level} {
+    for {set level 0} {!$by_driver && $level < $levels_up} {incr level} {
       set parent [parent_clock_net $best]
       if {$parent eq "NULL" || [llength [$parent getBTerms]] > 0} {
         break

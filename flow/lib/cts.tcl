@@ -51,7 +51,16 @@ if {[file exists $block_dir/clock_tree.tcl]} {
   set clock_net [[[ord::get_db_block] findBTerm clk] getNet]
   set register_roots [$clock_net getITerms]
 
-  set reconnected [attach_to_register_leaves $sram_clock_pins [get_ports clk] $sram_clock_levels_up]
+  set reconnected [attach_to_register_leaves $sram_clock_pins [get_ports clk] $sram_clock_levels_up \
+    $sram_clock_by_driver]
+  # A buffer of its own beside each SRAM clock pin (sram_clock_buffer): hung
+  # straight on a tree net, the even header SRAM's pin took 104.7 ps of wire and
+  # 237.6 ps of slew from a 12-load net at SS (run 8)
+  if {$sram_clock_buffer ne ""} {
+    foreach iterm $sram_clock_pins {
+      insert_delay_chain sramclk_[string map {/ _ . _} [[$iterm getInst] getName]] $iterm 1 $sram_clock_buffer
+    }
+  }
 
   # Small clock gates hang on the register tree, gate_levels_up stages above the
   # nearest leaf by the registers they gate
