@@ -173,7 +173,7 @@ risk), low (cost or margin).
      - Skew first (DR-15); hold repair after the tree and at global route bounded in buffers, and
        a routed ECO stage for what is left.
      - sign-off hold at SS, TT and FF in both modes; hold buffers by endpoint class in runs/
-     - open: run 9a's top passes hold at SS; at TT 2 endpoints miss by 2.0 ps and at FF 51 by up
+     - closed (run 9d, below). Run 9a's top passes hold at SS; at TT 2 endpoints miss by 2.0 ps and at FF 51 by up
        to 10.4 ps, all header inputs into the ingress entries, after 3,422 hold buffers of its routed
        ECO at a 3 ps margin. Before the ECO it missed by 41.2 ps on 4,049 endpoints,
        as the global-route stage's estimate had said; run 9b, routed from fresh guides, read the same.
@@ -182,7 +182,10 @@ risk), low (cost or margin).
        at TT on three and 4.2 ps at SS on two, in both modes, scan hops between the reorder's
        small-gate groups after 18 of its gates went to LVT and the round routed the clock nets
        again. Hold buffers by class
-       of runs 9a and 9c are in runs/routing.rst (Run 9c)
+       of runs 9a and 9c are in runs/routing.rst (Run 9c).
+       Closed by run 9d (all 64 gates swapped alike, the clock nets' routed wires kept): sign-off
+       ``slack`` passes, 30 of 30 items, hold +4.6 ps at SS, +1.3 ps at TT and +0.3 ps at FF in
+       both modes; 12,955 hold buffers by class in runs/routing.rst (Run 9d)
    * - DR-17
      - Top IR drop 4.43% on VDD and 4.97% on VSS against 1.4% (run 6): each partition's current
        enters the top grid at a single node at its centre, 31 mV deep.

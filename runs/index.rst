@@ -24,10 +24,18 @@ Run  Commit      Level         Stage        WNS (ps)    TNS (ps)   Hold      Ove
 8    d1f34f9     prs_engine    routed       +15.2       0          +0.3      0         0    51,666          144.72 x 127.44
 9a   2c46381     omuran_prs    routed       +8.8        0          -10.4     0         0    73,120          671.544 x 338.040
 9c   3a38f42     omuran_prs    routed       +8.7        0          -10.7     0         0    73,747          671.544 x 338.040
+9d   bb3d67e     omuran_prs    routed       +6.7        0          +0.3      0         0    73,738          671.544 x 338.040
+11t  6dab5be     prs_engine    global rt.   +9.9        0          +5.4      0         --   50,662          144.72 x 127.44
 ===  ==========  ============  ===========  ==========  =========  ========  ========  ===  ==============  ==============
 
 Run 9a's top row is sign-off's, on run 8's partition (its tree stage at commit ed8fb02, the rest
 with the flow of 2c46381).
+Run 9d's top row is sign-off's (whole run at commit 4ef6349, ``omuran_prs/signoff_run9d.txt``), on run
+9a's detailed route with the ECO of the flow of bb3d67e. Run 11t is a trial of the partition's tree
+stage and global route on run 8's placement, in a build of its own, with the SRAM clock options that
+commit 6dab5be added (on for the trial, off for the partition as built); its slack is the global-route
+stage's own report (setup at SS, hold at FF), not sign-off's.
+
 Run 9c's top row is sign-off's (whole run at commit 424d284: SIGNOFF FAIL, 27 passed, slack failed,
 ir open; ``omuran_prs/signoff_run9c.txt``), on run 9a's detailed route with the ECO of the flow of 3a38f42.
 Run 7's top row is the flow's extraction after its routed ECO (before it: -128.2 ps, -16,660 ps and
@@ -41,14 +49,19 @@ Area is the die.
   which rebuilt both levels with balanced clock trees, run 7, built to one clock budget, run 8,
   whose partition signs off, and run 9, the top on that partition.
 - :doc:`checks` records the project's own checks on broken inputs.
-- :doc:`tables` holds the correlation and margin tables of run 8 (partition) and run 9a (top).
+- :doc:`tables` holds the correlation and margin tables of run 8 (partition) and runs 9a, 9c and 9d (top).
 - Report excerpts of run 4: ``prs_engine/place.*``, ``prs_engine/synth_cells.txt`` and ``omuran_prs/``
   (placement summary and picture, ten worst paths, synthesis cells by unit).
 - Report excerpts of run 9a, top: ``omuran_prs/signoff.txt`` (whole sign-off run), ``paths.txt``,
   ``route.txt``, ``flat_timing.txt`` (the pool with run 8's partition), ``final.png``,
   ``congestion.png`` (global route), ``scan_shift.txt``, ``ir_vdd.png`` and ``ir_vss.png`` (sign-off's drop, each
-  partition's current at its centre) and ``pool.png`` (the whole pool). Run 5's whole sign-off run
+  partition's current at its centre); its ``pool.png`` is in the history at commit 4ef6349. Run 5's whole sign-off run
   is ``omuran_prs/signoff_run5.txt``.
+- Report excerpts of run 9d, top: ``omuran_prs/signoff_run9d.txt`` (whole sign-off run),
+  ``route_run9d.txt``, ``paths_run9d.txt``, ``flat_timing_run9d.txt``, ``clock_sinks_run9d.txt``,
+  ``scan_shift_run9d.txt``, ``final_run9d.png`` and ``pool.png`` (the whole pool); its tables are in
+  :doc:`tables`. Run 9c's sink table is ``clock_sinks_run9c.txt``, and the partition's SRAM clock
+  paths of run 8 are ``prs_engine/sram_clocks_run8.txt``.
 - Report excerpts of run 9c, top: ``omuran_prs/route_run9c.txt`` (its routed ECO and final stage),
   ``paths_run9c.txt`` (sign-off's worst paths), ``flat_timing_run9c.txt`` and ``scan_shift_run9c.txt``; its tables are in :doc:`tables`.
 - Report excerpts of run 8, partition (round 8c): ``prs_engine/signoff.txt``, ``release.txt`` (the same
