@@ -163,7 +163,10 @@ risk), low (cost or margin).
        one behind u_eng2's (237.9 ps). Sign-off ``clocks`` passes at the top in run 9c (clock slew and port skew).
        The registers alone span 118.7 ps in run 9c: partition pins 41.6 ps apart, each
        partition's registers about 60 ps behind its pin, the top's registers 94 ps
-       (runs/routing.rst, Clock sinks of run 9c)
+       (runs/routing.rst, Clock sinks of run 9c). Run 9d reads 612.8 ps and 138.6 ps at SS, and
+       sign-off ``clocks`` fails at the top on clock slew at TT (69.9 ps at the registers of
+       ``u_reorder/g_next[57]``, on wires kept from run 9a). Run 11's trial of a clock buffer for
+       each partition SRAM put the partition's sinks 45.6 ps apart at global route, against 93.5
    * - DR-16
      - Top hold does not close: hold repair at global route ran 50 and then 14 minutes without
        ending and was stopped, so no hold buffer went in; 2,101 endpoints miss at FF, worst -77.8 ps
