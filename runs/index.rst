@@ -59,7 +59,8 @@ Area is the die.
   is ``omuran_prs/signoff_run5.txt``.
 - Report excerpts of run 9d, top: ``omuran_prs/signoff_run9d.txt`` (whole sign-off run),
   ``route_run9d.txt``, ``paths_run9d.txt``, ``flat_timing_run9d.txt``, ``clock_sinks_run9d.txt``,
-  ``scan_shift_run9d.txt``, ``final_run9d.png`` and ``pool.png`` (the whole pool); its tables are in
+  ``scan_shift_run9d.txt``, ``final_run9d.png``, ``pool.png`` (the whole pool), and
+  ``ir_vdd_run9d.png`` and ``ir_vss_run9d.png`` (sign-off's drop maps of the run, by ``scripts/ir_map.py``); its tables are in
   :doc:`tables`. Run 9c's sink table is ``clock_sinks_run9c.txt``, and the partition's SRAM clock
   paths of run 8 are ``prs_engine/sram_clocks_run8.txt``.
 - Report excerpts of run 9c, top: ``omuran_prs/route_run9c.txt`` (its routed ECO and final stage),
