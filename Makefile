@@ -231,7 +231,7 @@ $(BUILD)/%/5_4_eco.odb: $(BUILD)/%/eco.stamp
 $(BUILD)/%/patch.stamp: FORCE $(BUILD)/%/5_4_eco.odb
 	@$(STAMP) $@ $(BUILD)/$*/5_4_eco.odb $(BUILD)/$*/5_4_eco.def $(call sdc_files,$*) \
 		$(FLOW_LIB)/clock_patch.tcl $(FLOW_LIB)/extract.tcl $(FLOW_LIB)/common.tcl $(FLOW_LIB)/layer_rc.tcl \
-		scripts/def_wire_diff.py $(BUILD)/setup/layout.tcl $(wildcard flow/$*/setup_route.tcl) $(view_files)
+		scripts/def_wire_diff.py $(BUILD)/setup/layout.tcl $(wildcard flow/$*/setup_route.tcl) $(call view_files,$*)
 
 $(BUILD)/%/6_final.odb: $(BUILD)/%/patch.stamp
 	$(call stage_env,$*) EXTRACT_DB=$(BUILD)/$*/5_4_eco.odb EXTRACT_SPEF=$(BUILD)/$*/5_4_eco.spef \
@@ -239,6 +239,8 @@ $(BUILD)/%/6_final.odb: $(BUILD)/%/patch.stamp
 		|| { grep -A4 -E "Error|ERROR" $(BUILD)/$*/extract_patch.log | head -30; exit 1; }
 	$(call stage_env,$*) $(OPENROAD) $(FLOW_LIB)/clock_patch.tcl > $(BUILD)/$*/clock_patch.log 2>&1 \
 		|| { grep -A4 -E "Error|ERROR" $(BUILD)/$*/clock_patch.log | head -30; exit 1; }
+	# A copied database keeps the routed ECO's date: make it newer than the stamp
+	touch $(BUILD)/$*/6_final.odb $(BUILD)/$*/6_final.def $(BUILD)/$*/6_final.boxes
 	if [ -s $(BUILD)/$*/clock_patch_nets.txt ]; then \
 		$(call stage_env,$*) EXTRACT_DB=$(BUILD)/$*/6_final.odb EXTRACT_SPEF=$(BUILD)/$*/6_final_patch.spef \
 			$(OPENROAD) $(FLOW_LIB)/extract.tcl > $(BUILD)/$*/extract_patch_after.log 2>&1 \
