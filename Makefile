@@ -211,47 +211,20 @@ $(BUILD)/%/5_3_droute.odb: $(BUILD)/%/drt.stamp
 		|| { grep -A4 -E "Error|ERROR" $(BUILD)/$*/drt.log | head -30; exit 1; }
 	cat $(BUILD)/$*/reports/drt_summary.txt
 
-# Routed ECO: timing repair on the routed, extracted database
+# Routed ECO: timing repair on the routed, extracted database; its output is
+# the final database that the reports, views, GDS and sign-off read
 $(BUILD)/%/eco.stamp: FORCE $(BUILD)/%/5_3_droute.odb
 	@$(STAMP) $@ $(BUILD)/$*/5_3_droute.odb $(call sdc_files,$*) $(FLOW_LIB)/eco.tcl $(FLOW_LIB)/extract.tcl \
 		$(FLOW_LIB)/clock_procs.tcl $(FLOW_LIB)/common.tcl $(FLOW_LIB)/layer_rc.tcl $(BUILD)/setup/layout.tcl \
 		$(wildcard flow/$*/setup_cts.tcl flow/$*/setup_route.tcl)
 
-$(BUILD)/%/5_4_eco.odb: $(BUILD)/%/eco.stamp
+$(BUILD)/%/6_final.odb: $(BUILD)/%/eco.stamp
 	$(call stage_env,$*) EXTRACT_DB=$(BUILD)/$*/5_3_droute.odb EXTRACT_SPEF=$(BUILD)/$*/5_3_droute.spef \
 		$(OPENROAD) $(FLOW_LIB)/extract.tcl > $(BUILD)/$*/extract.log 2>&1 \
 		|| { grep -A4 -E "Error|ERROR" $(BUILD)/$*/extract.log | head -30; exit 1; }
 	$(call stage_env,$*) $(OPENROAD) $(FLOW_LIB)/eco.tcl > $(BUILD)/$*/eco.log 2>&1 \
 		|| { grep -A4 -E "Error|ERROR" $(BUILD)/$*/eco.log | head -30; exit 1; }
 	cat $(BUILD)/$*/reports/eco_timing.txt $(BUILD)/$*/reports/eco_summary.txt
-
-# Clock wire patch on the routed ECO's database: clock nets over the patch's
-# slew limit at TT are routed again on the clock layers. Its output is the
-# final database that the reports, views, GDS and sign-off read.
-$(BUILD)/%/patch.stamp: FORCE $(BUILD)/%/5_4_eco.odb
-	@$(STAMP) $@ $(BUILD)/$*/5_4_eco.odb $(BUILD)/$*/5_4_eco.def $(call sdc_files,$*) \
-		$(FLOW_LIB)/clock_patch.tcl $(FLOW_LIB)/extract.tcl $(FLOW_LIB)/common.tcl $(FLOW_LIB)/layer_rc.tcl \
-		scripts/def_wire_diff.py $(BUILD)/setup/layout.tcl $(wildcard flow/$*/setup_route.tcl) $(call view_files,$*)
-
-$(BUILD)/%/6_final.odb: $(BUILD)/%/patch.stamp
-	$(call stage_env,$*) EXTRACT_DB=$(BUILD)/$*/5_4_eco.odb EXTRACT_SPEF=$(BUILD)/$*/5_4_eco.spef \
-		$(OPENROAD) $(FLOW_LIB)/extract.tcl > $(BUILD)/$*/extract_patch.log 2>&1 \
-		|| { grep -A4 -E "Error|ERROR" $(BUILD)/$*/extract_patch.log | head -30; exit 1; }
-	$(call stage_env,$*) $(OPENROAD) $(FLOW_LIB)/clock_patch.tcl > $(BUILD)/$*/clock_patch.log 2>&1 \
-		|| { grep -A4 -E "Error|ERROR" $(BUILD)/$*/clock_patch.log | head -30; exit 1; }
-	# A copied database keeps the routed ECO's date: make it newer than the stamp
-	touch $(BUILD)/$*/6_final.odb $(BUILD)/$*/6_final.def $(BUILD)/$*/6_final.boxes
-	if [ -s $(BUILD)/$*/clock_patch_nets.txt ]; then \
-		$(call stage_env,$*) EXTRACT_DB=$(BUILD)/$*/6_final.odb EXTRACT_SPEF=$(BUILD)/$*/6_final_patch.spef \
-			$(OPENROAD) $(FLOW_LIB)/extract.tcl > $(BUILD)/$*/extract_patch_after.log 2>&1 \
-			|| { grep -A4 -E "Error|ERROR" $(BUILD)/$*/extract_patch_after.log | head -30; exit 1; }; \
-		$(call stage_env,$*) PATCH_REPORT=1 $(OPENROAD) $(FLOW_LIB)/clock_patch.tcl \
-			> $(BUILD)/$*/clock_patch_report.log 2>&1 \
-			|| { grep -A4 -E "Error|ERROR" $(BUILD)/$*/clock_patch_report.log | head -30; exit 1; }; \
-		python3 scripts/def_wire_diff.py $(BUILD)/$*/5_4_eco.def $(BUILD)/$*/6_final.def \
-			>> $(BUILD)/$*/reports/clock_patch.txt; \
-	fi
-	cat $(BUILD)/$*/reports/clock_patch.txt
 	sed -E 's/^cell \{?(clk|delaybuf)[^ ]* /cell (clock-tree) /' $(BUILD)/$*/6_final.boxes \
 		> $(BUILD)/$*/6_final_picture.boxes
 	$(KLAYOUT) -zz -r $(FLOW_LIB)/image.py -rd boxes=$(BUILD)/$*/6_final_picture.boxes \

@@ -167,6 +167,13 @@ risk), low (cost or margin).
        sign-off ``clocks`` fails at the top on clock slew at TT (69.9 ps at the registers of
        ``u_reorder/g_next[57]``, on wires kept from run 9a). Run 11's trial of a clock buffer for
        each partition SRAM put the partition's sinks 45.6 ps apart at global route, against 93.5
+       (runs/routing.rst, Run 11 trial). Run 9e: the global router gives the clock layers only to
+       clock nets that clock no register or macro, so the gate nets, the leaves and the trunk's
+       four nets into the partition pins (69 to 82 um of M3 each) take the signal layers. A trial
+       patch that routed the gate net of ``g_next[57]`` again on M4 to M7 read 60.1 ps at TT on
+       the flow's extraction, and was withdrawn because its detailed route dropped every net's
+       patch rectangles (runs/routing.rst, Run 9e trial). Run 12 builds the partition with the
+       SRAM clock buffers of run 11 (runs/routing.rst, Run 12).
    * - DR-16
      - Top hold does not close: hold repair at global route ran 50 and then 14 minutes without
        ending and was stopped, so no hold buffer went in; 2,101 endpoints miss at FF, worst -77.8 ps

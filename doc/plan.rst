@@ -406,7 +406,14 @@ gates, behind each of which the builder's tree has three or four levels, are siz
 straight repeated lines from a buffer at the hub, so that their registers do not come last. Each
 trunk buffer drives up to four parts, which halves the depth of the binary tree of run 6, and every
 branch longer than 150 um has a repeater. The trunk buffers are BUFx16f and the clock nets route on
-M4 to M7 at the top (M4 to M6 in a partition). After the tree, every subtree whose latest sink is
+M4 to M7 at the top (M4 to M6 in a partition), except those that clock a register or a partition
+directly: the global router gives its clock layers only to clock nets that clock no register or
+macro, so the leaf nets, the clock gates' nets and the trunk's last nets into the partition pins
+take the signal layers from M2 (run 9d's top: 38 um of the 64 um net of ``u_reorder/g_next[57]``'s
+gate on M2, and 69 to 82 um of M3 on each of the four nets into a pair of partition pins). A patch
+stage after the routed ECO that routed such nets again on the clock layers lost every net's patch
+rectangles and was withdrawn (runs/routing.rst, Run 9e trial); the next routed ECO gives those nets
+new guides on the clock layers before its first global route. After the tree, every subtree whose latest sink is
 earlier than the target gets a delay chain, as high in the tree as the subtree allows. The target is
 the 99.5% quantile of all sinks at SS, and never below the latest partition, which counts as sinks at
 its pin's arrival plus its view's latest clock tree path. With the budget above the subtrees that

@@ -203,3 +203,13 @@ gate enable ORed with the local reset, design review DR-8), which the gate-level
 starts exercise but no output shows. Mutant 3 could be caught by a bench check that no bank is
 enabled while nothing is outstanding, if the specification stated it; that check was tried outside
 the repository (all nine runs pass on the design and fail with the mutant) and was not added.
+
+A mutant that survives at the top
+---------------------------------
+
+Sign-off's mutant check passes at the top (runs 9c, 9d and 9e), and one drawn mutant survives in
+each of those runs: survivor 20, ``reset`` of ``u_eng6.g_extract[0].u_extract`` stuck at 0
+(``rtl/prs_engine.sv``, line 177, where the partition's synchronized reset is assigned). The
+first extract unit (``g_extract[0]``) of the seventh partition then never sees a reset. No bench check has been
+added for it, and whether any port can show it has not been probed; it stays listed as a weakness
+of the top's bench until that is done.

@@ -1,8 +1,7 @@
 # Routed ECO stage: timing repair on the routed database, timed on its
 # OpenRCX extraction (5_3_droute.spef); only new and resized cells move, and the signal nets are
 # routed again on their guides. With nothing to repair the database passes
-# through unchanged. Its output (5_4_eco.odb) goes through the clock wire
-# patch (clock_patch.tcl) to the final database. Environment: see common.tcl; also SDC, SDC_SHIFT, STRICT.
+# through unchanged. Environment: see common.tcl; also SDC, SDC_SHIFT, STRICT.
 set lib_dir [file dirname [info script]]
 source $lib_dir/common.tcl
 source $lib_dir/clock_procs.tcl
@@ -407,7 +406,7 @@ puts $fh "Routed ECO of $block: [dict size $changed] new or resized cell(s), $re
 puts $fh [area_report]
 close $fh
 
-write_db $out_dir/5_4_eco.odb
-write_def $out_dir/5_4_eco.def
-write_picture_boxes $out_dir/5_4_eco.boxes
+write_db $out_dir/6_final.odb
+write_def $out_dir/6_final.def
+write_picture_boxes $out_dir/6_final.boxes
 step done
