@@ -108,25 +108,8 @@ set before {}
 foreach inst [[ord::get_db_block] getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
-# Global routes for every net first, with the global-route stage's layers and
-# capacity: the repair re-estimates the nets it changes from them, and with
-# no global route it crashed in the router's database callback (run 7).
-set_routing_layers -signal [join $signal_layers($block) -] -clock [join $clock_layers($block) -]
-foreach {layer adjustment} $layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -congestion_iterations 50 -congestion_report_file $report_dir/eco_congestion.rpt \
-  -critical_nets_percentage 0
-read_mode $::env(SDC)
-step global_route
-
-# Repair on the extracted parasitics; nets that it changes are estimated from
-# their global routes until they are routed and extracted. Setup is repaired
-# by sizing, threshold swaps and pin swaps alone, since buffering rebuilds a
-# net from its global route and stopped there (RSZ-0074) on a net whose route
-# reached 1 of its 20 pins, fresh global route or not (run 7).
-global_route -start_incremental
-# Clock gates first, so that the timing repair sees their new delays: a gate
+# Clock gates first, before the round's first global route (below) and so that
+# the timing repair sees their new delays: a gate
 # whose slowest load pin is over the clock slew limit at SS takes the low-Vt
 # cell of its size, or, already low-Vt, the next size of its flavour, and so
 # does every gate of its array (the same name but for the indices, and the
@@ -192,6 +175,161 @@ foreach key [dict keys $slow_arrays] {
   }
 }
 puts "eco: $gate_swaps clock gate(s) swapped for clock slew"
+
+# Clock nets for the clock layers (eco_clock_layer_limit, ps at SS; 0 leaves
+# this out). The global router gives the level's clock layers only to clock
+# nets that clock no register or macro, and the round routes every net that
+# it changes on global routes with the signal layers: in run 9d the net of
+# u_reorder/g_next[57]'s gate, whose gate had been swapped, came out with 38 um
+# of its 64 um on M2 and 69.9 ps of clock slew at TT in sign-off. Each net
+# that clocks standard-cell registers directly and whose slowest register
+# clock pin is over the limit at SS, on the detailed route's extraction, is
+# taken: a clock gate that drives it is sized up a step at a time (same
+# threshold flavour) while that pin stays over, up to the largest size, and
+# placed with every other cell locked; the net, and every net on a resized
+# gate's pins, lose their wires, and the round's first global route, with the
+# clock layers as its only layers, routes them alone (the router routes only
+# nets without wires) and gives them their guides. A patch after the round
+# that kept every other wire instead (run 9e trial) lost every net's patch
+# rectangles in its detailed route.
+if {![info exists eco_clock_layer_limit]} {
+  set eco_clock_layer_limit 0
+}
+proc register_pin_slew {net} {
+  set worst 0.0
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
+    if {[get_property $pin is_register_clock]} {
+      set master [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster]
+      if {![$master isBlock]} {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+      }
+    }
+  }
+  return $worst
+}
+proc clock_gate_next_size {master} {
+  if {![regexp {^ICGx([0-9p]+)(DC)?_ASAP7_75t_([A-Z]+)$} $master -> size dc flavour]} {
+    return ""
+  }
+  set sizes {1 2 2p67DC 3 4 4DC 5 5p33DC 6p67DC 8DC}
+  set at [lsearch -exact $sizes $size$dc]
+  if {$at < 0 || $at == [llength $sizes] - 1} {
+    return ""
+  }
+  set next ICGx[lindex $sizes [expr {$at + 1}]]_ASAP7_75t_$flavour
+  if {[get_lib_cells -quiet */$next] eq ""} {
+    return ""
+  }
+  return $next
+}
+set clock_layer_nets {}
+set clock_layer_gates {}
+if {$eco_clock_layer_limit > 0} {
+  set clock_nets 0
+  foreach sta_net [get_nets -hierarchical *] {
+    set net [sta::sta_to_db_net $sta_net]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    incr clock_nets
+    set slew [register_pin_slew $sta_net]
+    if {$slew <= $eco_clock_layer_limit} {
+      continue
+    }
+    set line [format "eco: clock net %s %.1f ps at SS" [$net getName] $slew]
+    lappend clock_layer_nets [$net getName]
+    set driver_pin [get_pins -quiet -of_objects $sta_net -filter "direction==output"]
+    if {[llength $driver_pin] == 1} {
+      set driver_name [get_full_name [get_cells -of_objects $driver_pin]]
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $driver_pin]]
+      set from [[$inst getMaster] getName]
+      while {$slew > $eco_clock_layer_limit} {
+        set next [clock_gate_next_size [[$inst getMaster] getName]]
+        if {$next eq ""} {
+          break
+        }
+        replace_cell $driver_name $next
+        set slew [register_pin_slew $sta_net]
+      }
+      if {[[$inst getMaster] getName] ne $from} {
+        dict set clock_layer_gates [$inst getName] $inst
+        append line [format ", gate %s to %s, %.1f ps" $from [[$inst getMaster] getName] $slew]
+      }
+    }
+    puts $line
+  }
+  set all_clock_nets 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getSigType] eq "CLOCK"} {
+      incr all_clock_nets
+    }
+  }
+  if {$clock_nets != $all_clock_nets} {
+    error "eco: $clock_nets of $all_clock_nets clock nets found in the timer"
+  }
+}
+# Gates of a new size, from either rule, are placed with every other cell
+# locked, so that the first global route sees their pins where they stay
+set resized_gates {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    lappend resized_gates $inst
+  }
+}
+if {[llength $resized_gates] > 0} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[lsearch -exact $resized_gates $inst] < 0 && [$inst getPlacementStatus] ne "FIRM"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
+dict for {name inst} $clock_layer_gates {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact $clock_layer_nets [$net getName]] < 0} {
+      lappend clock_layer_nets [$net getName]
+    }
+  }
+}
+foreach name $clock_layer_nets {
+  set wire [[[ord::get_db_block] findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [llength $clock_layer_nets] net(s) routed on the clock layers, [dict size $clock_layer_gates]\
+  gate(s) sized up for them"
+step clock_nets
+
+# Global routes for every net first, with the global-route stage's layers and
+# capacity: the repair re-estimates the nets it changes from them, and with
+# no global route it crashed in the router's database callback (run 7). The
+# router routes only nets without wires: with clock-layer nets (above) it
+# routes those alone, on the clock layers.
+set route_signal_layers [expr {[llength $clock_layer_nets] > 0 ? $clock_layers($block) : $signal_layers($block)}]
+set_routing_layers -signal [join $route_signal_layers -] -clock [join $clock_layers($block) -]
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 50 -congestion_report_file $report_dir/eco_congestion.rpt \
+  -critical_nets_percentage 0
+set_routing_layers -signal [join $signal_layers($block) -] -clock [join $clock_layers($block) -]
+read_mode $::env(SDC)
+step global_route
+
+# Repair on the extracted parasitics; nets that it changes are estimated from
+# their global routes until they are routed and extracted. Setup is repaired
+# by sizing, threshold swaps and pin swaps alone, since buffering rebuilds a
+# net from its global route and stopped there (RSZ-0074) on a net whose route
+# reached 1 of its 20 pins, fresh global route or not (run 7).
+global_route -start_incremental
 repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_buffer_removal \
   -skip_gate_cloning
 # The clock pins of the registers that capture the named inputs, and the

@@ -44,3 +44,8 @@ set hold_buffer_percent 0
 # again, untimed, and missed hold by 10.9 ps at FF on scan hops between the
 # reorder's gated groups, after 18 of its 64 gates had gone to LVT
 set eco_keep_clock_wires 1
+# Clock nets that clock registers directly and are over this clock slew at SS
+# (ps) go onto the clock layers in the routed ECO, their gates sized up: 58 ps
+# at SS stands for 50 ps at TT (sign-off's 60 less 10), since SS read 1.16
+# times TT on the same pin in run 9d (81.0 and 69.9 ps)
+set eco_clock_layer_limit 58
