@@ -26,6 +26,7 @@ Run  Commit      Level         Stage        WNS (ps)    TNS (ps)   Hold      Ove
 9c   3a38f42     omuran_prs    routed       +8.7        0          -10.7     0         0    73,747          671.544 x 338.040
 9d   bb3d67e     omuran_prs    routed       +6.7        0          +0.3      0         0    73,738          671.544 x 338.040
 11t  6dab5be     prs_engine    global rt.   +9.9        0          +5.4      0         --   50,662          144.72 x 127.44
+12   dcf813a     prs_engine    routed       +20.4       0          +1.1      0         0    50,662          144.72 x 127.44
 ===  ==========  ============  ===========  ==========  =========  ========  ========  ===  ==============  ==============
 
 Run 9a's top row is sign-off's, on run 8's partition (its tree stage at commit ed8fb02, the rest
@@ -35,6 +36,11 @@ Run 9d's top row is sign-off's (whole run at commit 4ef6349, ``omuran_prs/signof
 stage and global route on run 8's placement, in a build of its own, with the SRAM clock options that
 commit 6dab5be added (on for the trial, off for the partition as built); its slack is the global-route
 stage's own report (setup at SS, hold at FF), not sign-off's.
+
+Run 12's row is sign-off's (whole run, ``prs_engine/signoff_run12.txt``: SIGNOFF PASS, 28 passed), on
+the partition rebuilt from run 8's placement with the SRAM clock options on, in a build of its own;
+the top is not laid out on it yet. Run 9e, a clock wire patch on run 9d's top, was withdrawn before
+it had a row (its detailed route dropped every net's patch rectangles; routing.rst, Run 9e trial).
 
 Run 9c's top row is sign-off's (whole run at commit 424d284: SIGNOFF FAIL, 27 passed, slack failed,
 ir open; ``omuran_prs/signoff_run9c.txt``), on run 9a's detailed route with the ECO of the flow of 3a38f42.

@@ -37,6 +37,23 @@ with the flow of commit bb3d67e (records in runs/routing.rst, Run 9 to Run 9d).
   cells did not move, so the round left its wires from run 9a's detailed route; port skew passes (47.1 ps). IR was tried
   again and reads 2.39% and 2.69% at the same partition centres. Every failing item but the clock
   slew was on the run's pending list; the clock slew rows are listed now.
+- The clock slew miss has a cause in the global router: it gives the clock layers (M4 to M7 at the
+  top) only to clock nets that clock no register or macro, so a clock gate's net, a tree leaf and
+  the trunk's last nets into the partition pins take the signal layers, and run 9d's round routed the
+  net of `u_reorder/g_next[57]`'s gate with 38 um of its 64 um on M2. A patch stage after the round
+  that routed such nets again on the clock layers (run 9e trial) brought that pin to 60.1 ps at TT
+  on the flow's extraction, but its detailed route dropped every net's patch rectangles and
+  sign-off's `lvs` failed on 16 missing shapes, so it was withdrawn (runs/routing.rst, Run 9e
+  trial). The routed ECO of commit 08e60de does this inside the round instead: the nets over 58 ps
+  at SS get guides on the clock layers before its first global route, and their gates are sized up
+  (a trial of that step put the two reorder gates at ICGx6p67DC). Its round on run 9a's detailed
+  route has not been recorded.
+- Run 12 rebuilt the partition from run 8's placement with a clock buffer of its own for each SRAM
+  (the run 11 trial's options), in a build of its own: its whole sign-off run says SIGNOFF PASS with
+  28 passed (runs/prs_engine/signoff_run12.txt), setup +20.4 ps and hold +1.1 ps, and its six SRAM
+  clock pins lie within 6.7 ps of each other at SS against 101 ps in run 8, with 43 to 45 ps of slew
+  (runs/routing.rst, Run 12). The top is not laid out on it yet, so the committed flow keeps those
+  options off.
 - IR: the sign-off analysis puts a hardened block's current at the centre of each of its pin
   shapes, and the partition's pins are straps across its width. `scripts/ir_spread.tcl` reproduces
   that figure with the shapes whole (2.33% and 2.59% on run 9a) and reads 0.72% on VDD and 0.71% on
@@ -102,10 +119,17 @@ whole sign-off run passes, run 8, also under the release bars), and at the top e
 but `clocks` and `ir` (run 9d), and the stage margins.
 
 Open, each with its figure in `signoff/pending` and the review table: the top's clock slew at TT
-(run 9d: 69.9 ps at five registers); the top's IR item, listed as the tool's with the own figure standing in; the pool's clock budget (DR-15, CR-2) and flat timing
+(run 9d: 69.9 ps at five registers; the routed ECO of commit 08e60de, which puts such nets on the
+clock layers, not yet recorded); the top's sign-off mutant survivor 20 (a partition's extract-unit
+reset stuck at 0), not probed yet (runs/checks.rst); the top's IR item, listed as the tool's with the own figure standing in; the pool's clock budget (DR-15, CR-2) and flat timing
 (run 9d: insertion 612.8 ps, skew 138.6 ps); RC correlation at the top (82.9%, three attempts); the
 partition's clock gates at leaf depth (CR-5, two trials failed, runs/routing.rst); release 1.0 and
-the wall time of `make signoff` from a clean checkout, not measured.
+the wall time of `make signoff` from a clean checkout, not measured. The stage times logged at 8
+threads (some beside another run) add up to about 9 hours from RTL to both sign-off runs: the
+partition to its views about 2.4 hours without synthesis (run 12), the top's floorplan to GDS about
+4.3 hours, of which its detailed route 81 minutes and its routed ECO 126 (runs 9a and 9d), and the
+top's whole sign-off run about 2 hours (run 9d). That is more than the six hours a release run may
+take, so the release cannot be made with the flow as it stands.
 
 ## Layout of the repository
 
