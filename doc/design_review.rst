@@ -291,7 +291,10 @@ the run against the requirements and the specification alone. Its findings:
        the partition's latest register and the odd one 13 ps before its earliest; the even SRAM's
        pin hangs on a 12-load tree net with 104.7 ps of wire and 237.6 ps of slew, the banks' on
        wires of 48.5 to 66.2 ps (``scripts/sram_clock_paths.tcl``, runs/routing.rst, Clock sinks
-       of run 9c). Fix: a clock buffer of its own beside each SRAM clock pin
+       of run 9c). Fix: a clock buffer of its own beside each SRAM clock pin. Run 12 (the
+       partition rebuilt with that buffer, in a build of its own; sign-off passes) clocks the six
+       SRAMs at 302.4 to 309.1 ps at SS with 43 to 45 ps of slew, 26 to 33 ps after the registers'
+       mean arrival (276.2 ps); the top is not laid out on it yet (runs/routing.rst, Run 12)
    * - CR-3
      - From the new port the farthest partition pin is 443 um away, not 270: about 228 ps at SS,
        over the 200 ps first written.
