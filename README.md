@@ -33,8 +33,8 @@ with the flow of commit bb3d67e (records in runs/routing.rst, Run 9 to Run 9d).
   open ir (runs/omuran_prs/signoff_run9d.txt). Setup passes by 6.7 ps at SS and hold by 4.6 ps at SS, 1.3 ps
   at TT and 0.3 ps at FF, in both modes (`slack`, 30 of 30 items). Routing, drc, lvs, levels, electrical,
   crossings, power (471.7 mW) and the goals pass. `clocks` fails on clock slew at TT: 69.9 ps against
-  60 ps at the five registers on `u_reorder/g_next[57]`'s gated clock net (81.0 ps at SS), whose
-  cells did not move, so the round left its wires from run 9a's detailed route; port skew passes (47.1 ps). IR was tried
+  60 ps at the five registers on `u_reorder/g_next[57]`'s gated clock net (81.0 ps at SS), which
+  the round routed again, with most of it on M2, after a balancing buffer on it had moved by 0.54 um; port skew passes (47.1 ps). IR was tried
   again and reads 2.39% and 2.69% at the same partition centres. Every failing item but the clock
   slew was on the run's pending list; the clock slew rows are listed now.
 - The clock slew miss has a cause in the global router: it gives the clock layers (M4 to M7 at the
