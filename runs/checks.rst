@@ -210,6 +210,19 @@ A mutant that survives at the top
 Sign-off's mutant check passes at the top (runs 9c, 9d and 9e), and one drawn mutant survives in
 each of those runs: survivor 20, ``reset`` of ``u_eng6.g_extract[0].u_extract`` stuck at 0
 (``rtl/prs_engine.sv``, line 177, where the partition's synchronized reset is assigned). The
-first extract unit (``g_extract[0]``) of the seventh partition then never sees a reset. No bench check has been
-added for it, and whether any port can show it has not been probed; it stays listed as a weakness
-of the top's bench until that is done.
+first extract unit (``g_extract[0]``) of the seventh partition then never sees a reset.
+
+Probe, by reading the RTL (no simulation or proof was run for it): the unit's three registers
+(``data``, ``size_q``, ``dst_q``) load every cycle, and only ``eng_place`` reads its outputs, where
+``lanes`` counts only in the bytes that ``hit`` marks, and ``hit`` is zero while ``size_q`` is zero.
+``size`` is zero whenever ``enable`` (``s3_extract`` of ``eng_barrel``, a register with reset) is
+zero. Without its reset the unit differs from the design only in ``size_q`` at the first clock edge
+of a reset, which loads the last ``enable`` of the traffic; in that cycle either the reset still
+holds, and ``eng_place`` drives its write bus to zero, or it has ended, and no thread context loads,
+since ``thread_vector_load`` needs ``binding`` or ``x2_valid``, which that same edge reset. From the
+second edge on, ``size_q`` is zero in both, and the stale ``data`` and ``dst_q`` are masked. So no
+port can show this mutant, and it is taken as equivalent on that argument; sign-off's own proof
+did not decide it within its time on a design of this size, so it is counted as a survivor. The
+same argument shows that the reset of these three registers, kept because the specification asks
+every register to reset, changes no output: a weakness of the frozen RTL (eight units in each of
+the eight partitions), listed here and not changed.

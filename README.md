@@ -121,7 +121,9 @@ but `clocks` and `ir` (run 9d), and the stage margins.
 Open, each with its figure in `signoff/pending` and the review table: the top's clock slew at TT
 (run 9d: 69.9 ps at five registers; the routed ECO of commit 08e60de, which puts such nets on the
 clock layers, not yet recorded); the top's sign-off mutant survivor 20 (a partition's extract-unit
-reset stuck at 0), not probed yet (runs/checks.rst); the top's IR item, listed as the tool's with the own figure standing in; the pool's clock budget (DR-15, CR-2) and flat timing
+reset stuck at 0): by reading the RTL no port can show it, so it is taken as equivalent on that
+argument, with no proof run, and the reset of those registers is listed as changing no output
+(runs/checks.rst); the top's IR item, listed as the tool's with the own figure standing in; the pool's clock budget (DR-15, CR-2) and flat timing
 (run 9d: insertion 612.8 ps, skew 138.6 ps); RC correlation at the top (82.9%, three attempts); the
 partition's clock gates at leaf depth (CR-5, two trials failed, runs/routing.rst); release 1.0 and
 the wall time of `make signoff` from a clean checkout, not measured. The stage times logged at 8
