@@ -27,6 +27,7 @@ Run  Commit      Level         Stage        WNS (ps)    TNS (ps)   Hold      Ove
 9d   bb3d67e     omuran_prs    routed       +6.7        0          +0.3      0         0    73,738          671.544 x 338.040
 11t  6dab5be     prs_engine    global rt.   +9.9        0          +5.4      0         --   50,662          144.72 x 127.44
 12   dcf813a     prs_engine    routed       +20.4       0          +1.1      0         0    50,662          144.72 x 127.44
+13t  9f1d162+    omuran_prs    global rt.   -1,595.7    -11,920.3  -35.0     0         --   --              671.544 x 338.040
 ===  ==========  ============  ===========  ==========  =========  ========  ========  ===  ==============  ==============
 
 Run 9a's top row is sign-off's, on run 8's partition (its tree stage at commit ed8fb02, the rest
@@ -41,6 +42,9 @@ Run 12's row is sign-off's (whole run, ``prs_engine/signoff_run12.txt``: SIGNOFF
 the partition rebuilt from run 8's placement with the SRAM clock options on, in a build of its own;
 the top is not laid out on it yet. Run 9e, a clock wire patch on run 9d's top, was withdrawn before
 it had a row (its detailed route dropped every net's patch rectangles; routing.rst, Run 9e trial).
+Run 13t is a trial of the top on run 12's partition, in run 12's build, with the flow of 9f1d162 and
+the SRAM clock options on (marked +); its slack is the global route's before its repair (setup at
+SS, hold at FF), which then stopped on an error (routing.rst, Run 13 trial).
 
 Run 9c's top row is sign-off's (whole run at commit 424d284: SIGNOFF FAIL, 27 passed, slack failed,
 ir open; ``omuran_prs/signoff_run9c.txt``), on run 9a's detailed route with the ECO of the flow of 3a38f42.
