@@ -28,6 +28,7 @@ Run  Commit      Level         Stage        WNS (ps)    TNS (ps)   Hold      Ove
 11t  6dab5be     prs_engine    global rt.   +9.9        0          +5.4      0         --   50,662          144.72 x 127.44
 12   dcf813a     prs_engine    routed       +20.4       0          +1.1      0         0    50,662          144.72 x 127.44
 13t  9f1d162+    omuran_prs    global rt.   -1,595.7    -11,920.3  -35.0     0         --   --              671.544 x 338.040
+14t  9f1d162+    omuran_prs    tree         +18.5       0          +2.0      --        --   --              671.544 x 338.040
 ===  ==========  ============  ===========  ==========  =========  ========  ========  ===  ==============  ==============
 
 Run 9a's top row is sign-off's, on run 8's partition (its tree stage at commit ed8fb02, the rest
@@ -45,6 +46,8 @@ it had a row (its detailed route dropped every net's patch rectangles; routing.r
 Run 13t is a trial of the top on run 12's partition, in run 12's build, with the flow of 9f1d162 and
 the SRAM clock options on (marked +); its slack is the global route's before its repair (setup at
 SS, hold at FF), which then stopped on an error (routing.rst, Run 13 trial).
+Run 14t placed the top of run 13 again at a target density of 0.50; its slack is its tree stage's own
+report (setup at SS, hold at FF), and its global route was stopped in its congestion iterations.
 
 Run 9c's top row is sign-off's (whole run at commit 424d284: SIGNOFF FAIL, 27 passed, slack failed,
 ir open; ``omuran_prs/signoff_run9c.txt``), on run 9a's detailed route with the ECO of the flow of 3a38f42.
