@@ -321,6 +321,15 @@ foreach {layer adjustment} $layer_adjustments {
 global_route -congestion_iterations 50 -congestion_report_file $report_dir/eco_congestion.rpt \
   -critical_nets_percentage 0
 set_routing_layers -signal [join $signal_layers($block) -] -clock [join $clock_layers($block) -]
+# With clock-layer nets the router has routed only those, and the repair then
+# found no estimate to take a changed net's parasitics from (EST-0027): it
+# timed its new cells on wire load models, with no wire. In run 9f its hold
+# buffers on the header inputs read 185 ps each at SS once routed, and setup
+# there missed by 84.5 ps. Set the estimate to the global routes here; the
+# extraction, read again below, stays on every net that the repair leaves.
+if {[llength $clock_layer_nets] > 0} {
+  estimate_parasitics -global_routing
+}
 read_mode $::env(SDC)
 step global_route
 
