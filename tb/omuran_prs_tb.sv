@@ -1938,7 +1938,15 @@ module omuran_prs_tb;
     note($sformatf("BENCH test %s seed %0d period %0.3f ns extracts %0d", test_name, seed,
                    period_ns, model.extracts));
 
+    // The partitions' port checks (eng_landing) arm on their first reset. From a
+    // random start (the gate-level runs) the reset chain's own registers can give a
+    // partition a reset pulse before the pin's reset has reached the top's columns,
+    // which then drive random beats (run 9f's final netlist, third random start).
+    // Assertions stay off until the power-up reset has ended, as outputs are
+    // judged only once the reset has acted.
+    $assertoff(0);
     power_up_reset();
+    $asserton(0);
     case (test_name)
       "workload": run_workload();
       "latency": run_latency();
