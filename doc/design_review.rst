@@ -173,7 +173,12 @@ risk), low (cost or margin).
        patch that routed the gate net of ``g_next[57]`` again on M4 to M7 read 60.1 ps at TT on
        the flow's extraction, and was withdrawn because its detailed route dropped every net's
        patch rectangles (runs/routing.rst, Run 9e trial). Run 12 builds the partition with the
-       SRAM clock buffers of run 11 (runs/routing.rst, Run 12).
+       SRAM clock buffers of run 11 (runs/routing.rst, Run 12). Run 9f, whose routed ECO routes
+       the nets over 58 ps at SS on the clock layers and sizes their gates up, passes sign-off
+       ``clocks`` at the top (clock slew 45.961 ps at TT, port skew 46.8 ps at SS) but misses
+       setup after its repair (runs/routing.rst, Run 9f); its clock tree is run 9a's, so the
+       insertion and skew above stand. Runs 13t and 14t, the top on run 12's partition, stopped
+       at global route (runs/routing.rst, Run 13 trial).
    * - DR-16
      - Top hold does not close: hold repair at global route ran 50 and then 14 minutes without
        ending and was stopped, so no hold buffer went in; 2,101 endpoints miss at FF, worst -77.8 ps

@@ -25,6 +25,7 @@ Run  Commit      Level         Stage        WNS (ps)    TNS (ps)   Hold      Ove
 9a   2c46381     omuran_prs    routed       +8.8        0          -10.4     0         0    73,120          671.544 x 338.040
 9c   3a38f42     omuran_prs    routed       +8.7        0          -10.7     0         0    73,747          671.544 x 338.040
 9d   bb3d67e     omuran_prs    routed       +6.7        0          +0.3      0         0    73,738          671.544 x 338.040
+9f   08e60de     omuran_prs    routed       -84.9       -1,120     -2.3      0         0    73,842          671.544 x 338.040
 11t  6dab5be     prs_engine    global rt.   +9.9        0          +5.4      0         --   50,662          144.72 x 127.44
 12   dcf813a     prs_engine    routed       +20.4       0          +1.1      0         0    50,662          144.72 x 127.44
 13t  9f1d162+    omuran_prs    global rt.   -1,595.7    -11,920.3  -35.0     0         --   --              671.544 x 338.040
@@ -48,6 +49,11 @@ the SRAM clock options on (marked +); its slack is the global route's before its
 SS, hold at FF), which then stopped on an error (routing.rst, Run 13 trial).
 Run 14t placed the top of run 13 again at a target density of 0.50; its slack is its tree stage's own
 report (setup at SS, hold at FF), and its global route was stopped in its congestion iterations.
+
+Run 9f's top row is sign-off's (whole run started at commit aee1123: SIGNOFF FAIL, 26 passed,
+gatesim failed, ir and slack open; ``omuran_prs/signoff_run9f.txt``), on run 9a's detailed route
+with the routed ECO of the flow of 08e60de; its clock slew passes, and its setup and hold misses come
+from the round's repair (routing.rst, Run 9f).
 
 Run 9c's top row is sign-off's (whole run at commit 424d284: SIGNOFF FAIL, 27 passed, slack failed,
 ir open; ``omuran_prs/signoff_run9c.txt``), on run 9a's detailed route with the ECO of the flow of 3a38f42.
@@ -76,6 +82,9 @@ Area is the die.
   ``ir_vdd_run9d.png`` and ``ir_vss_run9d.png`` (sign-off's drop maps of the run, by ``scripts/ir_map.py``); its tables are in
   :doc:`tables`. Run 9c's sink table is ``clock_sinks_run9c.txt``, and the partition's SRAM clock
   paths of run 8 are ``prs_engine/sram_clocks_run8.txt``.
+- Report excerpts of run 9f, top: ``omuran_prs/signoff_run9f.txt`` (whole sign-off run) and
+  ``route_run9f.txt`` (its routed ECO and final stage); of runs 13t and 14t:
+  ``omuran_prs/route_run13_trial.txt``.
 - Report excerpts of run 9c, top: ``omuran_prs/route_run9c.txt`` (its routed ECO and final stage),
   ``paths_run9c.txt`` (sign-off's worst paths), ``flat_timing_run9c.txt`` and ``scan_shift_run9c.txt``; its tables are in :doc:`tables`.
 - Report excerpts of run 8, partition (round 8c): ``prs_engine/signoff.txt``, ``release.txt`` (the same

@@ -18,11 +18,15 @@ coloured by unit.
 
 ## Status
 
-The partition `prs_engine` is signed off. The top `omuran_prs` is not: its sign-off run says
-SIGNOFF FAIL, with `clocks` failed on the clock slew at TT and the IR item open on rows listed as the tool's. Run 8 (flow of commits
+The partition `prs_engine` is signed off. The top `omuran_prs` is not. Run 8 (flow of commits
 9262988 to d1f34f9) rebuilt the partition from its clock tree stage. Run 9 laid the top out on that
-signed-off partition; its latest round, run 9d, took run 9a's detailed route through the routed ECO
-with the flow of commit bb3d67e (records in runs/routing.rst, Run 9 to Run 9d).
+signed-off partition, and its rounds take run 9a's detailed route through the routed ECO. Run 9d
+(flow of commit bb3d67e) passes every timing item but fails `clocks` on the clock slew at TT; run 9f
+(flow of commit 08e60de) passes `clocks` but misses setup and hold after its repair, and failed
+`gatesim` on a bench weakness that commit e5a8642 removed. No round yet passes both; round 9g, run
+9f's round with the repair's estimate of commit 51331e8, was started in a build of its own and is
+not recorded. The IR item stays open on rows listed as the tool's (records in runs/routing.rst,
+Run 9 to Run 9f). The figures in the table below are run 9d's unless another run is named.
 
 - The partition's whole `signoff` run says SIGNOFF PASS with 27 checks passed
   (runs/prs_engine/signoff.txt), and again under the release bars (runs/prs_engine/release.txt):
@@ -45,9 +49,25 @@ with the flow of commit bb3d67e (records in runs/routing.rst, Run 9 to Run 9d).
   on the flow's extraction, but its detailed route dropped every net's patch rectangles and
   sign-off's `lvs` failed on 16 missing shapes, so it was withdrawn (runs/routing.rst, Run 9e
   trial). The routed ECO of commit 08e60de does this inside the round instead: the nets over 58 ps
-  at SS get guides on the clock layers before its first global route, and their gates are sized up
-  (a trial of that step put the two reorder gates at ICGx6p67DC). Its round on run 9a's detailed
-  route has not been recorded.
+  at SS get guides on the clock layers before its first global route, and their gates are sized up.
+- Run 9f, that round on run 9a's detailed route (two reorder gates to ICGx6p67DC, seven nets on the
+  clock layers): the whole `signoff` run, started at commit aee1123, says SIGNOFF FAIL omuran_prs,
+  26 passed, failed gatesim, open ir and slack (runs/omuran_prs/signoff_run9f.txt). `clocks` passes:
+  clock slew 45.961 ps at TT at worst (60), port skew 46.8 ps (50). Setup misses by 84.9 ps at SS
+  on 37 header inputs, each behind two HB4xp67 hold buffers, and hold by 2.3 ps at FF on one scan
+  hop. With clock-layer nets the round's first global route routes only those, so its repair timed
+  its changes on wire load models (EST-0027); commit 51331e8 sets the estimate, and a run of the
+  round to its hold repair then put one HB4xp67 on the worst path, with setup +189.6 ps in the
+  round's view. `gatesim` failed from its third random start on a partition's port assertion that a
+  reset pulse from the reset chain's random start values had armed before the pin's reset reached
+  the top's columns; the top bench now holds assertions off until its power-up reset has ended,
+  and gatesim then passes 20 of 20 on the same netlist (runs/routing.rst, Run 9f).
+- Runs 13t and 14t, the top laid out on run 12's partition, stopped at global route: 47
+  congestion iterations sent two-pin nets into the third column's partition pins round the
+  partitions (900 to 960 um, setup -1,595.7 ps before repair). The overflow lies at the partitions'
+  pin edges at the channel's centre, where the reorder's cells and the third column's registers
+  stand in front of the pins; run 9's placement has the same spot with half of it, and a lower
+  placement density did not move it (runs/routing.rst, Run 13 trial).
 - Run 12 rebuilt the partition from run 8's placement with a clock buffer of its own for each SRAM
   (the run 11 trial's options), in a build of its own: its whole sign-off run says SIGNOFF PASS with
   28 passed (runs/prs_engine/signoff_run12.txt), setup +20.4 ps and hold +1.1 ps, and its six SRAM
@@ -118,9 +138,13 @@ the hand-off views with their read-back (`make views`), the integration notes
 whole sign-off run passes, run 8, also under the release bars), and at the top every sign-off check
 but `clocks` and `ir` (run 9d), and the stage margins.
 
-Open, each with its figure in `signoff/pending` and the review table: the top's clock slew at TT
-(run 9d: 69.9 ps at five registers; the routed ECO of commit 08e60de, which puts such nets on the
-clock layers, not yet recorded); the top's sign-off mutant survivor 20 (a partition's extract-unit
+Open, each with its figure in `signoff/pending` and the review table: a top round that passes both
+`clocks` and `slack` (run 9d passes slack and misses the clock slew at TT by 9.9 ps; run 9f passes
+clocks and misses setup by 84.9 ps at SS and hold by 2.3 ps at FF after its repair timed on wire
+load models; round 9g, with commit 51331e8's fix, not yet recorded); the top's gate-level runs on
+run 9f's netlist under the whole run, which failed before the bench change of commit e5a8642 and
+passed after it in a run of `design`, `bench` and `gatesim` alone; the top on run 12's partition
+(runs 13t and 14t stopped at global route on congestion at the partitions' pin edges); the top's sign-off mutant survivor 20 (a partition's extract-unit
 reset stuck at 0): by reading the RTL no port can show it, so it is taken as equivalent on that
 argument, with no proof run, and the reset of those registers is listed as changing no output
 (runs/checks.rst); the top's IR item, listed as the tool's with the own figure standing in; the pool's clock budget (DR-15, CR-2) and flat timing
