@@ -30,6 +30,7 @@ Run  Commit      Level         Stage        WNS (ps)    TNS (ps)   Hold      Ove
 12   dcf813a     prs_engine    routed       +20.4       0          +1.1      0         0    50,662          144.72 x 127.44
 13t  9f1d162+    omuran_prs    global rt.   -1,595.7    -11,920.3  -35.0     0         --   --              671.544 x 338.040
 14t  9f1d162+    omuran_prs    tree         +18.5       0          +2.0      --        --   --              671.544 x 338.040
+15t  3abfd60+    omuran_prs    placement    --          --         --        --        --   --              671.544 x 338.040
 ===  ==========  ============  ===========  ==========  =========  ========  ========  ===  ==============  ==============
 
 Run 9a's top row is sign-off's, on run 8's partition (its tree stage at commit ed8fb02, the rest
@@ -49,6 +50,9 @@ the SRAM clock options on (marked +); its slack is the global route's before its
 SS, hold at FF), which then stopped on an error (routing.rst, Run 13 trial).
 Run 14t placed the top of run 13 again at a target density of 0.50; its slack is its tree stage's own
 report (setup at SS, hold at FF), and its global route was stopped in its congestion iterations.
+Run 15t placed the top of run 13 with the reorder's cells in a region at the spine's centre (flow of
+3abfd60 with that region, marked +); global placement stopped on an error (GPL-0305), so it has no
+slack (routing.rst, Run 15 trial).
 
 Run 9f's top row is sign-off's (whole run started at commit aee1123: SIGNOFF FAIL, 26 passed,
 gatesim failed, ir and slack open; ``omuran_prs/signoff_run9f.txt``), on run 9a's detailed route
@@ -84,7 +88,7 @@ Area is the die.
   paths of run 8 are ``prs_engine/sram_clocks_run8.txt``.
 - Report excerpts of run 9f, top: ``omuran_prs/signoff_run9f.txt`` (whole sign-off run) and
   ``route_run9f.txt`` (its routed ECO and final stage); of runs 13t and 14t:
-  ``omuran_prs/route_run13_trial.txt``.
+  ``omuran_prs/route_run13_trial.txt``; of run 15t: ``omuran_prs/route_run15_trial.txt``.
 - Report excerpts of run 9c, top: ``omuran_prs/route_run9c.txt`` (its routed ECO and final stage),
   ``paths_run9c.txt`` (sign-off's worst paths), ``flat_timing_run9c.txt`` and ``scan_shift_run9c.txt``; its tables are in :doc:`tables`.
 - Report excerpts of run 8, partition (round 8c): ``prs_engine/signoff.txt``, ``release.txt`` (the same
