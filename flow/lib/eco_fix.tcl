@@ -69,8 +69,14 @@ puts $fh "[llength $failing] endpoint(s) under the setup margin at SS (func)"
 # the buffer's own delay on that path (ps)
 proc hold_through {buffer} {
   set out [get_pins $buffer/Y]
-  set text [report_checks -path_delay min -corner ff -through $out -group_path_count 1 \
-    -endpoint_path_count 1 -digits 2 -format full]
+  global report_dir
+  set file $report_dir/eco_fix_path.txt
+  report_checks -path_delay min -corner ff -through $out -group_path_count 1 \
+    -endpoint_path_count 1 -digits 2 -format full > $file
+  set fh [open $file r]
+  set text [read $fh]
+  close $fh
+  file delete $file
   if {[string match "*No paths found*" $text]} {
     return {}
   }
