@@ -151,8 +151,14 @@ foreach row $failing {
       set best_left $left
     }
   }
-  if {$best ne "" && [dict exists $remove $best]} {
-    puts $fh [format "  %-60s setup %7.1f  %s already goes" $endpoint $slack $best]
+  set going ""
+  foreach buffer $buffers {
+    if {[dict exists $remove $buffer]} {
+      set going $buffer
+    }
+  }
+  if {$going ne ""} {
+    puts $fh [format "  %-60s setup %7.1f  %s already goes" $endpoint $slack $going]
   } elseif {$best ne "" && $best_left >= $eco_fix_hold_keep} {
     lassign [dict get $candidates $best] hold delay
     dict set remove $best 1
@@ -174,25 +180,27 @@ if {[dict size $remove] > 0} {
   foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
   }
+  global_route -congestion_iterations 50 -critical_nets_percentage 0
   global_route -start_incremental
-  # Each removed buffer's load pins: their net after the removal is the joined one
+  # Each buffer goes by hand (the resizer's remove_buffers refuses the kit's
+  # hold cells, RSZ-0097): its loads move to its input net, then the cell and
+  # its output net go. The joined nets lose their wires.
   set loads {}
   dict for {buffer -} $remove {
     set inst [$block_db findInst $buffer]
-    set out_net [[$inst findITerm Y] getNet]
     set in_net [[$inst findITerm A] getNet]
+    set out_net [[$inst findITerm Y] getNet]
     foreach iterm [$out_net getITerms] {
-      if {[$iterm getInst] ne $inst} {
-        lappend loads $iterm
+      if {[$iterm getInst] eq $inst} {
+        continue
       }
+      lappend loads [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+      $iterm disconnect
+      $iterm connect $in_net
     }
-    foreach iterm [$in_net getITerms] {
-      if {[$iterm getInst] ne $inst} {
-        lappend loads $iterm
-      }
-    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out_net
   }
-  remove_buffers {*}[dict keys $remove]
   set gone 0
   dict for {buffer -} $remove {
     if {[$block_db findInst $buffer] eq "NULL"} {
@@ -203,8 +211,13 @@ if {[dict size $remove] > 0} {
     error "eco_fix: [dict size $remove] hold buffer(s) to remove, $gone removed"
   }
   set joined {}
-  foreach iterm $loads {
-    set net [$iterm getNet]
+  foreach load $loads {
+    lassign $load inst_name pin_name
+    set inst [$block_db findInst $inst_name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set net [[$inst findITerm $pin_name] getNet]
     if {$net ne "NULL"} {
       dict set joined [$net getName] $net
     }
