@@ -101,18 +101,14 @@ foreach row $failing {
     dict set candidates $buffer {}
   }
 }
-# A buffer next to a port stays (the removal keeps a port's net whole), and
-# so does one with no hold path through it in func
+# A buffer that drives a port stays (the port's net keeps its name), and so
+# does one with no hold path through it in func
 set block_db [ord::get_db_block]
 proc next_to_port {buffer} {
   set inst [[ord::get_db_block] findInst $buffer]
-  foreach pin {A Y} {
-    set net [[$inst findITerm $pin] getNet]
-    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
-      return 1
-    }
-  }
-  return 0
+  set in_net [[$inst findITerm A] getNet]
+  set out_net [[$inst findITerm Y] getNet]
+  return [expr {$in_net eq "NULL" || $out_net eq "NULL" || [llength [$out_net getBTerms]] > 0}]
 }
 dict for {buffer -} $candidates {
   set func [hold_through $buffer]
