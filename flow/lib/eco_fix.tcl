@@ -218,10 +218,20 @@ if {[dict size $remove] > 0} {
       dict set joined [$net getName] $net
     }
   }
-  dict for {name net} $joined {
+  # With only the joined nets unwired, the router stopped on a pin of an
+  # untouched net that had no access point (DRT-1231, round 9h's first start,
+  # u_egress/g_entry[4].word[362]_reg/D), as it had in the routed ECO (run 6
+  # trial): every signal net loses its wires and is routed again on the new
+  # global routes. No cell moved, so the clock nets keep theirs.
+  set unwired 0
+  foreach net [$block_db getNets] {
+    if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
+      incr unwired
     }
   }
   global_route -end_incremental
@@ -239,7 +249,7 @@ if {[dict size $remove] > 0} {
     close $vh
   }
   set fh [open $report a]
-  puts $fh "[dict size $joined] joined net(s) routed again; $violations violation(s) left"
+  puts $fh "[dict size $joined] joined net(s); $unwired signal net(s) routed again; $violations violation(s) left"
   close $fh
   write_db $out_dir/6_final.odb
   write_def $out_dir/6_final.def
