@@ -23,9 +23,12 @@ The partition `prs_engine` is signed off. The top `omuran_prs` is not. Run 8 (fl
 signed-off partition, and its rounds take run 9a's detailed route through the routed ECO. Run 9d
 (flow of commit bb3d67e) passes every timing item but fails `clocks` on the clock slew at TT; run 9f
 (flow of commit 08e60de) passes `clocks` but misses setup and hold after its repair, and failed
-`gatesim` on a bench weakness that commit e5a8642 removed. No round yet passes both; round 9g, run
-9f's round with the repair's estimate of commit 51331e8, was started in a build of its own and is
-not recorded. The IR item stays open on rows listed as the tool's (records in runs/routing.rst,
+`gatesim` on a bench weakness that commit e5a8642 removed. Round 9g (run 9f's round with the
+repair's estimate of commit 51331e8) missed setup by 74.9 ps on 356 header inputs in its final
+report, and run 9h, that database through the new setup fix stage of commit 826e3b8, reads setup
+-5.6 ps at SS on six of them and hold passing in its final report; its whole sign-off run was
+started at commit 7ebdbb0 and is not recorded at this commit. No round yet passes both `clocks`
+and `slack` in sign-off. The IR item stays open on rows listed as the tool's (records in runs/routing.rst,
 Run 9 to Run 9f). The figures in the table below are run 9d's unless another run is named.
 
 - The partition's whole `signoff` run says SIGNOFF PASS with 27 checks passed
@@ -62,6 +65,20 @@ Run 9 to Run 9f). The figures in the table below are run 9d's unless another run
   reset pulse from the reset chain's random start values had armed before the pin's reset reached
   the top's columns; the top bench now holds assertions off until its power-up reset has ended,
   and gatesim then passes 20 of 20 on the same netlist (runs/routing.rst, Run 9f).
+- Rounds 9g and 9h: round 9g put two HB4xp67 on each header input path where one is enough (hold
+  through them at FF +64.5 to +125.1 ps). The second comes with the round's `shift` hold repair,
+  which times the header nets that the `func` repair split on the old extraction that the round
+  reads again to change modes (STA-1651 in its log; read from the logs, not yet tested by a run).
+  The setup fix stage (`flow/lib/eco_fix.tcl`, in make after the routed ECO) removed one from each
+  of the 356 failing paths, 211 cells, where the hold slack through the cell at FF in both modes
+  keeps at least 10 ps after losing its delay. Every signal net was routed again with no marker:
+  setup -5.6 ps at SS on six header paths that had passed before the fix, hold +0.9 ps at FF in
+  `func` and +3.8 ps in `shift` (runs/routing.rst, Rounds 9g and 9h).
+- Runs 15t and 16t tried to take the reorder's cells off the third column's pin front, to remove the
+  pin-edge overflow of runs 13t and 14t. The placer's regions stop global placement on GPL-0305
+  (15t). Moving the cells by hand packed the first two columns into each other, with ten times the
+  overflow (16t). What is left to try there is a routing keep-out ring inside the partition along
+  its pin edge (runs/routing.rst, Run 15 trial).
 - Runs 13t and 14t, the top laid out on run 12's partition, stopped at global route: 47
   congestion iterations sent two-pin nets into the third column's partition pins round the
   partitions (900 to 960 um, setup -1,595.7 ps before repair). The overflow lies at the partitions'
@@ -141,10 +158,12 @@ but `clocks` and `ir` (run 9d), and the stage margins.
 Open, each with its figure in `signoff/pending` and the review table: a top round that passes both
 `clocks` and `slack` (run 9d passes slack and misses the clock slew at TT by 9.9 ps; run 9f passes
 clocks and misses setup by 84.9 ps at SS and hold by 2.3 ps at FF after its repair timed on wire
-load models; round 9g, with commit 51331e8's fix, not yet recorded); the top's gate-level runs on
-run 9f's netlist under the whole run, which failed before the bench change of commit e5a8642 and
-passed after it in a run of `design`, `bench` and `gatesim` alone; the top on run 12's partition
-(runs 13t and 14t stopped at global route on congestion at the partitions' pin edges); the top's sign-off mutant survivor 20 (a partition's extract-unit
+load models; run 9h, round 9g through the setup fix, reads setup -5.6 ps at SS on six header
+inputs in its final report, and its whole sign-off run is not recorded at this commit); the
+round's second hold buffer on each header input (the `shift` repair on the old extraction, a
+cause read from the logs); the top on run 12's partition (runs 13t and 14t stopped at global
+route on congestion at the partitions' pin edges; runs 15t and 16t, the reorder's cells moved off
+the pin front, did not serve); the top's sign-off mutant survivor 20 (a partition's extract-unit
 reset stuck at 0): by reading the RTL no port can show it, so it is taken as equivalent on that
 argument, with no proof run, and the reset of those registers is listed as changing no output
 (runs/checks.rst); the top's IR item, listed as the tool's with the own figure standing in; the pool's clock budget (DR-15, CR-2) and flat timing
