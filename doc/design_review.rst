@@ -178,7 +178,10 @@ risk), low (cost or margin).
        ``clocks`` at the top (clock slew 45.961 ps at TT, port skew 46.8 ps at SS) but misses
        setup after its repair (runs/routing.rst, Run 9f); its clock tree is run 9a's, so the
        insertion and skew above stand. Runs 13t and 14t, the top on run 12's partition, stopped
-       at global route (runs/routing.rst, Run 13 trial).
+       at global route (runs/routing.rst, Run 13 trial); runs 15t and 16t, the reorder's cells
+       off the third column's pin front by a region and by hand, did not serve (Run 15 trial).
+       Rounds 9g and 9h keep run 9a's tree, so the figures above stand for them too (runs/routing.rst,
+       Rounds 9g and 9h).
    * - DR-16
      - Top hold does not close: hold repair at global route ran 50 and then 14 minutes without
        ending and was stopped, so no hold buffer went in; 2,101 endpoints miss at FF, worst -77.8 ps
