@@ -101,7 +101,7 @@ Area is the die.
   ``route_run9f.txt`` (its routed ECO and final stage); of runs 13t and 14t:
   ``omuran_prs/route_run13_trial.txt``; of run 15t: ``omuran_prs/route_run15_trial.txt``.
 - Report excerpts of rounds 9g and 9h, top: ``omuran_prs/route_run9h.txt`` (the round, the setup fix
-  and both final reports) and ``final_run9h.png``.
+  and both final reports), ``final_run9h.png``, ``flat_timing_run9h.txt`` and ``scan_shift_run9h.txt``.
 - Report excerpts of run 9c, top: ``omuran_prs/route_run9c.txt`` (its routed ECO and final stage),
   ``paths_run9c.txt`` (sign-off's worst paths), ``flat_timing_run9c.txt`` and ``scan_shift_run9c.txt``; its tables are in :doc:`tables`.
 - Report excerpts of run 8, partition (round 8c): ``prs_engine/signoff.txt``, ``release.txt`` (the same
