@@ -25,10 +25,10 @@ signed-off partition, and its rounds take run 9a's detailed route through the ro
 (flow of commit 08e60de) passes `clocks` but misses setup and hold after its repair, and failed
 `gatesim` on a bench weakness that commit e5a8642 removed. Round 9g (run 9f's round with the
 repair's estimate of commit 51331e8) missed setup by 74.9 ps on 356 header inputs in its final
-report, and run 9h, that database through the new setup fix stage of commit 826e3b8, reads setup
--5.6 ps at SS on six of them and hold passing in its final report; its whole sign-off run was
-started at commit 7ebdbb0 and is not recorded at this commit. No round yet passes both `clocks`
-and `slack` in sign-off. The IR item stays open on rows listed as the tool's (records in runs/routing.rst,
+report. Run 9h, that database through the new setup fix stage of commit 826e3b8, is the best top
+round so far: its whole sign-off run (started at commit 7ebdbb0) says SIGNOFF OPEN omuran_prs, 28
+passed, open ir and slack (runs/omuran_prs/signoff_run9h.txt). `clocks`, hold and every other item
+pass, and setup misses by 9.6 ps at SS on 27 header inputs. The IR item stays open on rows listed as the tool's (records in runs/routing.rst,
 Run 9 to Run 9f). The figures in the table below are run 9d's unless another run is named.
 
 - The partition's whole `signoff` run says SIGNOFF PASS with 27 checks passed
@@ -71,9 +71,11 @@ Run 9 to Run 9f). The figures in the table below are run 9d's unless another run
   reads again to change modes (STA-1651 in its log; read from the logs, not yet tested by a run).
   The setup fix stage (`flow/lib/eco_fix.tcl`, in make after the routed ECO) removed one from each
   of the 356 failing paths, 211 cells, where the hold slack through the cell at FF in both modes
-  keeps at least 10 ps after losing its delay. Every signal net was routed again with no marker:
-  setup -5.6 ps at SS on six header paths that had passed before the fix, hold +0.9 ps at FF in
-  `func` and +3.8 ps in `shift` (runs/routing.rst, Rounds 9g and 9h).
+  keeps at least 10 ps after losing its delay. Every signal net was routed again with no marker.
+  Sign-off of run 9h: SIGNOFF OPEN, 28 passed. `clocks` passes (clock slew 45.993 ps at TT, port
+  skew 47.6 ps). Hold passes at SS, TT and FF in both modes (+1.0 ps at FF). Setup misses by 9.6 ps
+  at SS on 27 header paths that had passed before the fix; the fix's margin of 0 ps left them.
+  `ir` is open on the tool's rows (runs/routing.rst, Rounds 9g and 9h).
 - Runs 15t and 16t tried to take the reorder's cells off the third column's pin front, to remove the
   pin-edge overflow of runs 13t and 14t. The placer's regions stop global placement on GPL-0305
   (15t). Moving the cells by hand packed the first two columns into each other, with ten times the
@@ -158,8 +160,8 @@ but `clocks` and `ir` (run 9d), and the stage margins.
 Open, each with its figure in `signoff/pending` and the review table: a top round that passes both
 `clocks` and `slack` (run 9d passes slack and misses the clock slew at TT by 9.9 ps; run 9f passes
 clocks and misses setup by 84.9 ps at SS and hold by 2.3 ps at FF after its repair timed on wire
-load models; run 9h, round 9g through the setup fix, reads setup -5.6 ps at SS on six header
-inputs in its final report, and its whole sign-off run is not recorded at this commit); the
+load models; run 9h, round 9g through the setup fix, says SIGNOFF OPEN with only `slack`, setup
+-9.6 ps at SS on 27 header inputs, and `ir` open); the
 round's second hold buffer on each header input (the `shift` repair on the old extraction, a
 cause read from the logs); the top on run 12's partition (runs 13t and 14t stopped at global
 route on congestion at the partitions' pin edges; runs 15t and 16t, the reorder's cells moved off
