@@ -49,7 +49,9 @@ puts $fh "Setup fix of $block on the routed ECO's database (setup margin $eco_fi
 # Failing endpoints at SS in func, each with the hold buffers on its worst path
 fix_mode $::env(SDC)
 set failing {}
-foreach end [sta::find_timing_paths -path_delay max -corner ss -slack_max [expr {$eco_fix_setup_margin * 1e-12}] \
+# find_timing_paths takes its slack bound in the library's time unit
+set slack_bound [sta::time_sta_ui [expr {$eco_fix_setup_margin * 1e-12}]]
+foreach end [sta::find_timing_paths -path_delay max -corner ss -slack_max $slack_bound \
     -group_path_count 100000 -endpoint_path_count 1] {
   set buffers {}
   foreach pin [[$end path] pins] {

@@ -49,3 +49,8 @@ set eco_keep_clock_wires 1
 # at SS stands for 50 ps at TT (sign-off's 60 less 10), since SS read 1.16
 # times TT on the same pin in run 9d (81.0 and 69.9 ps)
 set eco_clock_layer_limit 58
+# Setup fix after the routed ECO: endpoints under 25 ps at SS lose a hold
+# buffer. At 0 ps (run 9h) its detailed route of every signal net moved
+# header-input paths by up to 14.4 ps, and 27 that had passed by up to 9.4 ps
+# missed in sign-off by up to 9.6 ps
+set eco_fix_setup_margin 25
