@@ -212,10 +212,11 @@ $(BUILD)/%/5_3_droute.odb: $(BUILD)/%/drt.stamp
 	cat $(BUILD)/$*/reports/drt_summary.txt
 
 # Routed ECO: timing repair on the routed, extracted database, then the setup
-# fix on its extraction (hold buffers that a setup miss at SS can spare); the
-# output is the final database that the reports, views, GDS and sign-off read
+# fix on its extraction (hold buffers that a setup miss at SS can spare), then
+# the hold touch-up on the next extraction (slower flavours, no wire change);
+# the output is the final database that the reports, views, GDS and sign-off read
 $(BUILD)/%/eco.stamp: FORCE $(BUILD)/%/5_3_droute.odb
-	@$(STAMP) $@ $(BUILD)/$*/5_3_droute.odb $(call sdc_files,$*) $(FLOW_LIB)/eco.tcl $(FLOW_LIB)/eco_fix.tcl $(FLOW_LIB)/extract.tcl \
+	@$(STAMP) $@ $(BUILD)/$*/5_3_droute.odb $(call sdc_files,$*) $(FLOW_LIB)/eco.tcl $(FLOW_LIB)/eco_fix.tcl $(FLOW_LIB)/eco_hold.tcl $(FLOW_LIB)/extract.tcl \
 		$(FLOW_LIB)/clock_procs.tcl $(FLOW_LIB)/common.tcl $(FLOW_LIB)/layer_rc.tcl $(BUILD)/setup/layout.tcl \
 		$(wildcard flow/$*/setup_cts.tcl flow/$*/setup_route.tcl)
 
@@ -232,6 +233,12 @@ $(BUILD)/%/6_final.odb: $(BUILD)/%/eco.stamp
 	$(call stage_env,$*) FIX_SPEF=$(BUILD)/$*/6_0_eco.spef $(OPENROAD) $(FLOW_LIB)/eco_fix.tcl > $(BUILD)/$*/eco_fix.log 2>&1 \
 		|| { grep -A4 -E "Error|ERROR" $(BUILD)/$*/eco_fix.log | head -30; exit 1; }
 	tail -2 $(BUILD)/$*/reports/eco_fix.txt
+	$(call stage_env,$*) EXTRACT_DB=$(BUILD)/$*/6_final.odb EXTRACT_SPEF=$(BUILD)/$*/6_1_fix.spef \
+		$(OPENROAD) $(FLOW_LIB)/extract.tcl > $(BUILD)/$*/extract_fix.log 2>&1 \
+		|| { grep -A4 -E "Error|ERROR" $(BUILD)/$*/extract_fix.log | head -30; exit 1; }
+	$(call stage_env,$*) FIX_SPEF=$(BUILD)/$*/6_1_fix.spef $(OPENROAD) $(FLOW_LIB)/eco_hold.tcl > $(BUILD)/$*/eco_hold.log 2>&1 \
+		|| { grep -A4 -E "Error|ERROR" $(BUILD)/$*/eco_hold.log | head -30; exit 1; }
+	tail -1 $(BUILD)/$*/reports/eco_hold.txt
 	sed -E 's/^cell \{?(clk|delaybuf)[^ ]* /cell (clock-tree) /' $(BUILD)/$*/6_final.boxes \
 		> $(BUILD)/$*/6_final_picture.boxes
 	$(KLAYOUT) -zz -r $(FLOW_LIB)/image.py -rd boxes=$(BUILD)/$*/6_final_picture.boxes \

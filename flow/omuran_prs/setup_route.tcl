@@ -54,3 +54,10 @@ set eco_clock_layer_limit 58
 # header-input paths by up to 14.4 ps, and 27 that had passed by up to 9.4 ps
 # missed in sign-off by up to 9.6 ps
 set eco_fix_setup_margin 25
+# Hold touch-up after the setup fix: endpoints under 3 ps at SS or FF get a
+# slower threshold flavour on their path, where setup keeps 30 ps. Round 9i's
+# detailed route of every signal net left one endpoint at -0.4 ps at FF
+# (u_column3/chain_out_data[301]_reg into u_egress/g_entry[7].word[301]_reg),
+# where run 9h had passed by 0.9 ps
+set eco_touch_hold_margin 3
+set eco_touch_setup_keep 30
