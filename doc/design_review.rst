@@ -181,7 +181,10 @@ risk), low (cost or margin).
        at global route (runs/routing.rst, Run 13 trial); runs 15t and 16t, the reorder's cells
        off the third column's pin front by a region and by hand, did not serve (Run 15 trial).
        Rounds 9g and 9h keep run 9a's tree, so the figures above stand for them too (runs/routing.rst,
-       Rounds 9g and 9h).
+       Rounds 9g and 9h). Run 9i, the first round whose sign-off passes both ``clocks`` and ``slack``
+       at the top, keeps that tree too: flat timing reads 612.1 ps and 138.3 ps at SS, 453.8 and
+       144.6 ps at FF, and hold -6.2 ps at FF on paths into ``u_eng4/u_landing`` (runs/routing.rst,
+       Round 9i).
    * - DR-16
      - Top hold does not close: hold repair at global route ran 50 and then 14 minutes without
        ending and was stopped, so no hold buffer went in; 2,101 endpoints miss at FF, worst -77.8 ps

@@ -28,6 +28,7 @@ Run  Commit      Level         Stage        WNS (ps)    TNS (ps)   Hold      Ove
 9f   08e60de     omuran_prs    routed       -84.9       -1,120     -2.3      0         0    73,842          671.544 x 338.040
 9g   51331e8     omuran_prs    routed       -74.9       -4,658.1   +0.4      0         0    74,546          671.544 x 338.040
 9h   826e3b8     omuran_prs    routed       -9.6        -65.1      +1.0      0         0    74,335          671.544 x 338.040
+9i   f279837     omuran_prs    routed       +8.5        0          +1.4      0         0    73,955          671.544 x 338.040
 11t  6dab5be     prs_engine    global rt.   +9.9        0          +5.4      0         --   50,662          144.72 x 127.44
 12   dcf813a     prs_engine    routed       +20.4       0          +1.1      0         0    50,662          144.72 x 127.44
 13t  9f1d162+    omuran_prs    global rt.   -1,595.7    -11,920.3  -35.0     0         --   --              671.544 x 338.040
@@ -69,7 +70,9 @@ Row 9g is the flow's final report (setup at SS, hold at FF, ``func``): round 9g 
 route through the routed ECO of the flow of 51331e8, in a build of its own. Row 9h is sign-off's
 (whole run started at commit 7ebdbb0: SIGNOFF OPEN, 28 passed, open ir and slack;
 ``omuran_prs/signoff_run9h.txt``): round 9g's final database through the setup fix of the flow of
-826e3b8 (routing.rst, Rounds 9g and 9h).
+826e3b8 (routing.rst, Rounds 9g and 9h). Row 9i is sign-off's (whole run started at commit f279837:
+SIGNOFF OPEN, 28 passed, only ir open; ``omuran_prs/signoff_run9i.txt``): round 9g's final database
+through the setup fix at 25 ps and the hold touch-up of the flow of f279837 (routing.rst, Round 9i).
 
 Run 9c's top row is sign-off's (whole run at commit 424d284: SIGNOFF FAIL, 27 passed, slack failed,
 ir open; ``omuran_prs/signoff_run9c.txt``), on run 9a's detailed route with the ECO of the flow of 3a38f42.
@@ -104,6 +107,9 @@ Area is the die.
 - Report excerpts of rounds 9g and 9h, top: ``omuran_prs/route_run9h.txt`` (the round, the setup fix
   and both final reports), ``signoff_run9h.txt`` (whole sign-off run), ``final_run9h.png``,
   ``flat_timing_run9h.txt`` and ``scan_shift_run9h.txt``.
+- Report excerpts of round 9i, top: ``omuran_prs/route_run9i.txt`` (the setup fix at 25 ps, the hold
+  touch-up's four starts and the final reports), ``signoff_run9i.txt`` (whole sign-off run),
+  ``final_run9i.png``, ``flat_timing_run9i.txt`` and ``scan_shift_run9i.txt``.
 - Report excerpts of run 9c, top: ``omuran_prs/route_run9c.txt`` (its routed ECO and final stage),
   ``paths_run9c.txt`` (sign-off's worst paths), ``flat_timing_run9c.txt`` and ``scan_shift_run9c.txt``; its tables are in :doc:`tables`.
 - Report excerpts of run 8, partition (round 8c): ``prs_engine/signoff.txt``, ``release.txt`` (the same

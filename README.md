@@ -18,24 +18,37 @@ coloured by unit.
 
 ## Status
 
-The partition `prs_engine` is signed off. The top `omuran_prs` is not. Run 8 (flow of commits
-9262988 to d1f34f9) rebuilt the partition from its clock tree stage. Run 9 laid the top out on that
+The partition `prs_engine` is signed off. The top `omuran_prs` is not: its best round, run 9i,
+says SIGNOFF OPEN with only `ir` open, on rows listed as the tool's. Run 8 (flow of commits 9262988
+to d1f34f9) rebuilt the partition from its clock tree stage. Run 9 laid the top out on that
 signed-off partition, and its rounds take run 9a's detailed route through the routed ECO. Run 9d
 (flow of commit bb3d67e) passes every timing item but fails `clocks` on the clock slew at TT; run 9f
-(flow of commit 08e60de) passes `clocks` but misses setup and hold after its repair, and failed
-`gatesim` on a bench weakness that commit e5a8642 removed. Round 9g (run 9f's round with the
-repair's estimate of commit 51331e8) missed setup by 74.9 ps on 356 header inputs in its final
-report. Run 9h, that database through the new setup fix stage of commit 826e3b8, is the best top
-round so far: its whole sign-off run (started at commit 7ebdbb0) says SIGNOFF OPEN omuran_prs, 28
-passed, open ir and slack (runs/omuran_prs/signoff_run9h.txt). `clocks`, hold and every other item
-pass, and setup misses by 9.6 ps at SS on 27 header inputs. The IR item stays open on rows listed as the tool's (records in runs/routing.rst,
-Run 9 to Run 9f). The figures in the table below are run 9d's unless another run is named.
+(flow of commit 08e60de) passes `clocks` but misses setup and hold after its repair. Round 9g (run
+9f's round with the repair's estimate of commit 51331e8) missed setup by 74.9 ps on 356 header
+inputs. Run 9h took that database through the new setup fix stage and missed setup by 9.6 ps at SS
+on 27 header inputs. Run 9i is the same database through the setup fix at a margin of 25 ps and a
+new hold touch-up stage (flow of commit f279837): its whole sign-off run, started at that commit,
+says SIGNOFF OPEN omuran_prs, with `slack`, `clocks` and every other item passing and `ir` open
+(runs/omuran_prs/signoff_run9i.txt). The figures in the table below are run 9i's unless another run
+is named.
 
 - The partition's whole `signoff` run says SIGNOFF PASS with 27 checks passed
   (runs/prs_engine/signoff.txt), and again under the release bars (runs/prs_engine/release.txt):
   setup +15.2 ps at SS, hold +0.3 ps at FF, IR drop 0.42%, power 51.64 mW, clock slew 34.5 ps. The
   project's own checks pass on the same database: scan shift, utilization, SLVT share, RC
   correlation and stage margins (runs/tables.rst).
+- Run 9i, top: the setup fix took 1,118 endpoints under 25 ps at SS and removed 591 HB4xp67 (its
+  first start read the margin in the wrong unit and took only the 356 failing endpoints; commit
+  4e0e248). After every signal net was routed again, one register hop missed hold by 0.4 ps at FF,
+  and the new hold touch-up (`flow/lib/eco_hold.tcl`) moved two inverters on such hops from LVT to
+  RVT, with no wire change. Its whole sign-off run says SIGNOFF OPEN, with setup +8.5 ps at SS
+  (`u_reorder/last_head[54]_reg` into `head_tag[0][27]`), hold +8.5 ps at SS, +4.2 ps at TT and
+  +1.4 ps at FF in both modes, and `clocks`, `gatesim`, `lvs`, `drc`, `routing`, `levels` and
+  power passing. `ir` reads 2.39% and 2.69% at the partition centres, as in every round before,
+  also when tried again on run 9h's database with the command at 1.6d. All 40 chains shift
+  correctly on its netlists. Flat timing still fails: 612.1 ps and 138.3 ps at SS, 453.8 and 144.6
+  ps at FF, and hold -6.2 ps at FF on paths from the top into `u_eng4/u_landing` that the partition's
+  views read as passing (runs/routing.rst, Round 9i).
 - The top's whole `signoff` run of run 9d, at commit 4ef6349, says SIGNOFF FAIL omuran_prs, 27 passed, failed clocks,
   open ir (runs/omuran_prs/signoff_run9d.txt). Setup passes by 6.7 ps at SS and hold by 4.6 ps at SS, 1.3 ps
   at TT and 0.3 ps at FF, in both modes (`slack`, 30 of 30 items). Routing, drc, lvs, levels, electrical,
@@ -124,59 +137,60 @@ Run 9 to Run 9f). The figures in the table below are run 9d's unless another run
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, `func`, SS 0.63 V 100 C, 5% OCV, 30 ps | 1.000 ns met after routing | partition +15.2 ps; top +6.7 ps (sign-off, pass) | partition run 8, top run 9d |
-| Hold at SS and FF, 8 ps | met in both modes | partition +0.3 ps at FF; top +4.6 ps at SS, +1.3 ps at TT, +0.3 ps at FF in both modes (sign-off, pass) | partition run 8, top run 9d |
-| Scan shift 100 MHz | met in `shift` | setup and hold met in sign-off at both levels; all 40 chains of the pool shift correctly in simulation of both final netlists (runs/omuran_prs/scan_shift_run9d.txt) | partition run 8, top run 9d, tests/run_scan_shift.sh |
-| Header link 450 ps, vector link 500 ps | SDC budgets from the mean clock arrival | written; sign-off `sdc` and `constrained` pass at the partition and the top | partition run 8, top run 9d |
+| Core clock, `func`, SS 0.63 V 100 C, 5% OCV, 30 ps | 1.000 ns met after routing | partition +15.2 ps; top +8.5 ps (sign-off, pass) | partition run 8, top run 9i |
+| Hold at SS and FF, 8 ps | met in both modes | partition +0.3 ps at FF; top +8.5 ps at SS, +4.2 ps at TT, +1.4 ps at FF in both modes (sign-off, pass) | partition run 8, top run 9i |
+| Scan shift 100 MHz | met in `shift` | setup and hold met in sign-off at both levels; all 40 chains of the pool shift correctly in simulation of both final netlists (runs/omuran_prs/scan_shift_run9i.txt) | partition run 8, top run 9i, tests/run_scan_shift.sh |
+| Header link 450 ps, vector link 500 ps | SDC budgets from the mean clock arrival | written; sign-off `sdc` and `constrained` pass at the partition and the top | partition run 8, top run 9i |
 | Throughput | 1,000 headers per 1,000 cycles | 1000 | top bench `test=workload` |
 | Latency, six-state header alone | at most 40 cycles | 37 on every partition | top bench `test=latency` |
-| Clock insertion in a partition | at most 350 ps | 325.4 to 328.1 ps at SS (pass) | flat timing, run 9d with run 8's partition |
-| Clock insertion and skew of the pool | 600 ps, skew 100 ps | 612.8 ps and 138.6 ps at SS, 454.4 and 145.2 ps at FF (miss) | flat timing, run 9d with run 8's partition (runs/omuran_prs/flat_timing_run9d.txt) |
-| SLVT share | at most 28% of cells | partition 0.2% (110 of 51,666); top 0.5% (380 of 73,738) | partition run 8, top run 9d |
+| Clock insertion in a partition | at most 350 ps | 325.4 to 328.1 ps at SS (pass) | flat timing, run 9i with run 8's partition |
+| Clock insertion and skew of the pool | 600 ps, skew 100 ps | 612.1 ps and 138.3 ps at SS, 453.8 and 144.6 ps at FF (miss) | flat timing, run 9i with run 8's partition (runs/omuran_prs/flat_timing_run9i.txt) |
+| SLVT share | at most 28% of cells | partition 0.2% (110 of 51,666); top 0.5% (380 of 73,955) | partition run 8, top run 9i |
 | Partition utilization | 54% | 54.63% of the core less macros and halos, scan netlist (the die kept at its frozen size) | run 8 |
 | Channels between partitions | at most 12 um | 10.368 um | run 9d (scripts/check_targets.tcl) |
-| Static IR drop | 0.6% in a partition, 1.4% at the top | partition 0.42% (sign-off); top: sign-off 2.39% and 2.69% (runs 9a to 9d) with each partition's current at its centre (listed as the tool's), own analysis with the current spread over the partition's pins 0.72% and 0.71% (run 9a) | partition run 8, top runs 9a and 9d |
+| Static IR drop | 0.6% in a partition, 1.4% at the top | partition 0.42% (sign-off); top: sign-off 2.39% and 2.69% (runs 9a to 9i) with each partition's current at its centre (listed as the tool's), own analysis with the current spread over the partition's pins 0.72% and 0.71% (run 9a) | partition run 8, top runs 9a and 9i |
 | Pre-route RC against OpenRCX | median within 10%, 90% of nets over 20 um within 20% | global-route estimate: partition median 1.091, 90.6% (pass, run 8); top 1.036, 82.9% (miss, run 9d) | runs/tables.rst |
 | Stage margins | post-CTS WNS less margin within 20 ps of routed | partition: every stage passes, tree stage -15.4 ps (run 8); top: every stage passes, tree stage -2.2 ps (run 9d) | runs/tables.rst |
 | Partition size | ceiling 52,000 cells | 44,915 synthesized; 51,666 routed | run 8 |
-| Top size | ceiling 30,000 cells (synthesis up to 1.5 times) | 46,882 synthesized; 73,738 routed | run 9d |
+| Top size | ceiling 30,000 cells (synthesis up to 1.5 times) | 46,882 synthesized; 73,955 routed | run 9i |
 | Outline | about 2:1, at most 227,009 um2 | 671.544 x 338.040 um (227,009 um2) | RTL freeze |
 | Coverage, mutants | 90% lines and branches; mutants killed | pass at both levels; five partition mutants survive, none visible at a port (runs/checks.rst) | make check, run 8 partition |
-| Power | (estimate; SRAMs by the requirements' figures) | partition 51.64 mW (run 8), top 471.7 mW with the eight partitions (run 9d) | sign-off `power` |
+| Power | (estimate; SRAMs by the requirements' figures) | partition 51.64 mW (run 8), top 471.8 mW with the eight partitions (run 9i) | sign-off `power` |
 
-The figures of the top are run 9d's (routed ECO with the flow of commit bb3d67e; records and own
-checks at commits e8f3fcb to 4ef6349), except where another run is named.
+The figures of the top are run 9i's (round 9g's routed ECO with the setup fix and hold touch-up of
+the flow of commit f279837; records and own checks at the commits after it), except where another
+run is named.
 
 Closed: the specification and interface, the review table's findings that a bench run closes, DR-8
-(the top's gate-level runs on its final netlist), DR-14, DR-16 (the top's hold, run 9d), DR-19 and
-DR-20, the full RTL at both levels with its two changes since the freeze (the S1 window selects in
-eight copies, and the return chain's constant end), both benches, the reference model, the protocol
-models, the four-state reset check, constraints of both modes, the routed ECO as a stage of make,
-the hand-off views with their read-back (`make views`), the integration notes
-(doc/integration.rst), the flow README with the set-up's check against the kit, the partition (its
-whole sign-off run passes, run 8, also under the release bars), and at the top every sign-off check
-but `clocks` and `ir` (run 9d), and the stage margins.
+(the top's gate-level runs on its final netlist), DR-14, DR-16 (the top's hold), DR-19 and DR-20,
+the full RTL at both levels with its two changes since the freeze (the S1 window selects in eight
+copies, and the return chain's constant end), both benches, the reference model, the protocol
+models, the four-state reset check, constraints of both modes, the routed ECO with its setup fix
+and hold touch-up as stages of make, the hand-off views with their read-back (`make views`), the
+integration notes (doc/integration.rst), the flow README with the set-up's check against the kit,
+the partition (its whole sign-off run passes, run 8, also under the release bars), at the top every
+sign-off check but `ir` in one round (run 9i: `slack` and `clocks` together for the first time), and
+the stage margins.
 
-Open, each with its figure in `signoff/pending` and the review table: a top round that passes both
-`clocks` and `slack` (run 9d passes slack and misses the clock slew at TT by 9.9 ps; run 9f passes
-clocks and misses setup by 84.9 ps at SS and hold by 2.3 ps at FF after its repair timed on wire
-load models; run 9h, round 9g through the setup fix, says SIGNOFF OPEN with only `slack`, setup
--9.6 ps at SS on 27 header inputs, and `ir` open); the
-round's second hold buffer on each header input (the `shift` repair on the old extraction, a
-cause read from the logs); the top on run 12's partition (runs 13t and 14t stopped at global
-route on congestion at the partitions' pin edges; runs 15t and 16t, the reorder's cells moved off
-the pin front, did not serve); the top's sign-off mutant survivor 20 (a partition's extract-unit
-reset stuck at 0): by reading the RTL no port can show it, so it is taken as equivalent on that
-argument, with no proof run, and the reset of those registers is listed as changing no output
-(runs/checks.rst); the top's IR item, listed as the tool's with the own figure standing in; the pool's clock budget (DR-15, CR-2) and flat timing
-(run 9d: insertion 612.8 ps, skew 138.6 ps); RC correlation at the top (82.9%, three attempts); the
-partition's clock gates at leaf depth (CR-5, two trials failed, runs/routing.rst); release 1.0 and
-the wall time of `make signoff` from a clean checkout, not measured. The stage times logged at 8
-threads (some beside another run) add up to about 9 hours from RTL to both sign-off runs: the
-partition to its views about 2.4 hours without synthesis (run 12), the top's floorplan to GDS about
-4.3 hours, of which its detailed route 81 minutes and its routed ECO 126 (runs 9a and 9d), and the
-top's whole sign-off run about 2 hours (run 9d). That is more than the six hours a release run may
-take, so the release cannot be made with the flow as it stands.
+Open, each with its figure in `signoff/pending` and the review table: the top's IR item, listed as
+the tool's with the own figure standing in (so the top says SIGNOFF OPEN, not PASS); the round's
+second hold buffer on each header input (the `shift` repair on the old extraction, a cause read
+from the logs, not yet changed, since the setup fix now takes one of the two away); the top on run
+12's partition (runs 13t and 14t stopped at global route on congestion at the partitions' pin
+edges; runs 15t and 16t, the reorder's cells moved off the pin front, did not serve); the top's
+sign-off mutant survivor 20 (a partition's extract-unit reset stuck at 0): by reading the RTL no
+port can show it, so it is taken as equivalent on that argument, with no proof run, and the reset of
+those registers is listed as changing no output (runs/checks.rst); the pool's clock budget (DR-15,
+CR-2) and flat timing (run 9i: insertion 612.1 ps, skew 138.3 ps, hold -6.2 ps at FF on paths into
+a partition); RC correlation at the top (82.9%, three attempts); the partition's clock gates at leaf
+depth (CR-5, two trials failed, runs/routing.rst); release 1.0 and the wall time of `make signoff`
+from a clean checkout, not measured. The stage times logged at 8 threads (some beside another run)
+add up to more than 9 hours from RTL to both sign-off runs: the partition to its views about 2.4
+hours without synthesis (run 12), the top's floorplan to GDS about 4.3 hours, of which its detailed
+route 81 minutes and its routed ECO 126 (runs 9a and 9d), now with the setup fix's 80 minutes and the
+hold touch-up's 4 on top (run 9i), and the top's whole sign-off run about 1.5 to 2 hours (runs 9d
+and 9i). That is more than the six hours a release run may take, so the release cannot be made with
+the flow as it stands.
 
 ## Layout of the repository
 
