@@ -42,14 +42,21 @@ set fh [open $report w]
 puts $fh "Hold touch-up of $block on the setup fix's database (hold margin $eco_touch_hold_margin ps, setup kept $eco_touch_setup_keep ps)"
 set hold_bound [sta::time_sta_ui [expr {$eco_touch_hold_margin * 1e-12}]]
 
+# A top-level port's pin (get_cells -of_objects gives the top instance there)
 proc port_pin {pin} {
-  return [expr {[catch {get_cells -of_objects $pin} cell] || [llength $cell] == 0}]
+  return [get_property $pin is_port]
 }
 
 # Endpoints under the margin at SS or FF in the current mode, with the
 # combinational cells of each worst path, nearest to the endpoint first
 proc hold_ends {} {
-  global hold_bound
+  global hold_bound partitions
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
   set ends {}
   foreach corner {ss ff} {
     foreach end [sta::find_timing_paths -path_delay min -corner $corner -slack_max $hold_bound \
@@ -60,14 +67,21 @@ proc hold_ends {} {
       if {[get_full_name [lindex $pins 0]] eq [get_full_name [$end pin]]} {
         set pins [lreverse $pins]
       }
+      # (or after the input port, or after a partition's output pin)
       set first 0
       for {set i 0} {$i < [llength $pins]} {incr i} {
-        if {![catch {get_property [lindex $pins $i] is_register_clock} clock_pin] && $clock_pin} {
+        set pin [lindex $pins $i]
+        if {![catch {get_property $pin is_register_clock} clock_pin] && $clock_pin} {
           set first [expr {$i + 2}]
+        } elseif {[port_pin $pin] && [get_property $pin direction] eq "input" && [get_full_name $pin] ni $clock_ports} {
+          set first [expr {$i + 1}]
+        } elseif {![port_pin $pin] && [get_property $pin direction] eq "output" \
+            && [dict exists $partitions [get_property [get_cells -of_objects $pin] ref_name]]} {
+          set first [expr {$i + 1}]
         }
       }
-      if {$first == 0 && [port_pin [lindex $pins 0]] == 0} {
-        error "eco_hold: no launch register clock pin on the path to [get_full_name [$end pin]]"
+      if {$first == 0} {
+        error "eco_hold: no launch register, input port or partition output on the path to [get_full_name [$end pin]]"
       }
       set cells {}
       foreach pin [lrange $pins $first end] {
