@@ -48,7 +48,8 @@ is named.
   also when tried again on run 9h's database with the command at 1.6d. All 40 chains shift
   correctly on its netlists. Flat timing still fails: 612.1 ps and 138.3 ps at SS, 453.8 and 144.6
   ps at FF, and hold -6.2 ps at FF on paths from the top into `u_eng4/u_landing` that the partition's
-  views read as passing (runs/routing.rst, Round 9i).
+  views read as passing: +11.8 ps in the view against -6.2 ps flat on `u_eng4/hb_data[34]`, a gap
+  that a threshold move in the top cannot close (trial 9j; runs/routing.rst, Round 9i).
 - The top's whole `signoff` run of run 9d, at commit 4ef6349, says SIGNOFF FAIL omuran_prs, 27 passed, failed clocks,
   open ir (runs/omuran_prs/signoff_run9d.txt). Setup passes by 6.7 ps at SS and hold by 4.6 ps at SS, 1.3 ps
   at TT and 0.3 ps at FF, in both modes (`slack`, 30 of 30 items). Routing, drc, lvs, levels, electrical,
