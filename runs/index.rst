@@ -29,6 +29,7 @@ Run  Commit      Level         Stage        WNS (ps)    TNS (ps)   Hold      Ove
 9g   51331e8     omuran_prs    routed       -74.9       -4,658.1   +0.4      0         0    74,546          671.544 x 338.040
 9h   826e3b8     omuran_prs    routed       -9.6        -65.1      +1.0      0         0    74,335          671.544 x 338.040
 9i   f279837     omuran_prs    routed       +8.5        0          +1.4      0         0    73,955          671.544 x 338.040
+9jt  e3ad1aa+    omuran_prs    routed ECO   +8.2        0          +1.4      0         0    73,955          671.544 x 338.040
 11t  6dab5be     prs_engine    global rt.   +9.9        0          +5.4      0         --   50,662          144.72 x 127.44
 12   dcf813a     prs_engine    routed       +20.4       0          +1.1      0         0    50,662          144.72 x 127.44
 13t  9f1d162+    omuran_prs    global rt.   -1,595.7    -11,920.3  -35.0     0         --   --              671.544 x 338.040
@@ -73,6 +74,9 @@ route through the routed ECO of the flow of 51331e8, in a build of its own. Row 
 826e3b8 (routing.rst, Rounds 9g and 9h). Row 9i is sign-off's (whole run started at commit f279837:
 SIGNOFF OPEN, 28 passed, only ir open; ``omuran_prs/signoff_run9i.txt``): round 9g's final database
 through the setup fix at 25 ps and the hold touch-up of the flow of f279837 (routing.rst, Round 9i).
+Run 9jt is a trial of the hold touch-up with 12 ps more at the partitions' inputs on round 9i's setup
+fix database (flow of e3ad1aa with that setting, marked +); its slack is the touch-up's own check
+(setup at SS, hold at FF), and it was stopped before its final stage (routing.rst, Round 9i).
 
 Run 9c's top row is sign-off's (whole run at commit 424d284: SIGNOFF FAIL, 27 passed, slack failed,
 ir open; ``omuran_prs/signoff_run9c.txt``), on run 9a's detailed route with the ECO of the flow of 3a38f42.
