@@ -228,8 +228,9 @@ risk), low (cost or margin).
      - medium
      - Column 0 leaves its chain inputs unread (RTL, listed under the freeze's changes).
      - top sign-off ``electrical``
-     - open: the tie now drives 17 inputs and the constant gates are gone (run 7); the top's slew
-       still fails on 219 pins of long spine nets into columns 2 and 3
+     - closed: run 9i, sign-off ``electrical`` passes at the top (13 of 13 items, as in runs 9d
+       and 9h). The tie drives 17 inputs and the constant gates are gone since run 7; run 7's slew
+       misses on long spine nets are gone since run 9a
    * - DR-19
      - The partition took 8,595 hold buffers at its tree stage (16% of its cells), most on scan hops
        between leaves and on SRAM inputs; the top 9,059 in run 5.
@@ -368,7 +369,8 @@ the run against the requirements and the specification alone. Its findings:
        needs 73 ps of delay at FF with 65 ps of skew.
      - low
      - None yet: flat timing checks hold across the boundary.
-     - open
+     - open: flat timing reads hold -6.2 ps at FF into ``u_eng4/u_landing`` on run 9i, where the
+       partition's view reads +11.8 ps (runs/routing.rst, Round 9i)
    * - CR-13
      - No shift-mode delays on ``scan_in``, ``scan_out`` and ``scan_en``.
      - low
