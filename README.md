@@ -163,7 +163,8 @@ the flow of commit f279837; records and own checks at the commits after it), exc
 run is named.
 
 Closed: the specification and interface, the review table's findings that a bench run closes, DR-8
-(the top's gate-level runs on its final netlist), DR-14, DR-16 (the top's hold), DR-19 and DR-20,
+(the top's gate-level runs on its final netlist), DR-14, DR-16 (the top's hold), DR-18 (the top's
+electrical item), DR-19 and DR-20,
 the full RTL at both levels with its two changes since the freeze (the S1 window selects in eight
 copies, and the return chain's constant end), both benches, the reference model, the protocol
 models, the four-state reset check, constraints of both modes, the routed ECO with its setup fix
