@@ -101,7 +101,7 @@ Area is the die.
   is ``omuran_prs/signoff_run5.txt``.
 - Report excerpts of run 9d, top: ``omuran_prs/signoff_run9d.txt`` (whole sign-off run),
   ``route_run9d.txt``, ``paths_run9d.txt``, ``flat_timing_run9d.txt``, ``clock_sinks_run9d.txt``,
-  ``scan_shift_run9d.txt``, ``final_run9d.png``, ``pool.png`` (the whole pool), and
+  ``scan_shift_run9d.txt``, ``final_run9d.png``, ``pool.png`` (the whole pool, in the history at commit 6ebffc1), and
   ``ir_vdd_run9d.png`` and ``ir_vss_run9d.png`` (sign-off's drop maps of the run, by ``scripts/ir_map.py``); its tables are in
   :doc:`tables`. Run 9c's sink table is ``clock_sinks_run9c.txt``, and the partition's SRAM clock
   paths of run 8 are ``prs_engine/sram_clocks_run8.txt``.
@@ -113,7 +113,8 @@ Area is the die.
   ``flat_timing_run9h.txt`` and ``scan_shift_run9h.txt``.
 - Report excerpts of round 9i, top: ``omuran_prs/route_run9i.txt`` (the setup fix at 25 ps, the hold
   touch-up's four starts and the final reports), ``signoff_run9i.txt`` (whole sign-off run),
-  ``final_run9i.png``, ``flat_timing_run9i.txt`` and ``scan_shift_run9i.txt``.
+  ``final_run9i.png``, ``pool.png`` (the whole pool, by ``scripts/pool_boxes.py`` from both final
+  databases), ``flat_timing_run9i.txt`` and ``scan_shift_run9i.txt``.
 - Report excerpts of run 9c, top: ``omuran_prs/route_run9c.txt`` (its routed ECO and final stage),
   ``paths_run9c.txt`` (sign-off's worst paths), ``flat_timing_run9c.txt`` and ``scan_shift_run9c.txt``; its tables are in :doc:`tables`.
 - Report excerpts of run 8, partition (round 8c): ``prs_engine/signoff.txt``, ``release.txt`` (the same
