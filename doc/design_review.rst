@@ -376,3 +376,67 @@ the run against the requirements and the specification alone. Its findings:
      - low
      - None yet.
      - open
+
+Review of the write order, the reset of configuration and mixed loads
+---------------------------------------------------------------------
+
+Directed cases against the specification at commit c67d205 found three faults in the RTL and two in
+the layout flow. The RTL changes that mend them (specification, RTL freeze) change the dispatch rule
+and the configuration queue's reset, so they are listed here like the plan's findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 27 18 12
+
+   * - Id
+     - Failing case
+     - Severity
+     - Change
+     - Closed by
+     - State
+   * - DR-23
+     - Three reads to ``u_eng0``, then a write W of tenant 1's entry 8, then 24 headers of tenant 1
+       with ``vec_ready`` at 1. Partitions 1 to 7 apply W at once, ``u_eng0`` only after reads 2
+       and 3 have been released, so headers that reach ``u_eng0`` meanwhile are parsed with the
+       old entry. Writes ahead of W on a bank that the threads keep busy do the same.
+     - high
+     - ``prs_cfg`` counts, per partition, the credits due until its last write is applied;
+       ``prs_dispatch`` sends no header to a partition while that count is above zero.
+     - top bench ``test=writes`` (header cases)
+     - closed: bench check on the RTL of this change
+   * - DR-24
+     - The case of DR-23 with ``vec_ready`` at 0 and ``rst_n`` at 0 for 4 cycles 2 to 4 cycles after
+       W: the reset clears ``u_eng0``'s queue, which still holds W, while partitions 1 to 7 have
+       applied it, and the copies of entry 17 differ until software writes it again.
+     - high
+     - The configuration queue drains in reset; a write that has left ``prs_cfg`` by edge 3 of the
+       assertion is applied in all eight partitions, a later one in none (interface, Reset).
+     - top bench ``test=writes`` (reset cases, swept from 2 cycles before W to 30 after)
+     - closed: bench check on the RTL of this change
+   * - DR-25
+     - 2,000 headers of length 128 that end after 1 to 5 steps at random, 16 tenants, no bank
+       conflicts, ``vec_ready`` at 1: accepted in 2,001 or 2,002 cycles. The free landing entries lie
+       in partitions that beat spacing excludes, while the partitions with free threads have none.
+     - low
+     - Landing entry freed at S1 of the second step (12 to 15 cycles held, was 14 to 17);
+       dispatch in plain round-robin, which at full load is a fixed rotation (specification,
+       Throughput).
+     - top bench ``test=mix`` and the workload run's mixed phase
+     - closed: bench check on the RTL of this change
+   * - DR-26
+     - The top's routed ECO lifted the don't-use on HB1xp67 to HB4xp67, which the kit bars; the
+       set-up's check against the kit did not read block settings. About 4,257 such cells stood in
+       run 9i's top.
+     - medium
+     - Every hold repair keeps to the set-up's hold list; the set-up check covers every cell list
+       of every stage, block settings included.
+     - set-up check on a settings file that names a barred cell (runs/checks.rst); the next top run
+     - open until the top is laid out again
+   * - DR-27
+     - Run 8's even header SRAM clock pin: 237.6 ps of slew at SS on a 12-load tree net, over the
+       227 ps to which its model is characterised; its hold figure rested on it.
+     - medium
+     - A clock buffer of its own for each SRAM in the partition; ``make signoff`` measures every
+       SRAM clock pin at each corner and mode against its model's range.
+     - the SRAM clock slew check on the partition's final layout
+     - open until the partition's next run

@@ -149,7 +149,9 @@ Entry  Content
 =====  ====================================================================================
 
 Transitions sit in banks 0 and 1 and extracts in banks 2 and 3 here, so the threads' reads never
-conflict.
+conflict. The vector and the absence of bank conflicts hold for ``EXTRACTS`` up to 4; above that each
+step also applies the first fields of the next entry (3, 4 and 7 here), and entry 4 lies in a
+transition bank.
 
 Configuration packets
 ---------------------
@@ -173,7 +175,8 @@ with no operation is taken and dropped. The other bits of ``hdr_data`` are ignor
 
 Configuration operations take effect in arrival order in each partition, so a read returns the value of
 the last write accepted before it. All eight partitions apply a write, and a later read of any of them
-returns it.
+returns it. A header accepted after a write is parsed with the new entry in every partition: the pool
+sends no header to a partition that has not yet applied every write accepted before that header.
 
 Vector link
 -----------
@@ -221,6 +224,13 @@ While the logic behind a port is in reset, the port accepts no transfer: ``hdr_r
 ``vec_valid`` stay 0 from edge 6 of the assertion until edge 6 of the release. ``hdr_ready`` rises by itself once the pool
 is ready, and a header offered in that first cycle is taken and parsed normally.
 
+A configuration write in flight at a reset is applied in all eight partitions or in none. A write that
+has left the pool's input buffer for the partitions by edge 3 of the assertion is applied in all eight;
+one still in the input buffer at edge 4 is discarded. With nothing waiting ahead of it, a write leaves
+the input buffer at the edge after its transfer, so a write taken at edge 2 of the assertion or earlier
+is applied, and one taken at edges 3 to 6 is not. A write that waits in the input buffer for
+configuration queue entries is applied only if it leaves by edge 3.
+
 Where requests meet
 -------------------
 
@@ -233,9 +243,15 @@ bank in one cycle                                         goes first and sees th
                                                           8 cycles goes first and the read's thread
                                                           repeats its step, then sees the new entry
 writes to a tenant while its headers are being parsed     a header in flight may see any mix of old and
-                                                          new entries, step by step; to change a tenant
-                                                          safely, software stops sending its headers,
-                                                          waits for their vectors, then writes
+                                                          new entries, read by read (a step reads its
+                                                          transition entry and its extract entry in
+                                                          different cycles); no read sees an older
+                                                          entry than an earlier read of the same
+                                                          header; a header accepted after a write is
+                                                          parsed with the new entry in every
+                                                          partition; to change a tenant safely,
+                                                          software stops sending its headers, waits
+                                                          for their vectors, then writes
 a transition read and an extract read of one bank         the extract read goes first; the thread whose
                                                           transition read lost repeats its step at its
                                                           next turn; the result is the same, only later
@@ -249,6 +265,8 @@ stream                                                    accepted before it
                                                           pool is full, and the stream continues in
                                                           order when ``vec_ready`` returns
 a header accepted as reset begins                         discarded with all in flight (see Reset)
+a configuration write in flight as reset begins           applied in all eight partitions or in none
+                                                          (see Reset)
 a parse that reaches its 16th step without accepting      vector with kind 1 and the extracts so far
 a parse whose next offset reaches the end (or byte 128)   vector with kind 1 and the extracts so far
 ========================================================  =============================================
@@ -303,6 +321,8 @@ Rules that the top keeps:
   and 2 landing entries; ``cr_thread`` and ``cr_landing`` return them.
 - A configuration operation is sent only when the top's count of free queue entries of this
   partition is above zero (4 after reset); ``cr_cfg`` returns them. At most one operation per cycle.
+  A write goes to all eight partitions in the same cycle.
+- A header is sent only once every write sent to this partition before it has returned its credit.
 - A tag is released at most once, only after its ``cmp_`` report, and no earlier than the second
   cycle after the cycle in which ``cmp_vec_valid`` or ``cmp_rsp_valid`` announced it. At most one
   ``rel_valid`` per cycle.
@@ -318,5 +338,12 @@ What the partition guarantees:
   the oldest header of a port is never blocked behind younger ones. A read response waits in a
   response register of its own.
 - Configuration operations are served in arrival order. A read is served only when the response
-  register is free.
+  register is free. ``cr_cfg`` is 1 in the cycle after the operation's bank access, so a write has
+  been applied when its credit is seen.
+- A landing entry is freed in the second step of its header, in the cycle after the step's S0 store
+  write, or at the end of a parse that ends in its first step. When two entries are freed in one
+  cycle, ``cr_landing`` returns the second one cycle later.
+- In reset the configuration queue is not cleared but drained, one operation per cycle: every write in
+  it, and one in the ``cfg_`` input register as reset begins, is applied; reads are dropped. Four
+  cycles of reset empty it.
 - While ``rst_n`` is 0, and in the cycle after, all outputs are 0 (one internal reset register).

@@ -79,9 +79,13 @@ word ``w`` of its header lies at row ``{t, 000, w[1]}``. Word 4 and above read a
 The landing buffer holds two headers (four beats, metadata and tag each). A header is bound to the free
 thread whose S0 comes first once beat 1 is in the landing buffer. While the thread holds its landing
 entry, its S0 slot writes the store instead of reading it (words 0 and 1 in its first step, words 2 and 3
-in its second) and its window comes from the landing buffer. The entry is freed, and returned on
-``cr_landing``, when the thread has completed two steps or its parse has ended. Loading therefore costs
-no step.
+in its second) and its window comes from the landing buffer. Loading therefore costs no step. The entry
+is freed, and returned on ``cr_landing``, in the S1 cycle of the thread's second store write, when the
+window has been taken and the store holds all four words, whether that step goes on or repeats; a
+repeated second step reads its window from the store. A parse that ends in its first step frees its
+entry at S3 of that step. When both kinds of free fall in one cycle, the second credit leaves one cycle
+later. Freeing at S1 rather than at S3 of the second step shortens the entry's hold by two cycles (see
+Throughput).
 
 Banks and arbiter
 ~~~~~~~~~~~~~~~~~
@@ -95,7 +99,11 @@ per bank, in one cycle from the requests to the SRAM pins:
 4. the configuration queue's head.
 
 The configuration queue (``eng_cfg``) holds four operations in arrival order. The head is served when
-granted; a read is requested only while the response register is free. The head's age counts its cycles
+granted; a read is requested only while the response register is free. In reset the queue drains
+rather than clears: its head is aged and granted in every reset cycle, writes reach their banks and
+reads are dropped, so a broadcast write that has reached the queues is applied in every partition.
+The four cycles of the shortest reset empty the queue; a queue that has seen four reset cycles is
+cleared, which settles only the unknown state of power-up. The head's age counts its cycles
 at the head, also while a read waits for the response register, and it is aged from its 9th cycle there.
 ``cr_cfg`` is returned at the grant edge. Read data lands in the response register one edge later, which
 then reports on ``cmp_rsp``; the register is busy from the grant until the release.
@@ -125,9 +133,9 @@ prs_reset         Two-flop synchronizer (``prs_sync``), a distribution register,
                   register per destination (top units, each partition).
 prs_ingress       Header link slave, two-entry skid with registered ``hdr_ready``; passes
                   headers to dispatch and configuration packets to ``prs_cfg``.
-prs_dispatch      Partition choice among those with a free thread, a free landing entry and
-                  beat 0 of their last header 4 or more cycles ago: the most free threads,
-                  then round-robin (see below). Tag from ``prs_reorder``. Lane delays (beat
+prs_dispatch      Partition choice among those with a free thread, a free landing entry, no
+                  write still to apply and beat 0 of their last header 4 or more cycles
+                  ago, round-robin (see below). Tag from ``prs_reorder``. Lane delays (beat
                   ``k`` delayed by ``k`` cycles).
 prs_spine_col x4  Column ``c`` serves ``u_eng<c>`` (north) and ``u_eng<c+4>`` (south): ``hb_``
                   lane select and register, ``cfg_`` register, ``rel_`` register (with one more
@@ -137,14 +145,25 @@ prs_reorder       64 tags. Per tag: partition, port, done, next tag of its port.
                   only against an egress FIFO credit; the tag is freed at release.
 prs_cfg           Configuration decode. A write goes out with a queue credit from all eight
                   partitions, a read with a credit from its partition and a tag. While credits
-                  are short the packet waits at the ingress head.
+                  are short the packet waits at the ingress head. Per partition, a count of
+                  the credits still due before its last write is applied holds dispatch off.
 prs_egress        Vector link master: a FIFO of 10 entries whose head register drives ``vec_``;
                   a credit returns to ``prs_reorder`` when a vector leaves.
 ================  =======================================================================
 
-The round-robin pointer of ``prs_dispatch`` is partition 0 after reset. Among the eligible partitions
-with the most free threads, the first at or after the pointer (in the order 0 to 7, wrapping) is
-chosen, and the pointer moves to the partition after it. Headers offered one at a time to an idle pool
+The round-robin pointer of ``prs_dispatch`` is partition 0 after reset. Among the eligible partitions,
+the first at or after the pointer (in the order 0 to 7, wrapping) is chosen, and the pointer moves to
+the partition after it. The number of free threads does not weigh in: at full load every partition is
+eligible at its turn, so the headers go round the eight partitions in a fixed rotation, one to each in
+eight cycles, and the free threads and landing entries follow from that rate (see Throughput).
+
+A write leaves ``prs_cfg`` for all eight partitions in one cycle. For each partition, ``prs_cfg`` then
+counts the queue credits still due until that write has been applied: the operations outstanding in
+that partition at that edge, the write included. Each ``cr_cfg`` of the partition takes one off, and
+``prs_dispatch`` does not send a header there until the count is zero. ``cr_cfg`` comes one cycle
+after the bank access, so the write is in the bank before the header's first table read. Headers taken
+after a write can therefore go to the partitions that have applied it while another partition still
+waits, for instance behind reads whose response registers are not yet released. Headers offered one at a time to an idle pool
 therefore go to ``u_eng0``, ``u_eng1`` and so on to ``u_eng7``, then ``u_eng0`` again, which the benches
 use to reach each partition.
 
@@ -196,7 +215,16 @@ With one header per cycle, each partition takes one header per 8 cycles. A five-
 thread from the dispatch edge (1) until its thread's credit is back in ``prs_dispatch``: S0 of step 1
 after edge 5 (plus up to 3), five steps to edge 25, X2 to 26, move to a slot and ``cr_thread`` at 27,
 counter at 28, usable for the dispatch at edge 29. That is 28 to 31 cycles of the 32 that four threads
-give at that rate. A landing entry is held about 14 cycles of the 16 that two entries give. The
+give at that rate. A landing entry is held from the dispatch edge (1) until its credit is usable
+again: beat 1 in the landing buffer at edge 5, S0 of step 1 after edge 5 (plus up to 3), S0 of step 2
+after edge 9, its S1 after edge 10, ``cr_landing`` at 11, counter at 12, usable for the dispatch at
+edge 13: 12 to 15 cycles of the 16 that two entries give at one header per partition in eight cycles.
+A header that ends in its first step frees its entry two cycles earlier. Under the fixed rotation of
+the round-robin (Top), a partition's next header comes 8 cycles after its last, so an entry used at
+one turn is free again two turns later, and thread and landing entry are both free at the
+partition's turn for any mix of headers that end within five steps. With the entry freed at S3 of the
+second step (14 to 17 cycles) and the most free threads preferred, mixes of one- to five-step headers
+lost one or two cycles in 2,000. The
 egress FIFO credit loop is 9 cycles (a credit used by the release at edge 30 serves the release at edge 39
 again), below its 10 entries, and at
 most about 40 tags are in flight of 64.
@@ -243,7 +271,10 @@ Every clock gate that guards control state (thread contexts, egress slots) has t
 the local reset as its enable, so gated contexts and slots are cleared too. Gates that guard only data
 whose valid bits are reset elsewhere (the ingress skid entries, the egress FIFO entries and the reorder's
 next pointers in the top) use the function's enable alone. The partition resets every register, data
-included. The minimum ``rst_n`` length of 4 cycles covers the synchronizer's sampling with a
+included, except the configuration queue, which drains in reset (Banks and arbiter): a write that has
+left ``prs_cfg`` by edge 3 of the assertion is in every partition's queue or ``cfg_`` input register
+at edge 6 and is applied in all eight, and one that leaves later is reset in the top's output or
+column registers and applied in none. The minimum ``rst_n`` length of 4 cycles covers the synchronizer's sampling with a
 cycle to spare; one cycle of local reset clears every register. SRAM contents are not reset.
 
 Scan and clock gates
@@ -476,6 +507,22 @@ Changes since the freeze, each with its reason:
   Reason: in run 6 the top's constant chain input reached 452 OR gates of ``u_column0`` through
   the kept hierarchy, driven by one tie cell, which broke the slew limit on 601 pins. Those gates
   are now two-input; the tie that remains drives 17 inputs.
+- ``prs_cfg``, ``prs_dispatch``: a count per partition of the credits due until its last write is
+  applied, and no header to a partition while it is above zero. Reason: a broadcast write is applied
+  in each partition at its own time (behind reads that wait for their response register, or behind a
+  bank that the threads keep busy), and headers taken after the write were parsed with the old entry
+  where it had not yet been applied: 2 of 24 in the top bench's ``test=writes`` case with three reads
+  ahead, up to 7 of 24 with writes ahead on a busy bank.
+- ``eng_cfg``: the configuration queue drains in reset instead of clearing. Reason: a reset cleared
+  every partition's queue at the same edge, so a write that some partitions had applied and others
+  still held in their queues stayed in some copies of the tables only (``test=writes``, reset cases:
+  8 of 8 trials with reads ahead).
+- ``eng_barrel``, ``eng_thread``, ``eng_landing``: a landing entry is freed at S1 of its header's
+  second step instead of at S3, with a second credit held one cycle when two entries are freed in one
+  cycle; ``prs_dispatch``: plain round-robin among the eligible partitions, without the preference
+  for the most free threads. Reason: with mixes of one- to five-step headers the pool missed one
+  header per cycle, 2,000 headers taking 2,001 or 2,002 cycles, because the partitions with free
+  threads had no free landing entry (top bench ``test=mix``).
 
 The outline follows from the measured partition: 144.72 x 127.44 um at 54% utilization of its scan
 netlist, eight of them in two rows of four with 10.368 um channels, a 30.24 um head, a 30.24 um tail and

@@ -3,6 +3,8 @@
 // four cycles. S0 binds a free thread to a ready landing entry and drives the store and
 // transition requests, S2 requests the extract read and decides the step, S3 writes the
 // thread context; a step whose read lost arbitration leaves no trace and is repeated.
+// A thread lets go of its landing entry in the S1 cycle of its second store write, since
+// the store then holds all four beats, or at S3 when the parse ends in its first step.
 // The S0 context register is loaded in the thread's S3 cycle, from its context as updated
 // at that edge, so that S0 starts from registers and the arbiter and SRAM pins follow.
 module eng_barrel
@@ -32,6 +34,7 @@ module eng_barrel
   output logic                update_end,
   output logic                update_error,
   output logic                update_landing_done,
+  output logic [THREADS-1:0]  thread_unhold,
   output logic [THREADS-1:0]  thread_vector_load,
   output logic                vector_clear,
   output logic [THREADS-1:0]  thread_done,
@@ -48,6 +51,8 @@ module eng_barrel
   output logic [SELECT_COPIES-1:0] window_upper,
   output logic                landing_release,
   output logic                landing_release_entry,
+  output logic                landing_end_release,
+  output logic                landing_end_entry,
 
   // Header store (S0)
   output logic                store_ce,
@@ -93,6 +98,7 @@ module eng_barrel
 
   // Threads per stage
   logic [1:0]          s0_thread;
+  logic [1:0]          s1_thread;
   logic [1:0]          s2_thread;
   logic [1:0]          s3_thread;
 
@@ -125,6 +131,8 @@ module eng_barrel
 
   // S1, S2, S3 and X2
   logic                s1_step;
+  logic                s1_release;
+  logic                s1_entry;
   (* keep *) logic [SELECT_COPIES-1:0] entry_copies;
   (* keep *) logic [SELECT_COPIES-1:0] upper_copies;
   (* keep *) logic [SELECT_COPIES-1:0][5:0] rotate_copies;
@@ -166,6 +174,7 @@ module eng_barrel
   end
 
   assign s0_thread = phase;
+  assign s1_thread = phase - 2'd1;
   assign s2_thread = phase - 2'd2;
   assign s3_thread = phase - 2'd3;
   assign pre_thread = s3_thread;
@@ -196,7 +205,7 @@ module eng_barrel
       pre_state = updated_state;
       pre_offset = updated_offset;
       pre_second = thread_count[pre_thread][0] ^ s3_ok;
-      pre_held = thread_held[pre_thread] && !landing_release;
+      pre_held = thread_held[pre_thread] && !landing_end_release;
       pre_entry = thread_entry[pre_thread];
       pre_tenant = thread_meta[pre_thread][META_TENANT_LSB +: 6];
       pre_valid_bytes = updated_valid_bytes;
@@ -251,6 +260,8 @@ module eng_barrel
   always_ff @(posedge clk) begin
     if (reset) begin
       s1_step <= 1'b0;
+      s1_release <= 1'b0;
+      s1_entry <= 1'b0;
       s1_bank <= '0;
       s1_from_landing <= 1'b0;
       entry_copies <= '0;
@@ -259,6 +270,8 @@ module eng_barrel
       s1_valid_bytes <= '0;
     end else begin
       s1_step <= tr_grant;
+      s1_release <= s0_held && store_second;
+      s1_entry <= s0_entry;
       s1_bank <= tr_bank;
       s1_from_landing <= s0_held;
       entry_copies <= {SELECT_COPIES{s0_entry}};
@@ -319,7 +332,17 @@ module eng_barrel
     end
   end
 
-  // S3 context update, landing release
+  // S1 landing release, whether or not the step goes on
+  assign landing_release = s1_release;
+  assign landing_release_entry = s1_entry;
+
+  always_comb begin
+    for (int t = 0; t < THREADS; t++) begin
+      thread_unhold[t] = s1_release && s1_thread == 2'(t);
+    end
+  end
+
+  // S3 context update, landing release at a first-step end
   always_comb begin
     for (int t = 0; t < THREADS; t++) begin
       thread_update[t] = s3_ok && s3_thread == 2'(t);
@@ -330,10 +353,9 @@ module eng_barrel
   assign update_offset = s3_offset;
   assign update_end = s3_end;
   assign update_error = s3_error;
-  assign update_landing_done = thread_held[s3_thread]
-                            && (thread_count[s3_thread] == COUNT_W'(1) || s3_end);
-  assign landing_release = s3_ok && update_landing_done;
-  assign landing_release_entry = thread_entry[s3_thread];
+  assign update_landing_done = thread_held[s3_thread] && s3_end;
+  assign landing_end_release = s3_ok && update_landing_done;
+  assign landing_end_entry = thread_entry[s3_thread];
 
   // X2 in next S0 slot
   always_ff @(posedge clk) begin

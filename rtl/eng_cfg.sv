@@ -3,7 +3,9 @@
 // asks the arbiter for its bank, a read only while the response register is free. The
 // head's age counts its cycles at the head and raises its priority after CFG_AGE_LIMIT
 // cycles. Read data lands in the response register one cycle after the grant and stays
-// there until its tag is released.
+// there until its tag is released. In reset the queue drains instead of clearing: the head
+// goes to its bank in every reset cycle, so a broadcast write that reached the queues is
+// applied in every partition, and reads are dropped.
 module eng_cfg
   import eng_pkg::*;
 (
@@ -64,6 +66,8 @@ module eng_cfg
   logic [3:0]           age;
   logic                 rsp_pending;
   logic                 read_served;
+  logic [CFG_DEPTH-2:0] reset_seen;
+  logic                 drained;
 
   // Input register
   always_ff @(posedge clk) begin
@@ -99,16 +103,22 @@ module eng_cfg
     end
   end
 
+  // Reset cycles seen before this one. The CFG_DEPTH-th reset cycle grants the last queued
+  // operation and clears the queue at its edge; the clear matters only for the unknown queue
+  // of power-up, whose banks hold unknown content anyway.
   always_ff @(posedge clk) begin
-    if (reset) begin
-      for (int i = 0; i < CFG_DEPTH; i++) begin
-        queue[i] <= '0;
-      end
+    reset_seen <= {reset_seen[CFG_DEPTH-3:0], reset};
+  end
+
+  assign drained = reset && (&reset_seen);
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < CFG_DEPTH; i++) begin
+      queue[i] <= queue_next[i];
+    end
+    if (drained) begin
       queue_valid <= '0;
     end else begin
-      for (int i = 0; i < CFG_DEPTH; i++) begin
-        queue[i] <= queue_next[i];
-      end
       queue_valid <= valid_next;
     end
   end
@@ -121,8 +131,8 @@ module eng_cfg
   assign head_bank = head.bank;
   assign head_row = head.row;
   assign head_data = head.data;
-  assign head_request = queue_valid[0] && (head_write || (!rsp_valid && !rsp_pending));
-  assign head_aged = age >= 4'(CFG_AGE_LIMIT);
+  assign head_request = queue_valid[0] && (head_write || (!rsp_valid && !rsp_pending) || reset);
+  assign head_aged = age >= 4'(CFG_AGE_LIMIT) || reset;
 
   // Head age, credit
   always_ff @(posedge clk) begin

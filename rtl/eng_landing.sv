@@ -3,6 +3,8 @@
 // The thread that binds it copies the beats into the header store in its first two steps
 // and takes its window from here meanwhile; it frees the entry afterwards. The entry that a
 // thread can bind in the next cycle is given one cycle ahead, for the S0 context register.
+// Two entries can be freed in one cycle (one at S1, one at a first-step end at S3); the
+// second credit then leaves one cycle later.
 module eng_landing
   import eng_pkg::*;
 (
@@ -40,9 +42,11 @@ module eng_landing
   output logic [BEAT_W-1:0]   window_even,
   output logic [BEAT_W-1:0]   window_odd,
 
-  // Entry release
+  // Entry release (S1) and release at a first-step end (S3)
   input  logic                release_valid,
   input  logic                release_entry,
+  input  logic                end_valid,
+  input  logic                end_entry,
   output logic                cr_landing
 );
 
@@ -64,6 +68,9 @@ module eng_landing
   logic                       fill_entry_next;
   logic                       younger_next;
 
+  logic [LANDING_ENTRIES-1:0] release_mask;
+  logic [1:0]                 credit_due;
+  logic                       credit_owed;
   logic                       new_entry;
   logic                       target_entry;
   logic [LANDING_ENTRIES-1:0] bindable;
@@ -97,19 +104,28 @@ module eng_landing
   assign new_entry = first_used;
   assign target_entry = (hb_beat_q == 2'd0) ? new_entry : fill_entry;
 
+  // Entries freed in this cycle
+  always_comb begin
+    release_mask = '0;
+    if (release_valid) begin
+      release_mask[release_entry] = 1'b1;
+    end
+    if (end_valid) begin
+      release_mask[end_entry] = 1'b1;
+    end
+  end
+
+  assign credit_due = 2'(release_valid) + 2'(end_valid) + 2'(credit_owed);
+
   // Entry status after this edge
   always_comb begin
     first_used_next = first_used;
-    ready_next = ready;
-    bound_next = bound;
+    ready_next = ready & ~release_mask;
+    bound_next = bound & ~release_mask;
     fill_entry_next = fill_entry;
     younger_next = younger;
-    if (release_valid) begin
-      if (!release_entry) begin
-        first_used_next = 1'b0;
-      end
-      ready_next[release_entry] = 1'b0;
-      bound_next[release_entry] = 1'b0;
+    if (release_mask[0]) begin
+      first_used_next = 1'b0;
     end
     if (binding) begin
       bound_next[s0_entry] = 1'b1;
@@ -134,13 +150,15 @@ module eng_landing
       fill_entry <= 1'b0;
       younger <= 1'b0;
       cr_landing <= 1'b0;
+      credit_owed <= 1'b0;
     end else begin
       first_used <= first_used_next;
       ready <= ready_next;
       bound <= bound_next;
       fill_entry <= fill_entry_next;
       younger <= younger_next;
-      cr_landing <= release_valid;
+      cr_landing <= credit_due != 2'd0;
+      credit_owed <= credit_due == 2'd2;
     end
   end
 

@@ -21,6 +21,7 @@ module eng_thread
   input  logic                parse_end,
   input  logic                parse_error,
   input  logic                landing_done,
+  input  logic                unhold,
 
   // Vector write (S0 slot); the bus is zero in reset and on binding
   input  logic                vector_load,
@@ -54,7 +55,6 @@ module eng_thread
       state <= '0;
       offset <= '0;
       count <= '0;
-      held <= 1'b0;
       entry <= 1'b0;
     end else if (binding) begin
       busy <= 1'b1;
@@ -63,7 +63,6 @@ module eng_thread
       state <= '0;
       offset <= '0;
       count <= '0;
-      held <= 1'b1;
       entry <= bind_entry;
     end else if (update) begin
       finished <= parse_end;
@@ -71,11 +70,20 @@ module eng_thread
       state <= next_state;
       offset <= next_offset;
       count <= count + COUNT_W'(1);
-      if (landing_done) begin
-        held <= 1'b0;
-      end
     end else if (free) begin
       busy <= 1'b0;
+    end
+  end
+
+  // Landing entry held: set on binding, cleared at S1 of the second store write or at
+  // the end of a one-step parse
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      held <= 1'b0;
+    end else if (binding) begin
+      held <= 1'b1;
+    end else if (unhold || (update && landing_done)) begin
+      held <= 1'b0;
     end
   end
 

@@ -1,8 +1,10 @@
 // Partition choice and the header lanes.
-// A header at the skid head goes to an eligible partition, one with a free thread, a free landing entry
-// and no beat 0 in the last three cycles: the most free threads win, ties go round-robin. Beat 0 leaves
-// on lane 0 with the partition, tag and metadata, and beat k follows on lane k, k cycles later. Free tags
-// come from prs_reorder into a small queue, which also gives prs_cfg the tags of its reads.
+// A header at the skid head goes to an eligible partition, one with a free thread, a free landing entry,
+// no write still to apply and no beat 0 in the last three cycles, in round-robin order. With every
+// partition eligible the order is a fixed rotation, so each partition takes one header in eight cycles
+// at full load, which its two landing entries and four threads sustain. Beat 0 leaves on lane 0 with
+// the partition, tag and metadata, and beat k follows on lane k, k cycles later. Free tags come from prs_reorder into a small queue, which also gives
+// prs_cfg the tags of its reads.
 module prs_dispatch
   import prs_pkg::*;
 (
@@ -18,6 +20,9 @@ module prs_dispatch
   // Credits from the partitions
   input  logic [NUM_ENG-1:0][1:0]           cr_thread,
   input  logic [NUM_ENG-1:0]                cr_landing,
+
+  // Partitions with a write not yet applied
+  input  logic [NUM_ENG-1:0]                write_pending,
 
   // Free tags
   input  logic                              tag_in_valid,
@@ -44,8 +49,6 @@ module prs_dispatch
   logic [NUM_ENG-1:0][LANDING_W-1:0] landing_count;
   logic [NUM_ENG-1:0]                busy;
   logic [NUM_ENG-1:0]                eligible;
-  logic [NUM_ENG-1:0]                at_level;
-  logic [NUM_ENG-1:0]                candidate;
   logic [NUM_ENG-1:0]                upper;
   logic [NUM_ENG-1:0]                first;
   logic [NUM_ENG-1:0]                grant;
@@ -71,26 +74,13 @@ module prs_dispatch
       for (int k = 0; k < BEATS - 1; k++) begin
         busy[p] = busy[p] | (lane_valid[k] & (lane_partition[k] == PARTITION_W'(p)));
       end
-      eligible[p] = (thread_count[p] != '0) & (landing_count[p] != '0) & !busy[p];
+      eligible[p] = (thread_count[p] != '0) & (landing_count[p] != '0) & !busy[p] & !write_pending[p];
     end
   end
 
-  // Most free threads
-  always_comb begin
-    candidate = eligible;
-    for (int level = 2; level <= THREADS; level++) begin
-      for (int p = 0; p < NUM_ENG; p++) begin
-        at_level[p] = eligible[p] & (thread_count[p] >= THREAD_W'(level));
-      end
-      if (at_level != '0) begin
-        candidate = at_level;
-      end
-    end
-  end
-
-  // Round-robin among the candidates
-  assign upper = candidate & priority_mask;
-  assign first = (upper != '0) ? upper : candidate;
+  // Round-robin among the eligible partitions
+  assign upper = eligible & priority_mask;
+  assign first = (upper != '0) ? upper : eligible;
   assign grant = first & (~first + 1'b1);
 
   always_comb begin
@@ -101,7 +91,7 @@ module prs_dispatch
   end
 
   // Dispatch
-  assign fire = packet_valid & !packet_meta[META_CFG_BIT] & (candidate != '0) & tag_valid;
+  assign fire = packet_valid & !packet_meta[META_CFG_BIT] & (eligible != '0) & tag_valid;
   assign sent = grant & {NUM_ENG{fire}};
   assign packet_take = fire;
 

@@ -78,6 +78,7 @@ module prs_engine
   logic                update_end;
   logic                update_error;
   logic                update_landing_done;
+  logic [THREADS-1:0]  thread_unhold;
   logic [THREADS-1:0]  thread_vector_load;
   logic                vector_clear;
   logic [THREADS-1:0]  thread_done;
@@ -97,6 +98,8 @@ module prs_engine
   logic [SELECT_COPIES-1:0] window_upper;
   logic                landing_release;
   logic                landing_release_entry;
+  logic                landing_end_release;
+  logic                landing_end_entry;
   logic [BEAT_W-1:0]   landing_store_even;
   logic [BEAT_W-1:0]   landing_store_odd;
   logic [BEAT_W-1:0]   landing_window_even;
@@ -200,6 +203,7 @@ module prs_engine
     .update_end            (update_end),
     .update_error          (update_error),
     .update_landing_done   (update_landing_done),
+    .thread_unhold         (thread_unhold),
     .thread_vector_load    (thread_vector_load),
     .vector_clear          (vector_clear),
     .thread_done           (thread_done),
@@ -214,6 +218,8 @@ module prs_engine
     .window_upper          (window_upper),
     .landing_release       (landing_release),
     .landing_release_entry (landing_release_entry),
+    .landing_end_release   (landing_end_release),
+    .landing_end_entry     (landing_end_entry),
     .store_ce              (store_ce),
     .store_write           (store_write),
     .store_even_row        (store_even_row),
@@ -261,6 +267,7 @@ module prs_engine
       .parse_end    (update_end),
       .parse_error  (update_error),
       .landing_done (update_landing_done),
+      .unhold       (thread_unhold[t]),
       .vector_load  (thread_vector_load[t]),
       .vector_bus   (vector_bus),
       .free         (thread_free[t]),
@@ -304,6 +311,8 @@ module prs_engine
     .window_odd    (landing_window_odd),
     .release_valid (landing_release),
     .release_entry (landing_release_entry),
+    .end_valid     (landing_end_release),
+    .end_entry     (landing_end_entry),
     .cr_landing    (cr_landing)
   );
 

@@ -167,6 +167,15 @@ driver with loads annotated in each corner's SPEF.
 Mutants that survive at the partition
 -------------------------------------
 
+On the RTL of the write-order and mixed-load changes (the configuration queue drains in reset, and its
+entries no longer reset), ``signoff run --only coverage,mutants`` passes at the partition with 28 of 30
+caught over all modules and 18 of 20 in control logic, and four drawn mutants survive: 4 (bank chip
+enable stuck at 1), 7 (``entry`` of ``eng_match`` loses its reset), 92 (thread 2's clock gate without
+the local reset) and 98 (``age[1]`` inverted). They are mutants 3, 6, 92 and 100 of the table below
+under the new draw's numbers; mutant 95 is gone with the queue entries' reset. The probe below was run
+on run 8's RTL and was not repeated on the new one; the argument of each row still holds when read
+against the changed RTL.
+
 Sign-off's mutant check passes at the partition (run 8: 28 of 30 caught over all modules, 17 of 20
 in control logic), and five drawn mutants survive, the same five as in run 7. A probe outside the
 repository built each mutant the way the check does and hashed the trace of every output port in
@@ -226,3 +235,32 @@ did not decide it within its time on a design of this size, so it is counted as 
 same argument shows that the reset of these three registers, kept because the specification asks
 every register to reset, changes no output: a weakness of the frozen RTL (eight units in each of
 the eight partitions), listed here and not changed.
+
+Kit comparison of the block files
+---------------------------------
+
+The generated set-up's comparison with the kit (``flow/lib/setup_gen.tcl``, ``make setup``) also
+takes every cell that a block file names outside its comments (Implementation flow, section
+"Generated set-up"); before, it read no block file, and the top's ``eco_hold_cells`` lifted the
+don't-use list for the kit's HB1xp67 to HB4xp67 hold cells in its routed ECO without a failure. The
+broken input, ``tests/cases/setup_barred_cell/omuran_prs/setup_route.tcl``, is the top's routing
+settings with that line. Given in place of the top's own file, on the working tree of commit c67d205
+with the comparison of the block files added,
+
+::
+
+   make setup BUILD=/var/cache/omuran-flow/setup_case \
+     BLOCK_FILES="<flow/prs_engine/*.tcl, flow/omuran_prs/*.tcl but setup_route.tcl, the case's file>"
+
+printed a line for each of the twelve cells, wrote no file and stopped make (exit 2):
+
+::
+
+   setup_gen: FAIL tests/cases/setup_barred_cell/omuran_prs/setup_route.tcl:38: HB1xp67_ASAP7_75t_L barred by the kit's don't-use list
+   ... (HB1xp67 to HB4xp67, each in L, R and SL)
+   setup_gen: the set-up adds to or loosens the kit in 12 place(s); no file written
+
+A probe file outside the repository with a cell that only the set-up's own list bars (``DHLx1``), a
+cell that the kit lacks (``BUFx99``) and a wildcard that matches no cell failed on each, with its
+file and line. On the committed block files the comparison passes; its row for them reads
+"loosens, declared", for the top's ``ICGx5`` (RVT) clock gates.

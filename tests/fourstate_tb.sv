@@ -3,7 +3,9 @@
 // the start. From edge 6 of the assertion on, hdr_ready and vec_valid must be 0 or 1 in every cycle,
 // 0 until edge 6 of the release and hdr_ready 1 in the cycle after it; whenever vec_valid is 1,
 // vec_data, vec_meta and vec_kind must be fully known. The SRAM pins of the eight partitions are
-// checked from the same edge, because an SRAM model takes an unknown chip enable as 0.
+// checked from edge 9, because an SRAM model takes an unknown chip enable as 0. Until then the
+// configuration queues, which drain in reset, pass their unknown power-up content to the banks,
+// which hold unknown values after power-up anyway; the fourth reset cycle clears the queues.
 // After reset the bench writes four entries of one tenant with configuration packets, reads one entry
 // back, then sends six headers on one port with vec_ready at 1. All packets use one port, so the
 // outputs leave in acceptance order; each is checked against a short computation for this table.
@@ -283,11 +285,11 @@ module fourstate_tb;
     end
   end
 
-  // SRAM pins of the partitions, because an SRAM model takes an unknown enable as 0: from edge 6 of
+  // SRAM pins of the partitions, because an SRAM model takes an unknown enable as 0: from edge 9 of
   // the assertion on, ce and we are 0 or 1, and addr (when ce is 1) and wdata (when we is 1) are known
   `define FOURSTATE_SRAM(PATH) \
     always @(negedge clk) begin \
-      if (assertion_edge >= 6) begin \
+      if (assertion_edge >= 9) begin \
         if ($isunknown(PATH.ce) || $isunknown(PATH.we)) begin \
           fail($sformatf("%s: ce %b we %b", `"PATH`", PATH.ce, PATH.we)); \
         end else if (PATH.ce === 1'b1 && $isunknown(PATH.addr)) begin \
