@@ -63,7 +63,9 @@
       "+test=order +seed=7",
       "+test=errors +seed=8",
       "+test=random +seed=11",
-      "+test=random +seed=12"
+      "+test=random +seed=12",
+      "+test=writes +seed=13 +write_reset_edge=4",
+      "+test=mix +seed=14"
     ]
   },
   "spec": "doc/plan.rst",

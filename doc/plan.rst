@@ -224,7 +224,7 @@ the round-robin (Top), a partition's next header comes 8 cycles after its last, 
 one turn is free again two turns later, and thread and landing entry are both free at the
 partition's turn for any mix of headers that end within five steps. With the entry freed at S3 of the
 second step (14 to 17 cycles) and the most free threads preferred, mixes of one- to five-step headers
-lost one or two cycles in 2,000. The
+lost one to three cycles in 2,000. The
 egress FIFO credit loop is 9 cycles (a credit used by the release at edge 30 serves the release at edge 39
 again), below its 10 entries, and at
 most about 40 tags are in flight of 64.
@@ -511,18 +511,19 @@ Changes since the freeze, each with its reason:
   applied, and no header to a partition while it is above zero. Reason: a broadcast write is applied
   in each partition at its own time (behind reads that wait for their response register, or behind a
   bank that the threads keep busy), and headers taken after the write were parsed with the old entry
-  where it had not yet been applied: 2 of 24 in the top bench's ``test=writes`` case with three reads
-  ahead, up to 7 of 24 with writes ahead on a busy bank.
+  where it had not yet been applied (the top bench's ``test=writes``: 18 of its 21 trials with reads
+  or writes ahead of the write failed).
 - ``eng_cfg``: the configuration queue drains in reset instead of clearing. Reason: a reset cleared
   every partition's queue at the same edge, so a write that some partitions had applied and others
-  still held in their queues stayed in some copies of the tables only (``test=writes``, reset cases:
-  8 of 8 trials with reads ahead).
+  still held in their queues stayed in some copies of the tables only (``test=writes``, reset trials:
+  22 of 63 failed, all eight with reads ahead among them).
 - ``eng_barrel``, ``eng_thread``, ``eng_landing``: a landing entry is freed at S1 of its header's
   second step instead of at S3, with a second credit held one cycle when two entries are freed in one
   cycle; ``prs_dispatch``: plain round-robin among the eligible partitions, without the preference
   for the most free threads. Reason: with mixes of one- to five-step headers the pool missed one
-  header per cycle, 2,000 headers taking 2,001 or 2,002 cycles, because the partitions with free
-  threads had no free landing entry (top bench ``test=mix``).
+  header per cycle, 2,000 headers taking 2,001 to 2,003 cycles, because the partitions that beat
+  spacing left eligible had free threads but no free landing entry (top bench ``test=mix``, every
+  phase failed; the workload run's mixed phase read 998).
 
 The outline follows from the measured partition: 144.72 x 127.44 um at 54% utilization of its scan
 netlist, eight of them in two rows of four with 10.368 um channels, a 30.24 um head, a 30.24 um tail and

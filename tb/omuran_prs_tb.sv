@@ -1,7 +1,9 @@
 // Self-checking top-level bench of omuran_prs: drives both links, checks outputs against prs_model.
 //
-// Plusargs: +test=workload|latency|config|conflict|stalls|reset|order|errors|random, +seed=N,
-// +period_ns=P (clock period in ns, default 1.0). A run passes when its last line is BENCH PASS.
+// Plusargs: +test=workload|latency|config|conflict|stalls|reset|order|errors|random|writes|mix,
+// +seed=N, +period_ns=P (clock period in ns, default 1.0). The writes run also takes
+// +part=headers|reset (one part only), +part_errors=N and +write_reset_edge=N (see run_writes).
+// A run passes when its last line is BENCH PASS.
 
 module omuran_prs_tb;
 
@@ -48,6 +50,8 @@ module omuran_prs_tb;
   localparam int PROGRAM_ONE_STEP = 5;
   localparam int PROGRAM_CHAIN = 6;
   localparam int PROGRAM_KINDS = 7;
+  // Not drawn by make_program
+  localparam int PROGRAM_STEPS = 7;
 
   // Packet on the header link
   typedef struct {
@@ -66,6 +70,7 @@ module omuran_prs_tb;
     int steps;
     int bound;
     int partition;
+    bit capture;
   } expect_t;
 
   // Ports
@@ -110,6 +115,7 @@ module omuran_prs_tb;
   // Run state
   longint cycle = 0;
   longint cycle_limit = 20000;
+  int error_limit = MAX_ERRORS;
   int errors = 0;
   bit finished = 1'b0;
 
@@ -117,6 +123,7 @@ module omuran_prs_tb;
   bit reset_active = 1'b0;
   int reset_edge = 0;
   int release_edge = 0;
+  longint reset_first_cycle = -1;
   bit judging = 1'b0;
   int reset_count = 0;
   int discarded_headers = 0;
@@ -160,6 +167,21 @@ module omuran_prs_tb;
   int vectors_checked = 0;
   int responses_checked = 0;
   int kind_count [4];
+
+  // Bench rule: a tenant's headers wait until every partition has answered a read issued after
+  // its last write. The writes run lifts it to judge the rule that a header sees every write
+  // accepted before it.
+  bit write_barrier_rule = 1'b1;
+
+  // Read responses whose value the run judges itself (writes run)
+  bit capture_reads = 1'b0;
+  logic [63:0] captured [$];
+
+  // Transfer edges of one trial, and of one watched packet
+  bit record_takes = 1'b0;
+  longint trial_takes [$];
+  logic [63:0] watch_meta = '0;
+  longint watch_cycle = -1;
 
   // Figures
   bit measure_enable = 1'b0;
@@ -546,6 +568,66 @@ module omuran_prs_tb;
     program_kind[tenant] = PROGRAM_LOOP;
   endfunction
 
+  // Sixteen steps with every read after the first in bank 1: states 1 and 5, extract entry 9
+  function automatic void bank_one_loop_program(int tenant);
+    fill_extracts(tenant);
+    table_image[tenant][0] = transition(random_key(), 1, random_key(), 1, 1, random_range(0, 30),
+                                        1'b0, 1'b0, 0, 9, 1'b1);
+    table_image[tenant][1] = transition(random_key(), 5, random_key(), 5, 5, random_range(0, 30),
+                                        1'b1, 1'b0, 0, 9, 1'b1);
+    table_image[tenant][5] = transition(random_key(), 1, random_key(), 1, 1, random_range(0, 30),
+                                        1'b1, 1'b0, 0, 9, 1'b1);
+    program_kind[tenant] = PROGRAM_LOOP;
+  endfunction
+
+  // One to five steps, laid out as the interface example: states 0, 1, 4, 5, 8 in banks 0 and 1,
+  // extract entries in bank 2 (and bank 3 for the second entry). In steps 1 to 4 arm0 accepts and
+  // arm1 and the default go on; step 5 accepts in any case. Each key lies within its own step's
+  // header bytes, so steps_header can steer every step.
+  localparam int STEPS_MAX = 5;
+
+  function automatic void steps_program(int tenant);
+    int states [STEPS_MAX] = '{0, 1, 4, 5, 8};
+    int extract_choice [4] = '{2, 6, 10, 14};
+    int length;
+    int next_state;
+    logic [15:0] arm0_key;
+    logic [15:0] arm1_key;
+    fill_extracts(tenant);
+    for (int step = 0; step < STEPS_MAX; step++) begin
+      length = random_range(4, 14);
+      arm0_key = 16'(random_key());
+      arm1_key = arm0_key ^ 16'h8181;
+      next_state = (step < STEPS_MAX - 1) ? states[step + 1] : 0;
+      table_image[tenant][states[step]] = transition(
+          int'(arm0_key), 0, int'(arm1_key), next_state, next_state, random_range(0, length - 2),
+          1'b0, 1'b0, length, extract_choice[random_range(0, 3)], 1'b1);
+    end
+    program_kind[tenant] = PROGRAM_STEPS;
+  endfunction
+
+  // A header of 128 bytes that a steps_program tenant accepts after the given number of steps
+  function automatic packet_t steps_header(int port, int tenant, int steps);
+    int states [STEPS_MAX] = '{0, 1, 4, 5, 8};
+    packet_t packet;
+    logic [63:0] word;
+    logic [15:0] key;
+    int offset;
+    int position;
+    packet = make_header(port, tenant, 128);
+    offset = 0;
+    for (int step = 1; step <= steps; step++) begin
+      word = table_image[tenant][states[step - 1]];
+      key = (step == steps) ? word[15:0] : word[31:16];
+      position = offset + int'(word[48:44]);
+      packet.data[8 * position +: 8] = key[15:8];
+      packet.data[8 * (position + 1) +: 8] = key[7:0];
+      offset = offset + int'(word[56:51]);
+    end
+    expect_model(packet, KIND_PARSED, steps, "steps program");
+    return packet;
+  endfunction
+
   // Transitions and extracts in banks 0 and 1: reads of both kinds meet on one bank
   function automatic void conflict_program(int tenant);
     int states [8] = '{0, 1, 4, 5, 8, 9, 12, 13};
@@ -645,6 +727,7 @@ module omuran_prs_tb;
     item.bound = packet.bound;
     item.steps = 0;
     item.partition = int'(packet.data[18:16]);
+    item.capture = 1'b0;
     if (packet.meta[10]) begin
       operation = packet.data[1:0];
       bank = int'(packet.data[3:2]);
@@ -666,6 +749,7 @@ module omuran_prs_tb;
         item.data = '0;
         item.data[63:0] = model.read_entry(bank, row);
         item.kind = KIND_READ;
+        item.capture = capture_reads;
         port_queue[packet.meta[3:0]].push_back(item);
         outstanding++;
         pending_reads++;
@@ -682,7 +766,7 @@ module omuran_prs_tb;
           break;
         end
       end
-      for (int partition = 0; partition < PARTITIONS; partition++) begin
+      for (int partition = 0; partition < PARTITIONS && write_barrier_rule; partition++) begin
         if (confirmed_cycle[partition] < last_write_cycle[tenant]) begin
           fail($sformatf("bench rule: tenant %0d used before partition %0d confirmed a write",
                          tenant, partition));
@@ -745,6 +829,11 @@ module omuran_prs_tb;
       end
     end else if (vec_kind !== item.kind) begin
       fail($sformatf("kind %0d, expected %s", vec_kind, describe_expect(item)));
+    end else if (item.capture) begin
+      if (vec_data[383:64] !== '0) begin
+        fail($sformatf("read response with non-zero bits 383:64: %s", describe_expect(item)));
+      end
+      captured.push_back(vec_data[63:0]);
     end else if (vec_data !== item.data) begin
       fail($sformatf("data mismatch for %s\n  got      %h\n  expected %h", describe_expect(item),
                      vec_data, item.data));
@@ -806,6 +895,7 @@ module omuran_prs_tb;
         reset_active = 1'b1;
         reset_edge = 1;
         release_edge = 0;
+        reset_first_cycle = cycle;
         reset_count++;
       end else begin
         reset_edge++;
@@ -868,6 +958,12 @@ module omuran_prs_tb;
   // Header link: a transfer
   function automatic void check_header_link();
     if (hdr_valid === 1'b1 && hdr_ready === 1'b1) begin
+      if (offering && record_takes) begin
+        trial_takes.push_back(cycle);
+      end
+      if (offering && offered.meta === watch_meta) begin
+        watch_cycle = cycle;
+      end
       if (!offering) begin
         fail("bench: transfer without an offer");
       end else if (reset_active && reset_edge <= RESET_LAST_TRANSFER) begin
@@ -995,7 +1091,7 @@ module omuran_prs_tb;
       dump_outstanding();
       finish_run();
     end
-    if (errors >= MAX_ERRORS && !finished) begin
+    if (errors >= error_limit && !finished) begin
       note("too many errors, stopping");
       finish_run();
     end
@@ -1035,6 +1131,12 @@ module omuran_prs_tb;
     while (reset_active) begin
       @(posedge clk);
     end
+  endtask
+
+  // A quarter period past the next rising edge, once the monitor has counted it
+  task automatic wait_past_edge();
+    @(posedge clk);
+    #(period_ns * 0.25 * 1ns);
   endtask
 
   task automatic apply_reset(real phase);
@@ -1105,10 +1207,13 @@ module omuran_prs_tb;
     end
   endfunction
 
-  // Run 1: workload, five-step headers at full load, throughput and latency figures
+  // Run 1: workload, five-step headers at full load, throughput and latency figures; then headers
+  // of one to five steps at full load. hdr_per_kcycle is the smaller of the two phases' figures.
   task automatic run_workload();
     int tenants [$] = '{3, 9, 17, 22, 40, 41, 58, 63};
-    cycle_limit = 15000;
+    int five_step_count;
+    int mix_count;
+    cycle_limit = 25000;
     foreach (tenants[i]) begin
       layered_program(tenants[i]);
     end
@@ -1135,9 +1240,58 @@ module omuran_prs_tb;
       note($sformatf("WORKLOAD latency %0d cycles: %0d headers", latency,
                      latency_histogram[latency]));
     end
-    $display("FIGURE hdr_per_kcycle %0d", measure_count);
+    five_step_count = measure_count;
     $display("FIGURE latency_min_cycles %0d", latency_min);
     $display("FIGURE latency_max_cycles %0d", latency_max);
+
+    // Second phase: one to five steps at random, random ports
+    workload_mix(mix_count);
+    note($sformatf("WORKLOAD headers per 1000 cycles: five steps %0d, one to five steps %0d",
+                   five_step_count, mix_count));
+    $display("FIGURE five_step_hdr_per_kcycle %0d", five_step_count);
+    $display("FIGURE mix_hdr_per_kcycle %0d", mix_count);
+    $display("FIGURE hdr_per_kcycle %0d",
+             (mix_count < five_step_count) ? mix_count : five_step_count);
+  endtask
+
+  // Sixteen tenants of steps_program, none of them used by the first phase
+  localparam int MIX_TENANTS = 16;
+  localparam int MIX_FIRST_TENANT = 24;
+  localparam int MIX_WORKLOAD_HEADERS = 2000;
+
+  task automatic program_mix_tenants();
+    int tenants [$];
+    for (int t = 0; t < MIX_TENANTS; t++) begin
+      steps_program(MIX_FIRST_TENANT + t);
+      tenants.push_back(MIX_FIRST_TENANT + t);
+    end
+    program_and_wait(tenants);
+  endtask
+
+  // The figure counts the whole phase: its lost cycles are few and scattered, and a window of
+  // 1000 cycles can miss them all.
+  task automatic workload_mix(output int figure);
+    longint span;
+    int headers_before;
+    int count;
+    program_mix_tenants();
+    ready_mode = READY_ALWAYS;
+    measure_first = -1;
+    measure_last = -1;
+    measure_enable = 1'b1;
+    headers_before = headers_accepted;
+    for (int i = 0; i < MIX_WORKLOAD_HEADERS; i++) begin
+      send_queue.push_back(steps_header(random_range(0, PORTS - 1),
+                                        MIX_FIRST_TENANT + random_range(0, MIX_TENANTS - 1),
+                                        random_range(1, STEPS_MAX)));
+    end
+    wait_sent();
+    measure_enable = 1'b0;
+    span = measure_last - measure_first + 1;
+    count = headers_accepted - headers_before;
+    figure = int'(longint'(count) * 1000 / span);
+    note($sformatf("WORKLOAD one to five steps: %0d headers accepted in %0d cycles", count, span));
+    wait_answered();
   endtask
 
   // Run 2: a six-step header alone, once per partition
@@ -1913,6 +2067,443 @@ module omuran_prs_tb;
     end
   endtask
 
+  // Run 10: configuration writes against headers and against a reset. Each part stops its trials
+  // once it has part_errors errors (+part_errors=N, default 20), so that both parts are judged in
+  // one run.
+  int part_errors = MAX_ERRORS;
+  localparam int WRITE_TENANT = 1;
+  localparam int READ_TENANT = 40;
+  localparam int LOOP_ZERO_TENANT = 13;
+  localparam int LOOP_ONE_TENANT = 14;
+  localparam int SPARE_TENANT = 48;
+  localparam int READS_AHEAD = 3;
+
+  // Part 1 (rule: a header accepted after a write is parsed with the new entry in every partition).
+  // Tenant 1 accepts in one step with extract entry 8 (bank 0, row 6); W writes entry 8 and 24
+  // headers of tenant 1 follow it at once. The scoreboard's model applies each write at its
+  // acceptance, so every vector is compared with the tables as of its header's acceptance.
+  localparam int WRITE_ENTRY = 8;
+  localparam int WRITE_HEADERS = 24;
+  localparam int WRITE_STALL = 300;
+
+  // Extract entry of four four-byte fields into vector bytes base to base + 15
+  function automatic logic [63:0] moved_extract(int base);
+    return extract_entry(extract_field(random_range(0, 28), 3, base),
+                         extract_field(random_range(0, 28), 3, base + 4),
+                         extract_field(random_range(0, 28), 3, base + 8),
+                         extract_field(random_range(0, 28), 3, base + 12));
+  endfunction
+
+  // Loop headers of a bank-loop tenant, spread over the partitions by round-robin. Two or more
+  // in one partition are bound to threads in consecutive S0 slots, so that their reads take the
+  // bank in every cycle; one alone leaves the bank free in half the cycles.
+  task automatic load_bank(int tenant, int count);
+    for (int i = 0; i < count; i++) begin
+      send_queue.push_back(make_header(random_range(0, PORTS - 1), tenant,
+                                       random_range(64, 1518)));
+    end
+    wait_sent();
+    wait_cycles(16);
+  endtask
+
+  // writes_ahead 0: three reads of tenant 40 to one partition ahead of W. Otherwise that many
+  // writes to bank-0 entries of the spare tenant ahead of W, while bank-0 loops keep bank 0 busy.
+  task automatic headers_trial(int trial, int partition, int writes_ahead, bit stall);
+    packet_t write;
+    int entry;
+    int ahead;
+    int first;
+    int last;
+    string what;
+    wait_answered();
+    wait_cycles(8);
+    ready_mode = READY_ALWAYS;
+    if (writes_ahead > 0) begin
+      load_bank(LOOP_ZERO_TENANT, 2 * PARTITIONS);
+      what = $sformatf("%0d writes to bank 0 ahead", writes_ahead);
+    end else begin
+      what = $sformatf("reads to u_eng%0d ahead", partition);
+    end
+    if (stall) begin
+      what = {what, $sformatf(", vec_ready 0 for %0d cycles after the headers", WRITE_STALL)};
+    end
+    note($sformatf("WRITES headers trial %0d: %s", trial, what));
+    trial_takes.delete();
+    record_takes = 1'b1;
+    if (writes_ahead > 0) begin
+      for (int i = 0; i < writes_ahead; i++) begin
+        entry = 4 * (i % 4);
+        table_image[SPARE_TENANT][entry] = random_word64();
+        send_queue.push_back(write_packet(random_range(0, PORTS - 1), entry_bank(entry),
+                                          entry_row(SPARE_TENANT, entry),
+                                          table_image[SPARE_TENANT][entry]));
+      end
+      ahead = writes_ahead;
+    end else begin
+      for (int i = 0; i < READS_AHEAD; i++) begin
+        send_queue.push_back(tenant_read(random_range(0, PORTS - 1), READ_TENANT,
+                                         random_range(0, ENTRIES - 1), partition, 0));
+      end
+      ahead = READS_AHEAD;
+    end
+    table_image[WRITE_TENANT][WRITE_ENTRY] = moved_extract((trial % 2 == 0) ? 24 : 0);
+    write = write_packet(random_range(0, PORTS - 1), entry_bank(WRITE_ENTRY),
+                         entry_row(WRITE_TENANT, WRITE_ENTRY),
+                         table_image[WRITE_TENANT][WRITE_ENTRY]);
+    send_queue.push_back(write);
+    for (int i = 0; i < WRITE_HEADERS; i++) begin
+      send_queue.push_back(make_header(random_range(0, PORTS - 1), WRITE_TENANT,
+                                       random_range(64, 1518)));
+    end
+    wait_sent();
+    record_takes = 1'b0;
+    if (stall) begin
+      ready_hold_low = 1'b1;
+      wait_cycles(WRITE_STALL);
+      ready_hold_low = 1'b0;
+    end
+
+    // Edges counted from the trial's first transfer
+    first = ahead + 2;
+    last = ahead + 1 + WRITE_HEADERS;
+    if (trial_takes.size() == ahead + 1 + WRITE_HEADERS) begin
+      first = int'(trial_takes[ahead + 1] - trial_takes[0]) + 1;
+      last = int'(trial_takes[ahead + WRITE_HEADERS] - trial_takes[0]) + 1;
+    end
+    if (trial_takes.size() > ahead) begin
+      note($sformatf("WRITES headers trial %0d: W at edge %0d, headers at edges %0d to %0d", trial,
+                     int'(trial_takes[ahead] - trial_takes[0]) + 1, first, last));
+    end
+    if (writes_ahead == 0 && (first != ahead + 2 || last != ahead + 1 + WRITE_HEADERS)) begin
+      note($sformatf("NOTE trial %0d: the headers were not accepted at edges %0d to %0d", trial,
+                     ahead + 2, ahead + 1 + WRITE_HEADERS));
+    end
+    wait_answered();
+  endtask
+
+  // Trials of a part: each gets its turn while the part has fewer than part_errors errors
+  int part_start = 0;
+  int part_stop = -1;
+
+  function automatic bit part_open(int trial);
+    if (part_stop < 0 && errors - part_start >= part_errors) begin
+      part_stop = trial;
+    end
+    return part_stop < 0;
+  endfunction
+
+  function automatic void part_begin();
+    part_start = errors;
+    part_stop = -1;
+  endfunction
+
+  function automatic void part_end(string part, int trials);
+    if (part_stop >= 0) begin
+      note($sformatf("WRITES %s: part stopped before trial %0d of %0d after %0d errors", part,
+                     part_stop, trials, errors - part_start));
+    end
+  endfunction
+
+  task automatic run_writes_headers();
+    int trial;
+    part_begin();
+    trial = 0;
+    for (int partition = 0; partition < PARTITIONS; partition++) begin
+      if (part_open(trial)) begin
+        headers_trial(trial, partition, 0, 1'b0);
+      end
+      trial++;
+    end
+    for (int i = 0; i < 2; i++) begin
+      if (part_open(trial)) begin
+        headers_trial(trial, (i == 0) ? 0 : PARTITIONS - 1, 0, 1'b1);
+      end
+      trial++;
+    end
+    for (int writes_ahead = 1; writes_ahead <= 11; writes_ahead++) begin
+      if (part_open(trial)) begin
+        headers_trial(trial, 0, writes_ahead, 1'b0);
+      end
+      trial++;
+    end
+    part_end("headers", trial);
+  endtask
+
+  // Part 2 (rule: a configuration write is applied in all eight partitions or in none). W writes
+  // entry 17 (tenant 1 entry 1: bank 1, row 4); the reset's assertion edge 1 comes delay edges
+  // after W's transfer (negative: before it). After the release, one read of the entry from each
+  // partition, all on one port, so that the responses come in partition order.
+  //
+  // +write_reset_edge=N: a write taken from the input buffer before assertion edge N is applied
+  // everywhere, one taken at or after edge N nowhere. W reaches the head of an empty buffer with
+  // a queue entry free in every partition, so it is taken at the edge after its transfer.
+  localparam int RESET_ENTRY = 1;
+  localparam int WRITE_TAKE_DELAY = 1;
+
+  int write_reset_edge = 0;
+  bit write_reset_edge_given = 1'b0;
+
+  function automatic string partition_list(logic [63:0] values [$], logic [63:0] value);
+    string text;
+    text = "";
+    foreach (values[p]) begin
+      if (values[p] === value) begin
+        text = {text, (text == "") ? "" : " ", $sformatf("%0d", p)};
+      end
+    end
+    return (text == "") ? "none" : text;
+  endfunction
+
+  // busy 0: vec_ready 0 from the start, three reads to one partition ahead of W. busy 1: vec_ready
+  // 1, no reads ahead, bank-1 loops keep bank 1 busy in every partition (even delays) or in u_eng0
+  // to u_eng3 only (odd delays), where W then waits longer than in the others.
+  task automatic reset_trial(int trial, int partition, int delay, bit busy);
+    packet_t write;
+    logic [63:0] old_value;
+    logic [63:0] new_value;
+    logic [63:0] values [$];
+    int port;
+    int ahead;
+    int edge_taken;
+    int new_count;
+    int old_count;
+    longint target;
+    string what;
+    string outcome;
+    wait_answered();
+    wait_cycles(8);
+    ready_mode = READY_ALWAYS;
+    port = random_range(0, PORTS - 1);
+
+    // The old value in every partition
+    old_value = random_word64();
+    new_value = random_word64();
+    if (new_value == old_value) begin
+      new_value = ~old_value;
+    end
+    priority_queue.push_back(write_packet(port, entry_bank(RESET_ENTRY),
+                                          entry_row(WRITE_TENANT, RESET_ENTRY), old_value));
+    for (int p = 0; p < PARTITIONS; p++) begin
+      priority_queue.push_back(tenant_read(port, WRITE_TENANT, RESET_ENTRY, p, 0));
+    end
+    wait_sent();
+    wait_answered();
+
+    if (busy && delay % 2 == 0) begin
+      load_bank(LOOP_ONE_TENANT, 3 * PARTITIONS);
+      what = "bank 1 busy";
+      ahead = 0;
+    end else if (busy) begin
+      load_bank(LOOP_ONE_TENANT, 3 * PARTITIONS / 2);
+      what = "bank 1 busy in u_eng0 to u_eng3";
+      ahead = 0;
+    end else begin
+      ready_hold_low = 1'b1;
+      wait_cycles(2);
+      what = $sformatf("reads to u_eng%0d ahead", partition);
+      ahead = READS_AHEAD;
+    end
+    trial_takes.delete();
+    record_takes = 1'b1;
+    for (int i = 0; i < ahead; i++) begin
+      send_queue.push_back(tenant_read(random_range(0, PORTS - 1), READ_TENANT,
+                                       random_range(0, ENTRIES - 1), partition, 0));
+    end
+    write = write_packet(random_range(0, PORTS - 1), entry_bank(RESET_ENTRY),
+                         entry_row(WRITE_TENANT, RESET_ENTRY), new_value);
+    watch_meta = write.meta;
+    watch_cycle = -1;
+    send_queue.push_back(write);
+
+    // Reset: the packets go back to back from the first transfer, W is the last of them
+    forever begin
+      wait_past_edge();
+      if (trial_takes.size() != 0) begin
+        target = trial_takes[0] + longint'(ahead) + longint'(delay);
+        if (cycle >= target - 1) begin
+          break;
+        end
+      end
+    end
+    record_takes = 1'b0;
+    assert_reset_now(0.25);
+    wait_sent();
+
+    // After the release: vec_ready 1, then one read of the entry from each partition
+    ready_hold_low = 1'b0;
+    captured.delete();
+    capture_reads = 1'b1;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      send_queue.push_back(tenant_read(port, WRITE_TENANT, RESET_ENTRY, p, 0));
+    end
+    wait_sent();
+    capture_reads = 1'b0;
+    wait_reads();
+    values = captured;
+
+    if (values.size() != PARTITIONS) begin
+      fail($sformatf("write at a reset, trial %0d: %0d read responses of %0d", trial,
+                     values.size(), PARTITIONS));
+      return;
+    end
+    if (watch_cycle < 0) begin
+      fail($sformatf("write at a reset, trial %0d: W was not accepted before the release", trial));
+      return;
+    end
+    edge_taken = int'(watch_cycle - reset_first_cycle) + 1;
+    new_count = 0;
+    old_count = 0;
+    foreach (values[p]) begin
+      if (values[p] === new_value) begin
+        new_count++;
+      end else if (values[p] === old_value) begin
+        old_count++;
+      end
+    end
+    // The model takes what the partitions hold (W taken at assertion edges 1 to 6 never reached it)
+    if (new_count == PARTITIONS) begin
+      outcome = "new value in all";
+      model.write_entry(entry_bank(RESET_ENTRY), entry_row(WRITE_TENANT, RESET_ENTRY), new_value);
+    end else if (old_count == PARTITIONS) begin
+      outcome = "old value in all";
+      model.write_entry(entry_bank(RESET_ENTRY), entry_row(WRITE_TENANT, RESET_ENTRY), old_value);
+    end else begin
+      outcome = $sformatf("new value in u_eng %s, old in %s, %0d other",
+                          partition_list(values, new_value), partition_list(values, old_value),
+                          PARTITIONS - new_count - old_count);
+    end
+    note($sformatf("WRITES reset trial %0d, %s: W accepted at assertion edge %0d (reset %0d cycles after W): %s",
+                   trial, what, edge_taken, delay, outcome));
+    if (new_count != PARTITIONS && old_count != PARTITIONS) begin
+      fail($sformatf("write in flight at a reset, trial %0d (%s): W accepted at assertion edge %0d; partitions differ: %s",
+                     trial, what, edge_taken, outcome));
+    end else if (write_reset_edge_given && ((edge_taken + WRITE_TAKE_DELAY < write_reset_edge) !=
+                                            (new_count == PARTITIONS))) begin
+      fail($sformatf("write in flight at a reset, trial %0d (%s): W taken from the input buffer at assertion edge %0d, +write_reset_edge=%0d, but %s",
+                     trial, what, edge_taken + WRITE_TAKE_DELAY, write_reset_edge, outcome));
+    end
+  endtask
+
+  task automatic run_writes_reset();
+    int trial;
+    part_begin();
+    trial = 0;
+    for (int partition = 0; partition < PARTITIONS; partition++) begin
+      if (part_open(trial)) begin
+        reset_trial(trial, partition, 2 + partition % 3, 1'b0);
+      end
+      trial++;
+    end
+    for (int delay = -2; delay <= 30; delay++) begin
+      if (part_open(trial)) begin
+        reset_trial(trial, 0, delay, 1'b0);
+      end
+      trial++;
+    end
+    for (int delay = 8; delay <= 29; delay++) begin
+      if (part_open(trial)) begin
+        reset_trial(trial, 0, delay, 1'b1);
+      end
+      trial++;
+    end
+    part_end("reset", trial);
+  endtask
+
+  task automatic run_writes();
+    int tenants [$] = '{LOOP_ZERO_TENANT, LOOP_ONE_TENANT, SPARE_TENANT, READ_TENANT,
+                        WRITE_TENANT};
+    string part;
+    cycle_limit = 40000;
+    if (!$value$plusargs("part_errors=%d", part_errors)) begin
+      part_errors = MAX_ERRORS;
+    end
+    error_limit = 2 * part_errors + 10;
+    if (!$value$plusargs("part=%s", part)) begin
+      part = "all";
+    end
+    write_reset_edge_given = $value$plusargs("write_reset_edge=%d", write_reset_edge);
+    one_step_program(WRITE_TENANT);
+    table_image[WRITE_TENANT][0][60:57] = 4'(WRITE_ENTRY);
+    table_image[WRITE_TENANT][WRITE_ENTRY] = moved_extract(0);
+    random_program(READ_TENANT);
+    random_program(SPARE_TENANT);
+    bank_zero_loop_program(LOOP_ZERO_TENANT);
+    bank_one_loop_program(LOOP_ONE_TENANT);
+    program_and_wait(tenants);
+    write_barrier_rule = 1'b0;
+    if (part != "reset") begin
+      run_writes_headers();
+    end
+    if (part != "headers") begin
+      run_writes_reset();
+    end
+  endtask
+
+  // Run 11: one header per cycle for headers that end within five steps (interface specification,
+  // Throughput and latency), with the tables laid out as the interface example's so that no two
+  // reads meet on a bank. Each phase starts with an idle pool and offers its headers back to back;
+  // every header after the first must be accepted in the cycle after the one before it.
+  localparam int MIX_UNIFORM = 0;
+  localparam int MIX_BURSTS = 1;
+  localparam int MIX_DEEP = 2;
+
+  function automatic int mix_steps(int pattern, int index);
+    case (pattern)
+      MIX_BURSTS: return (index % 64 < 48) ? random_range(1, STEPS_MAX) : STEPS_MAX;
+      MIX_DEEP: return random_chance(80) ? STEPS_MAX : 1;
+      default: return random_range(1, STEPS_MAX);
+    endcase
+  endfunction
+
+  // port -1: a random port for each header
+  task automatic mix_phase(string what, int count, int pattern, int port);
+    int steps;
+    int step_count [STEPS_MAX + 1];
+    int headers_before;
+    int stalls_before;
+    longint span;
+    wait_answered();
+    wait_cycles(8);
+    foreach (step_count[i]) begin
+      step_count[i] = 0;
+    end
+    for (int i = 0; i < count; i++) begin
+      steps = mix_steps(pattern, i);
+      step_count[steps]++;
+      send_queue.push_back(steps_header((port < 0) ? random_range(0, PORTS - 1) : port,
+                                        MIX_FIRST_TENANT + random_range(0, MIX_TENANTS - 1),
+                                        steps));
+    end
+    headers_before = headers_accepted;
+    stalls_before = stall_cycles;
+    measure_first = -1;
+    measure_last = -1;
+    measure_enable = 1'b1;
+    wait_sent();
+    measure_enable = 1'b0;
+    span = measure_last - measure_first + 1;
+    note($sformatf("MIX %s: %0d headers (%0d, %0d, %0d, %0d, %0d of 1 to 5 steps) accepted in %0d cycles, hdr_ready 0 in %0d cycles with a header offered",
+                   what, headers_accepted - headers_before, step_count[1], step_count[2],
+                   step_count[3], step_count[4], step_count[5], span,
+                   stall_cycles - stalls_before));
+    if (headers_accepted - headers_before != count || span != longint'(count) ||
+        stall_cycles != stalls_before) begin
+      fail($sformatf("throughput: %s: %0d headers of one to five steps were accepted in %0d cycles, not %0d (hdr_ready 0 in %0d cycles with a header offered)",
+                     what, count, span, count, stall_cycles - stalls_before));
+    end
+    wait_answered();
+  endtask
+
+  task automatic run_mix();
+    cycle_limit = 30000;
+    program_mix_tenants();
+    ready_mode = READY_ALWAYS;
+    mix_phase("random ports", 2000, MIX_UNIFORM, -1);
+    mix_phase("one port", 2000, MIX_UNIFORM, random_range(0, PORTS - 1));
+    mix_phase("16 five-step after every 48", 4000, MIX_BURSTS, -1);
+    mix_phase("80% five-step, 20% one-step", 3000, MIX_DEEP, -1);
+  endtask
+
   // Main sequence
   initial begin : main
     period_ns = read_period();
@@ -1957,6 +2548,8 @@ module omuran_prs_tb;
       "order": run_order();
       "errors": run_errors();
       "random": run_random();
+      "writes": run_writes();
+      "mix": run_mix();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     drain();

@@ -1,9 +1,10 @@
 #!/bin/bash
 # Build the top-level bench (tb/omuran_prs_tb.sv) with Verilator and run one of its runs.
 # Usage: tests/run_top_bench.sh NAME [extra plusargs...]
-#   NAME: workload latency config conflict stalls reset order errors random1 random2, or all
+#   NAME: workload latency config conflict stalls reset order errors random1 random2 writes mix,
+#   or all
 # Environment: RTL_DIR (default rtl), PERIOD_NS (default 1.0), BUILD (default build/tb/top),
-#   REBUILD=1 to force a build.
+#   REBUILD=1 to force a build, JOBS (Verilator build jobs, default 0: all cores).
 # Builds into build/tb/top/ (outside the repository's sources). A run passes when its last line,
 # Verilator's own "- " lines aside, is BENCH PASS.
 set -euo pipefail
@@ -15,6 +16,7 @@ shift
 rtl=${RTL_DIR:-$root/rtl}
 work=${BUILD:-$root/build/tb/top}
 period=${PERIOD_NS:-1.0}
+jobs=${JOBS:-0}
 mkdir -p "$work"
 
 # Runs and their plusargs
@@ -29,8 +31,10 @@ declare -A runs=(
   [errors]="+test=errors +seed=8"
   [random1]="+test=random +seed=11"
   [random2]="+test=random +seed=12"
+  [writes]="+test=writes +seed=13 +write_reset_edge=4"
+  [mix]="+test=mix +seed=14"
 )
-order="workload latency config conflict stalls reset order errors random1 random2"
+order="workload latency config conflict stalls reset order errors random1 random2 writes mix"
 
 # Sources: packages first, then units, SRAM models, the kit's clock-gate cell, model, bench
 sources=()
@@ -74,7 +78,7 @@ else
 fi
 if [ "$stale" = 1 ]; then
   start=$(date +%s)
-  if ! verilator --binary --timing --assert --top-module omuran_prs_tb -j 0 --timescale 1ns/1ps \
+  if ! verilator --binary --timing --assert --top-module omuran_prs_tb -j "$jobs" --timescale 1ns/1ps \
       -Mdir "$work/obj" -o omuran_prs_tb "$work/cells.vlt" "${sources[@]}" \
       > "$work/build.log" 2>&1; then
     grep -E "^%(Error|Warning)" "$work/build.log" | head -40
@@ -97,7 +101,7 @@ run_one() {
   end=$(date +%s.%N)
   local last
   last=$(grep -v '^- ' "$log" | tail -n 1)
-  local lines="FIGURE|WORKLOAD|LATENCY|CONFIG|CONFLICT|STALLS|RESET|ORDER|RANDOM|SUMMARY|NOTE|ERROR"
+  local lines="FIGURE|WORKLOAD|LATENCY|CONFIG|CONFLICT|STALLS|RESET|ORDER|RANDOM|WRITES|MIX|SUMMARY|NOTE|ERROR"
   grep -E "^($lines)" "$log" | head -30 | sed "s/^/$run: /"
   printf '%s: %s (%.1f s)\n' "$run" "$last" "$(echo "$end - $start" | bc)"
   [ "$last" = "BENCH PASS" ]
