@@ -74,11 +74,14 @@ view_files = $(if $(PART_VIEWS_$(1)),$(PART_VIEW_FILES))
 .PHONY: setup
 setup: $(SETUP)
 
+# Block files, whose cells the generator compares with the kit too
+BLOCK_FILES ?= $(wildcard flow/prs_engine/*.tcl flow/omuran_prs/*.tcl)
+
 $(BUILD)/setup/setup.stamp: FORCE
-	@$(STAMP) $@ $(FLOW_LIB)/setup_gen.tcl --text "$(PLATFORM_DIR)"
+	@$(STAMP) $@ $(FLOW_LIB)/setup_gen.tcl $(BLOCK_FILES) --text "$(PLATFORM_DIR)"
 
 $(SETUP): $(BUILD)/setup/setup.stamp
-	tclsh $(FLOW_LIB)/setup_gen.tcl $(PLATFORM_DIR) $(BUILD)/setup
+	tclsh $(FLOW_LIB)/setup_gen.tcl $(PLATFORM_DIR) $(BUILD)/setup $(BLOCK_FILES)
 
 # ============================================================================
 # Implementation flow: synthesis (Yosys)
@@ -392,8 +395,8 @@ FINAL_NETLISTS := $(BUILD)/prs_engine/6_final.v $(BUILD)/omuran_prs/6_final.v
 FINAL_SPEFS := $(BUILD)/prs_engine/6_final.spef $(BUILD)/omuran_prs/6_final.spef
 OWN_DIR ?= $(BUILD)/own
 
-.PHONY: own-checks scan-shift flat-timing rc-correlation check-targets stage-margins
-own-checks: scan-shift flat-timing rc-correlation check-targets stage-margins
+.PHONY: own-checks scan-shift flat-timing rc-correlation check-targets stage-margins sram-clock-slew
+own-checks: scan-shift flat-timing rc-correlation check-targets stage-margins sram-clock-slew
 
 # Pre-route RC against OpenRCX, per level (the correlation table)
 rc_correlation_run = SETUP=$(SETUP) BLOCK=$(1) ODB=$(BUILD)/$(1)/6_final.odb SDC=$(SDC_$(1)) \
@@ -427,6 +430,16 @@ stage-margins: $(FINAL_SPEFS) $(BUILD)/prs_engine/views/prs_engine_SS.lib
 	$(call stage_margins_run,omuran_prs,prs_engine $(BUILD)/prs_engine/views)
 	-cat $(OWN_DIR)/margins/prs_engine_margins.txt $(OWN_DIR)/margins/omuran_prs_margins.txt
 	test $$(grep -h "^STAGE_MARGINS PASS" $(OWN_DIR)/margins/prs_engine.log $(OWN_DIR)/margins/omuran_prs.log | wc -l) -eq 2
+
+# Slew at each SRAM clock pin of the partition at SS, TT and FF in both modes,
+# on its extraction, against the range of the SRAM's Liberty model
+sram-clock-slew: $(BUILD)/prs_engine/6_final.spef
+	mkdir -p $(OWN_DIR)/sram_clock
+	SETUP=$(SETUP) BLOCK=prs_engine ODB=$(BUILD)/prs_engine/6_final.odb SPEF=$(BUILD)/prs_engine/6_final.spef \
+		SDC=$(SDC_prs_engine) SDC_SHIFT=$(SDC_SHIFT_prs_engine) REPORT=$(OWN_DIR)/sram_clock/prs_engine.txt \
+		$(OPENROAD) scripts/sram_clock_slew.tcl > $(OWN_DIR)/sram_clock/prs_engine.log 2>&1; \
+		tail -4 $(OWN_DIR)/sram_clock/prs_engine.log
+	grep -q "^SRAM_CLOCK_SLEW PASS" $(OWN_DIR)/sram_clock/prs_engine.log
 
 # Scan shift through all 4 partition chains and all 40 chains of the pool
 scan-shift: $(FINAL_NETLISTS)

@@ -264,3 +264,50 @@ A probe file outside the repository with a cell that only the set-up's own list 
 cell that the kit lacks (``BUFx99``) and a wildcard that matches no cell failed on each, with its
 file and line. On the committed block files the comparison passes; its row for them reads
 "loosens, declared", for the top's ``ICGx5`` (RVT) clock gates.
+
+SRAM clock slew
+---------------
+
+``scripts/sram_clock_slew.tcl`` (``make sram-clock-slew``, one of ``make own-checks`` and so of ``make
+signoff``) reads from each SRAM model's Liberty file the clock slew range to which it is
+characterised (the slew axes of the clock pin's own tables and of the arcs related to it, capped by
+``default_max_transition``): 9.0 to 227.0 ps for both ``fakeram7_64x256`` and ``fakeram_256x64``.
+It then reads the slew at each SRAM clock pin of the partition's final database at SS, TT and FF in
+the ``func`` and ``shift`` modes, on the final stage's extraction, and fails on each pin, corner and
+mode over its model's range. Run 8's even header SRAM (237.6 ps at SS, 228.4 ps at FF) lies over it.
+
+Source: the partition built with the flow of this check, the SRAM clock options on, at 4 threads in
+``/var/cache/omuran-flow/build`` (from a worktree of commit c67d205 with the flow changes copied in),
+through global route. Its detailed route was killed by the kernel for memory 105 minutes in, beside
+another build's detailed route, so no database of this build has an OpenRCX extraction. The check
+was run on the global-route database (as ``6_final.odb``) with the SPEF of its global-route estimate
+(``estimate_parasitics -global_routing -spef_file``, as ``6_final.spef``), through ``make -o`` on that
+SPEF, and printed, 3 minutes 16 s:
+
+::
+
+   worst at ss: 44.3 ps at u_banks/u_bank0.u_ram/clk (func), limit 227.0 ps
+   worst at tt: 30.1 ps at u_banks/u_bank0.u_ram/clk (func), limit 227.0 ps
+   worst at ff: 22.7 ps at u_banks/u_bank0.u_ram/clk (func), limit 227.0 ps
+   SRAM_CLOCK_SLEW PASS
+
+(the even header SRAM: 43.2, 29.1 and 21.6 ps). On the same inputs, each broken one in turn, every
+run ended with exit 1:
+
+================================================  ==========================================================
+Broken input                                      What it printed
+================================================  ==========================================================
+``tests/cases/sram_clock_slew_bad/limits.tcl``    (as ``LIMITS``, 20 ps for ``fakeram7_64x256``)
+                                                  ``FAIL u_hdr_store/u_store_even.u_ram/clk 43.2 ps over
+                                                  20.0 ps at ss func`` and eleven more lines (both header
+                                                  SRAMs, each corner and mode), ``SRAM_CLOCK_SLEW FAIL``
+SPEF without one SRAM clock net (a copy)          (the net of ``sramclk_u_hdr_store_u_store_even_u_ram_0``
+                                                  removed) ``FAIL clock net of
+                                                  u_hdr_store/u_store_even.u_ram/clk not annotated``,
+                                                  ``SRAM_CLOCK_SLEW FAIL``
+``NO_SPEF=1`` on the clock tree database          ``FAIL no parasitics (NO_SPEF=1 development run)``; on
+                                                  the placement estimate 43.3 ps at SS, 29.2 ps at TT,
+                                                  21.8 ps at FF
+================================================  ==========================================================
+
+The check has not run on a final database with the final stage's extraction.

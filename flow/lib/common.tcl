@@ -113,6 +113,30 @@ proc um {dbu} {
   return [ord::dbu_to_microns $dbu]
 }
 
+# Hold repair (repair_timing -hold with the given options) with the set-up's
+# hold buffers alone. The resizer picks its hold buffer from every buffer that
+# the don't-use list leaves and may resize the buffers it inserts among them,
+# so every other buffer is barred while it runs; the stage's list is then set
+# again. An error of the repair is passed on after that.
+proc repair_hold {args} {
+  global hold_buffers dont_use
+  set others {}
+  foreach cell [get_lib_cells */*] {
+    set name [get_property $cell name]
+    if {[get_property $cell is_buffer] && $name ni $hold_buffers} {
+      lappend others $name
+    }
+  }
+  set others [lsort -unique $others]
+  set_dont_use $others
+  set status [catch {repair_timing -hold {*}$args} message]
+  unset_dont_use $others
+  set_dont_use $dont_use
+  if {$status} {
+    error $message
+  }
+}
+
 proc physical_only {master} {
   global tap_cell fill_cells decap_cells
   return [expr {[$master getName] in [concat $tap_cell $fill_cells $decap_cells]}]

@@ -190,7 +190,7 @@ repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100 \
 step repair_setup
 # Hold repair can stop at its buffer budget (RSZ-0060): the stage goes on,
 # and what is left shows in the reports below
-if {[catch {repair_timing -hold -hold_margin $cts_hold_margin \
+if {[catch {repair_hold -hold_margin $cts_hold_margin \
     -max_buffer_percent $hold_buffer_percent -max_utilization $repair_max_utilization} message]} {
   puts "Warning: hold repair (func) stopped: $message"
 }
@@ -199,7 +199,7 @@ step repair_hold_func
 # Hold in scan shift: the chain paths (QN to SI) are timed only there
 read_constraints $::env(SDC_SHIFT) $strict
 estimate_parasitics -placement
-if {[catch {repair_timing -hold -hold_margin $cts_hold_margin \
+if {[catch {repair_hold -hold_margin $cts_hold_margin \
     -max_buffer_percent $hold_buffer_percent -max_utilization $repair_max_utilization} message]} {
   puts "Warning: hold repair (shift) stopped: $message"
 }

@@ -69,11 +69,6 @@ if {![info exists eco_input_hold_extra]} {
 if {![info exists eco_keep_clock_wires]} {
   set eco_keep_clock_wires 0
 }
-# Cells that the hold repair may use beyond the set-up's list (a block's
-# delay cells, barred elsewhere by the don't-use list)
-if {![info exists eco_hold_cells]} {
-  set eco_hold_cells {}
-}
 # Clock slew behind the clock gates (ps at SS). Sign-off bars 60 ps at TT; on
 # run 9a's top the worst register pin read 60.9 ps at TT and 80.1 ps at SS
 # (u_reorder/g_next[58], a gate driving five registers 50 um away), so 70 ps
@@ -373,20 +368,14 @@ proc raise_input_hold_margin {} {
     set_clock_uncertainty -hold [expr {$clock_hold_uncertainty + $eco_input_hold_extra}] $input_hold_pins
   }
 }
-if {[llength $eco_hold_cells] > 0} {
-  unset_dont_use $eco_hold_cells
-}
 raise_input_hold_margin
-if {[catch {repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_hold_buffer_percent} message]} {
+if {[catch {repair_hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_hold_buffer_percent} message]} {
   puts "Warning: hold repair (func) stopped: $message"
 }
 read_mode $::env(SDC_SHIFT)
 raise_input_hold_margin
-if {[catch {repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_hold_buffer_percent} message]} {
+if {[catch {repair_hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_hold_buffer_percent} message]} {
   puts "Warning: hold repair (shift) stopped: $message"
-}
-if {[llength $eco_hold_cells] > 0} {
-  set_dont_use $eco_hold_cells
 }
 read_constraints $::env(SDC) $strict
 # Slew and capacitance last, on the extracted nets, by sizing the driver up

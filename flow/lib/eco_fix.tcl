@@ -1,5 +1,5 @@
 # Setup fix on the routed database after the routed ECO: hold buffers (the
-# kit's HB cells, which only the ECO's hold repair places) on paths that miss
+# buffers that a hold repair inserted, of any stage) on paths that miss
 # setup at SS are removed where the hold slack through them at FF, in both
 # modes, stays at least eco_fix_hold_keep after losing the buffer's own delay.
 # At most one buffer goes from each failing path. Only the nets that a removal
@@ -46,7 +46,11 @@ set report $report_dir/eco_fix.txt
 set fh [open $report w]
 puts $fh "Setup fix of $block on the routed ECO's database (setup margin $eco_fix_setup_margin ps, hold kept $eco_fix_hold_keep ps)"
 
-# Failing endpoints at SS in func, each with the hold buffers on its worst path
+# Failing endpoints at SS in func, each with the hold buffers on its worst
+# path. A hold buffer is known by its name, hold<N>, which the resizer gives
+# the buffers of its hold repair, whatever master they have now: the hold
+# repair takes the set-up's hold buffers (hold_buffers), and a later repair
+# may have sized one since.
 fix_mode $::env(SDC)
 set failing {}
 # find_timing_paths takes its slack bound in the library's time unit
@@ -59,7 +63,7 @@ foreach end [sta::find_timing_paths -path_delay max -corner ss -slack_max $slack
       continue
     }
     set cell [get_cells -of_objects $pin]
-    if {[string match HB*xp67_ASAP7_75t_* [get_property $cell ref_name]]} {
+    if {[regexp {(^|/)hold[0-9]+$} [get_full_name $cell]] && [get_property [get_lib_cells -of_objects $cell] is_buffer]} {
       lappend buffers [get_full_name $cell]
     }
   }
@@ -180,9 +184,9 @@ if {[dict size $remove] > 0} {
   }
   global_route -congestion_iterations 50 -critical_nets_percentage 0
   global_route -start_incremental
-  # Each buffer goes by hand (the resizer's remove_buffers refuses the kit's
-  # hold cells, RSZ-0097): its loads move to its input net, then the cell and
-  # its output net go. The joined nets lose their wires.
+  # Each buffer goes by hand (the resizer's remove_buffers refused the kit's
+  # HB cells in round 9h, RSZ-0097): its loads move to its input net, then
+  # the cell and its output net go. The joined nets lose their wires.
   set loads {}
   dict for {buffer -} $remove {
     set inst [$block_db findInst $buffer]

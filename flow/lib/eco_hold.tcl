@@ -99,15 +99,19 @@ proc hold_ends {} {
   return $ends
 }
 
-# The next slower flavour of a cell's master, if the flow may use it
+# The next slower flavour of a cell's master, if the flow may use it; a hold
+# buffer (hold<N>, the hold repair's) keeps to the set-up's hold buffers
 proc slower_flavour {cell} {
-  global dont_use
+  global dont_use hold_buffers
   set master [get_property [get_cells $cell] ref_name]
   if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} $master -> stem vt]} {
     return ""
   }
   set twin $stem[dict get {SL L L R} $vt]
   if {[llength [get_lib_cells -quiet */$twin]] == 0} {
+    return ""
+  }
+  if {[regexp {(^|/)hold[0-9]+$} $cell] && $twin ni $hold_buffers} {
     return ""
   }
   foreach pattern $dont_use {

@@ -61,13 +61,13 @@ if {$grt_repair} {
   }
   repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100 \
     -max_utilization $repair_max_utilization
-  if {[catch {repair_timing -hold -hold_margin $grt_hold_margin \
+  if {[catch {repair_hold -hold_margin $grt_hold_margin \
       -max_buffer_percent $hold_buffer_percent -max_utilization $repair_max_utilization} message]} {
     puts "Warning: hold repair stopped: $message"
   }
   read_constraints $::env(SDC_SHIFT) $strict
   estimate_parasitics -global_routing
-  if {[catch {repair_timing -hold -hold_margin $grt_hold_margin \
+  if {[catch {repair_hold -hold_margin $grt_hold_margin \
       -max_buffer_percent $hold_buffer_percent -max_utilization $repair_max_utilization} message]} {
     puts "Warning: hold repair stopped: $message"
   }

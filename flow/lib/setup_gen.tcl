@@ -1,15 +1,16 @@
 # Generate the flow set-up from the installed ASAP7 platform.
-# Usage: tclsh setup_gen.tcl <platform_dir> <out_dir>
+# Usage: tclsh setup_gen.tcl <platform_dir> <out_dir> <block_file> ...
 # Writes <out_dir>/setup.tcl (sourced by every later stage), <out_dir>/layout.tcl
 # (routing and later) and <out_dir>/setup_summary.txt. Before any file is
-# written, each item of the set-up is compared with the kit's own value, read
-# from the installed platform (see "Comparison with the kit" below); an item
-# that adds to the kit or loosens it stops the generation with an error,
-# unless it is one of the departures that kit_departures declares.
+# written, each item of the set-up, and each cell that a block file names
+# (flow/<block>/*.tcl), is compared with the kit's own value, read from the
+# installed platform (see "Comparison with the kit" below); an item that adds
+# to the kit or loosens it stops the generation with an error, unless it is
+# one of the departures that kit_departures declares.
 
-lassign $argv platform_dir out_dir
-if {$platform_dir eq "" || $out_dir eq ""} {
-  puts stderr "usage: tclsh setup_gen.tcl <platform_dir> <out_dir>"
+set block_files [lassign $argv platform_dir out_dir]
+if {$platform_dir eq "" || $out_dir eq "" || [llength $block_files] == 0} {
+  puts stderr "usage: tclsh setup_gen.tcl <platform_dir> <out_dir> <block_file> ..."
   exit 1
 }
 set lib_dir $platform_dir/lib/NLDM
@@ -522,6 +523,50 @@ foreach {label cells} [list "filler" $fill_cells "filler, routed" $fill_all "dec
 set scan_cells [lmap {plain scan} $scan_map {set scan}]
 compare_cells scan "scan" [concat [lmap {plain scan} $scan_map {set plain}] $scan_cells] "" \
   "none; the don't-use list bars ``SDF*``"
+
+# Cells that the block files name outside comments (a name with a wildcard
+# stands for the kit's cells that it matches). The stages read them from the
+# clock tree on, under the don't-use list of placement on: each must be in the
+# kit's libraries, left usable by that list, and, where the kit's list bars
+# it, covered by that list's declared departure.
+set block_cells {}
+foreach path $block_files {
+  set fh [open [need_file $path] r]
+  set number 0
+  foreach line [split [read $fh] "\n"] {
+    incr number
+    if {[string match "#*" [string trim $line]]} {
+      continue
+    }
+    foreach name [regexp -all -inline {[A-Za-z0-9_*?]*_ASAP7_75t_[A-Za-z*?]+} $line] {
+      set cells [expr {[string match {*[*?]*} $name] ? [barred_cells [list $name] $kit_cells] : [list $name]}]
+      if {[llength $cells] == 0} {
+        kit_fail "$path:$number: $name matches no cell of the kit's libraries"
+      }
+      foreach cell $cells {
+        dict lappend block_cells $cell "$path:$number"
+      }
+    }
+  }
+  close $fh
+}
+set relation tightens
+dict for {cell places} $block_cells {
+  set place [lindex $places 0]
+  if {![in_list $cell $kit_cells]} {
+    kit_fail "$place: $cell not in the kit's libraries"
+    set relation adds
+  } elseif {[llength [undeclared dont_use [barred_cells $kit_barred [list $cell]]]] > 0} {
+    kit_fail "$place: $cell barred by the kit's don't-use list"
+    set relation loosens
+  } elseif {[llength [barred_cells $dont_use [list $cell]]] > 0} {
+    kit_fail "$place: $cell barred by the set-up's don't-use list"
+    set relation loosens
+  } elseif {[in_list $cell $kit_barred] && $relation eq "tightens"} {
+    set relation "loosens, declared"
+  }
+}
+kit_row "block files" "none: any cell not barred" [cells_text [lsort [dict keys $block_cells]]] $relation
 
 # A declared departure that no item needs
 foreach item [dict keys $kit_departures] {

@@ -27,12 +27,12 @@ set eco_hold_buffer_percent 8
 set eco_hold_margin 5
 set eco_input_hold_ports {hdr_valid hdr_data[*] hdr_meta[*]}
 set eco_input_hold_extra 15
-# With those margins and buffers alone (run 9c's second round) the repair
-# started at -73,601 ps of TNS on 6,342 endpoints and added about 5,200 cells
-# in 70 minutes without ending; it was stopped. The 2,182 header registers
-# need 40 to 65 ps each at FF, where a BUFx2 gives 13 to 19 ps and an HB4xp67
-# 34 to 40 ps: the hold repair may use the kit's hold buffers.
-set eco_hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+# The repair keeps to the set-up's hold buffers, as every hold repair does:
+# the kit's don't-use list bars its HB hold cells. With the buffers that the
+# list leaves and the margins above (run 9c's second round) it started at
+# -73,601 ps of TNS on 6,342 endpoints and added about 5,200 cells in 70
+# minutes without ending; it was stopped. The 2,182 header registers need 40
+# to 65 ps each at FF, where a BUFx2 gives 13 to 19 ps.
 # Incremental global route during the repair
 set grt_incremental 1
 # No hold buffers at global route (a budget of 0 stops that repair at once):

@@ -11,11 +11,12 @@ set sram_clock_pin clk
 set sram_clock_levels_up 1
 # Which net of that stage: 0 takes the parent of the nearest register's leaf,
 # 1 the net whose driver stands nearest to the SRAM pin; and a clock buffer of
-# its own beside each SRAM pin, or none. Run 8 was built with 0 and none; the
-# run 11 trial with 1 and BUFx6f put the partition's sinks within 45.6 ps at
-# global route, against 93.5 (runs/routing.rst).
-set sram_clock_by_driver 0
-set sram_clock_buffer {}
+# its own beside each SRAM pin, or none. Run 8, built with 0 and none, gave the
+# even header SRAM's clock pin 237.6 ps of slew at SS, over the 227 ps to which
+# its model is characterised. Run 12, with 1 and BUFx6f, gave every SRAM clock
+# pin 43.0 to 45.2 ps at SS.
+set sram_clock_by_driver 1
+set sram_clock_buffer BUFx6f_ASAP7_75t_L
 
 # Clock gates of at most small_gate_sinks registers hang on the register tree
 # like the SRAMs, gate_levels_up stages above a leaf (pairs: up to so many
