@@ -36,6 +36,7 @@ Run  Commit      Level         Stage        WNS (ps)    TNS (ps)   Hold      Ove
 14t  9f1d162+    omuran_prs    tree         +18.5       0          +2.0      --        --   --              671.544 x 338.040
 15t  3abfd60+    omuran_prs    placement    --          --         --        --        --   --              671.544 x 338.040
 16t  3abfd60+    omuran_prs    tree         +12.0       0          +1.5      --        --   --              671.544 x 338.040
+17   f6d7216     prs_engine    det. route   +5.0        0          +5.8      0         0    49,461          144.72 x 127.44
 ===  ==========  ============  ===========  ==========  =========  ========  ========  ===  ==============  ==============
 
 Run 9a's top row is sign-off's, on run 8's partition (its tree stage at commit ed8fb02, the rest
@@ -45,6 +46,12 @@ Run 9d's top row is sign-off's (whole run at commit 4ef6349, ``omuran_prs/signof
 stage and global route on run 8's placement, in a build of its own, with the SRAM clock options that
 commit 6dab5be added (on for the trial, off for the partition as built); its slack is the global-route
 stage's own report (setup at SS, hold at FF), not sign-off's.
+
+Run 17 is the partition on the RTL of commit c41cdd1 (headers after writes, the configuration
+queue's drain in reset, the landing entry freed at S1) with the flow of f6d7216 (hold repair on the
+set-up's hold list, a clock buffer for each SRAM), from synthesis, in the main build; its slack is
+the global-route stage's own report (setup at SS, hold at FF), and its routed ECO had not ended when
+it was recorded (routing.rst, Run 17).
 
 Run 12's row is sign-off's (whole run, ``prs_engine/signoff_run12.txt``: SIGNOFF PASS, 28 passed), on
 the partition rebuilt from run 8's placement with the SRAM clock options on, in a build of its own;
