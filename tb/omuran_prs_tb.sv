@@ -1327,7 +1327,8 @@ module omuran_prs_tb;
     note($sformatf("LATENCY max %0d cycles", worst));
   endtask
 
-  // Run 3: configuration writes and reads at full load of headers
+  // Run 3: configuration writes and reads at full load of headers, then each partition's
+  // configuration queue filled to its four entries
   task automatic run_config();
     int traffic [$] = '{1, 2, 3, 4};
     int spare [$] = '{20, 21, 22, 23};
@@ -1406,6 +1407,125 @@ module omuran_prs_tb;
                                random_range(0, ENTRIES - 1), i % PARTITIONS, 0), 4, 12);
     end
     wait_sent();
+
+    // A full configuration queue in every partition
+    for (int partition = 0; partition < PARTITIONS; partition++) begin
+      queue_full_case(partition);
+    end
+  endtask
+
+  // Full configuration queue. Plan, Top: a two-entry skid in prs_ingress, an egress FIFO of 10
+  // entries. Interface specification, Ports of prs_engine: four queue credits per partition, a
+  // read served only while the response register is free.
+  localparam int SKID_ENTRIES = 2;
+  localparam int EGRESS_ENTRIES = 10;
+  localparam int QUEUE_ENTRIES = 4;
+  localparam int QUEUE_TENANT = 60;
+  // Egress FIFO, response register, queue, skid
+  localparam int QUEUE_TAKES = EGRESS_ENTRIES + 1 + QUEUE_ENTRIES + SKID_ENTRIES;
+  localparam longint QUEUE_FILL_LIMIT = 1000;
+  localparam int QUEUE_HOLD = 40;
+  localparam longint QUEUE_ANSWER_LIMIT = 1000;
+
+  // One port, one entry, vec_ready at 0 from the start. EGRESS_ENTRIES reads of the other
+  // partitions (two at most in each) take every egress FIFO credit, so R1, the next read and the
+  // first to this partition, keeps its response register: its port's order puts its release
+  // after theirs. R2 to R4 wait behind it, and W, a write of the entry, is sent only once R1's
+  // grant has returned a credit, so W always arrives as the fourth queued operation. Then one
+  // read of the entry from each partition, this one first.
+  //
+  // Measurement: that first read has no credit while the four wait, so the skid fills and
+  // exactly QUEUE_TAKES packets are taken while vec_ready is 0. A grant of any of the four would
+  // return a credit and let one more in.
+  task automatic queue_full_case(int partition);
+    packet_t write;
+    logic [63:0] old_value;
+    logic [63:0] new_value;
+    logic [63:0] after [$];
+    int port;
+    int entry;
+    int ahead;
+    int takes;
+    longint start;
+    wait_answered();
+    wait_cycles(8);
+    port = random_range(0, PORTS - 1);
+    entry = random_range(0, ENTRIES - 1);
+    old_value = random_word64();
+    new_value = ~old_value;
+    send_queue.push_back(write_packet(port, entry_bank(entry), entry_row(QUEUE_TENANT, entry),
+                                      old_value));
+    wait_sent();
+    ready_hold_low = 1'b1;
+    wait_cycles(2);
+
+    captured.delete();
+    capture_reads = 1'b1;
+    trial_takes.delete();
+    record_takes = 1'b1;
+    for (int i = 0; i < EGRESS_ENTRIES; i++) begin
+      send_queue.push_back(tenant_read(port, QUEUE_TENANT, entry,
+                                       (partition + 1 + i % (PARTITIONS - 1)) % PARTITIONS, 0));
+    end
+    for (int i = 0; i < QUEUE_ENTRIES; i++) begin
+      send_queue.push_back(tenant_read(port, QUEUE_TENANT, entry, partition, 0));
+    end
+    ahead = EGRESS_ENTRIES + QUEUE_ENTRIES;
+    write = write_packet(port, entry_bank(entry), entry_row(QUEUE_TENANT, entry), new_value);
+    send_queue.push_back(write);
+    for (int k = 0; k < PARTITIONS; k++) begin
+      send_queue.push_back(tenant_read(port, QUEUE_TENANT, entry, (partition + k) % PARTITIONS,
+                                       0));
+    end
+    start = cycle;
+    while (trial_takes.size() < QUEUE_TAKES && cycle < start + QUEUE_FILL_LIMIT) begin
+      @(posedge clk);
+    end
+    wait_cycles(QUEUE_HOLD);
+    takes = trial_takes.size();
+    ready_hold_low = 1'b0;
+    wait_sent();
+    record_takes = 1'b0;
+    capture_reads = 1'b0;
+    start = cycle;
+    while (pending_reads != 0 && cycle < start + QUEUE_ANSWER_LIMIT) begin
+      @(posedge clk);
+    end
+
+    if (takes != QUEUE_TAKES) begin
+      fail($sformatf("queue full, u_eng%0d: %0d packets taken with vec_ready 0, %0d with four operations queued",
+                     partition, takes, QUEUE_TAKES));
+    end
+    if (pending_reads != 0) begin
+      fail($sformatf("queue full, u_eng%0d: %0d of %0d read responses within %0d cycles",
+                     partition, captured.size(), ahead + PARTITIONS, QUEUE_ANSWER_LIMIT));
+      dump_outstanding();
+      finish_run();
+      return;
+    end
+    if (captured.size() != ahead + PARTITIONS) begin
+      fail($sformatf("queue full, u_eng%0d: %0d read responses of %0d", partition,
+                     captured.size(), ahead + PARTITIONS));
+      return;
+    end
+    for (int i = 0; i < ahead; i++) begin
+      if (captured[i] !== old_value) begin
+        fail($sformatf("queue full, u_eng%0d: read %0d of %0d ahead of W returned %h, not the old value %h",
+                       partition, i + 1, ahead, captured[i], old_value));
+      end
+    end
+    for (int p = 0; p < PARTITIONS; p++) begin
+      after.push_back(captured[ahead + (p + PARTITIONS - partition) % PARTITIONS]);
+    end
+    for (int p = 0; p < PARTITIONS; p++) begin
+      if (after[p] !== new_value) begin
+        fail($sformatf("queue full, u_eng%0d: u_eng%0d returned %h after W, not %h%s", partition,
+                       p, after[p], new_value,
+                       (p == partition) ? " (W was the fourth queued operation there)" : ""));
+      end
+    end
+    note($sformatf("CONFIG queue full, u_eng%0d: %0d packets taken with vec_ready 0 (%0d expected), W read back in u_eng %s",
+                   partition, takes, QUEUE_TAKES, partition_list(after, new_value)));
   endtask
 
   // Headers in store for the traffic to go on at full load
