@@ -216,6 +216,13 @@ the repository (all nine runs pass on the design and fail with the mutant) and w
 A mutant that survives at the top
 ---------------------------------
 
+On the RTL of the write-order and mixed-load changes, the top's draw first kept a second survivor,
+12: an arrival into entry 3 of ``u_eng2``'s configuration queue lost, since no bench run filled a
+partition's queue. ``test=config`` now fills each partition's queue with a write as its fourth
+operation and reads it back from all eight; with that mutation in every partition each case fails
+(the write is read back in seven partitions only), and the check's next run (make check at commit
+51d1028) keeps survivor 20 alone.
+
 Sign-off's mutant check passes at the top (runs 9c, 9d and 9e), and one drawn mutant survives in
 each of those runs: survivor 20, ``reset`` of ``u_eng6.g_extract[0].u_extract`` stuck at 0
 (``rtl/prs_engine.sv``, line 177, where the partition's synchronized reset is assigned). The

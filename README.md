@@ -68,7 +68,7 @@ Earlier rounds and trials (runs 5 to 16t) are recorded in runs/routing.rst and r
 | Partition size | ceiling 52,000 cells | 44,915 synthesized; 51,666 routed | run 8 |
 | Top size | ceiling 30,000 cells (synthesis up to 1.5 times) | 46,882 synthesized; 73,955 routed | run 9i |
 | Outline | about 2:1, at most 227,009 um2 | 671.544 x 338.040 um (227,009 um2) | RTL freeze |
-| Coverage, mutants | 90% lines and branches; mutants killed | pass at both levels; four partition mutants and two top mutants survive (runs/checks.rst) | sign-off RTL items, current RTL |
+| Coverage, mutants | 90% lines and branches; mutants killed | pass at both levels; four partition mutants and one top mutant (survivor 20) survive (runs/checks.rst) | sign-off RTL items, current RTL |
 | Power | (estimate; SRAMs by the requirements' figures) | partition 51.64 mW (run 8), top 471.8 mW with the eight partitions (run 9i) | sign-off `power` |
 
 The figures of the top are run 9i's (round 9g's routed ECO with the setup fix and hold touch-up of
