@@ -36,7 +36,7 @@ Run  Commit      Level         Stage        WNS (ps)    TNS (ps)   Hold      Ove
 14t  9f1d162+    omuran_prs    tree         +18.5       0          +2.0      --        --   --              671.544 x 338.040
 15t  3abfd60+    omuran_prs    placement    --          --         --        --        --   --              671.544 x 338.040
 16t  3abfd60+    omuran_prs    tree         +12.0       0          +1.5      --        --   --              671.544 x 338.040
-17   f6d7216     prs_engine    det. route   +5.0        0          +5.8      0         0    49,461          144.72 x 127.44
+17   f6d7216     prs_engine    routed ECO   +18.4       0          +3.8      0         0    49,463          144.72 x 127.44
 ===  ==========  ============  ===========  ==========  =========  ========  ========  ===  ==============  ==============
 
 Run 9a's top row is sign-off's, on run 8's partition (its tree stage at commit ed8fb02, the rest
@@ -50,8 +50,9 @@ stage's own report (setup at SS, hold at FF), not sign-off's.
 Run 17 is the partition on the RTL of commit c41cdd1 (headers after writes, the configuration
 queue's drain in reset, the landing entry freed at S1) with the flow of f6d7216 (hold repair on the
 set-up's hold list, a clock buffer for each SRAM), from synthesis, in the main build; its slack is
-the global-route stage's own report (setup at SS, hold at FF), and its routed ECO had not ended when
-it was recorded (routing.rst, Run 17).
+the flow's final report after the routed ECO on OpenRCX parasitics (setup at SS, hold at FF), not
+sign-off's, whose whole run had not ended when it was recorded (routing.rst, Run 17;
+``prs_engine/route_run17.txt`` and ``prs_engine/sram_clock_slew_run17.txt``).
 
 Run 12's row is sign-off's (whole run, ``prs_engine/signoff_run12.txt``: SIGNOFF PASS, 28 passed), on
 the partition rebuilt from run 8's placement with the SRAM clock options on, in a build of its own;

@@ -31,15 +31,16 @@ and each partition SRAM has a clock buffer of its own.
   its mixed phase, and a lone six-step header takes 37 cycles on every partition. Sign-off's RTL
   items (`lock`, `design`, `bench`, `coverage`, `mutants`) pass at both levels.
 - Partition: run 17 lays the partition out again from synthesis with the changed RTL and flow.
-  From synthesis to detailed routing with the flow of commit f6d7216 (45,376 cells synthesized,
-  scan netlist 54.8% of the free core): the tree stage read setup +17.3 ps at SS and hold -1.9 ps
-  at FF, global route +5.0 ps and hold +5.8 ps at FF on its estimate, and detailed routing left no
-  marker on 49,461 cells after 120 minutes at 8 threads. Its routed ECO (9 cells by threshold, 2
-  hold buffers) routes every signal net again and had not ended when this commit was made, so the
-  partition has no final database, views or sign-off run on the current RTL yet. Run 8 (RTL of
-  commit c67d205) is the last partition that was signed off (SIGNOFF PASS, 27 passed); its even
-  header SRAM's clock pin had 237.6 ps of slew at SS, over its model's 227 ps, a figure that no
-  sign-off item judged then.
+  From synthesis to GDS and views with the flow of commit f6d7216 (45,376 cells synthesized, scan
+  netlist 54.8% of the free core, 49,463 cells routed, detailed route 120 minutes and the routed
+  ECO's full re-route 136 minutes at 8 threads beside other runs). The flow's final report on
+  OpenRCX parasitics reads setup +18.4 ps at SS and hold +3.8 ps at FF (runs/prs_engine/route_run17.txt),
+  and every SRAM clock pin lies within its model's range: 45.8 ps at SS at worst, against 237.6 ps
+  at the even header SRAM in run 8 (`make sram-clock-slew`, runs/prs_engine/sram_clock_slew_run17.txt).
+  Its whole sign-off run was started and had not ended when this was written, so the partition is
+  not signed off on the current RTL; run 8 (RTL of commit c67d205) is the last partition that was
+  (SIGNOFF PASS, 27 passed). RC correlation, stage margins, targets and scan shift have not been run
+  on run 17.
 - Top: not laid out on the current RTL. Its last layout, run 9i, is of the RTL of commit c67d205
   on run 8's partition, and its whole sign-off run said SIGNOFF OPEN with only `ir` open (tool
   rows); that database also holds about 4,257 HB4xp67 hold cells that the kit bars. Its figures
