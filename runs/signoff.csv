@@ -15,15 +15,15 @@ omuran_prs,setup_slack_ns,0.008543
 omuran_prs,synth_cells,46882
 omuran_prs,timed_endpoints,66516
 omuran_prs,wire_length_um,1.55199e+06
-prs_engine,cell_area_um2,6991.33
+prs_engine,cell_area_um2,6820.47
 prs_engine,core_area_um2,18150.4
 prs_engine,die_area_um2,18443.1
 prs_engine,excepted_endpoints,0
 prs_engine,exceptions,2
-prs_engine,hold_slack_ns,0.000315
+prs_engine,hold_slack_ns,0.003881
 prs_engine,period_ns,1
-prs_engine,power_mw,51.6426
-prs_engine,setup_slack_ns,0.015168
-prs_engine,synth_cells,44915
-prs_engine,timed_endpoints,34768
-prs_engine,wire_length_um,401423
+prs_engine,power_mw,51.5112
+prs_engine,setup_slack_ns,0.019939
+prs_engine,synth_cells,45370
+prs_engine,timed_endpoints,34788
+prs_engine,wire_length_um,402051
