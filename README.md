@@ -18,7 +18,7 @@ coloured by unit.
 
 ## Status
 
-Neither level is signed off at the current RTL. The RTL changed after run 9i (commit c41cdd1): a
+The partition is signed off at the current RTL (run 17); the top is not. The RTL changed after run 9i (commit c41cdd1): a
 header taken after a table write now waits until every partition it may go to has applied the
 write, a write in flight at a reset is applied in all eight partitions or in none, and the pool
 keeps one header per cycle for any mix of headers that end within five steps (doc/plan.rst, RTL
@@ -37,12 +37,11 @@ and each partition SRAM has a clock buffer of its own.
   OpenRCX parasitics reads setup +18.4 ps at SS and hold +3.8 ps at FF (runs/prs_engine/route_run17.txt),
   and every SRAM clock pin lies within its model's range: 45.8 ps at SS at worst, against 237.6 ps
   at the even header SRAM in run 8 (`make sram-clock-slew`, runs/prs_engine/sram_clock_slew_run17.txt).
-  Its whole sign-off run (runs/prs_engine/signoff_run17.txt) says SIGNOFF FAIL prs_engine with 27
-  passed and only `record` failed: the recorded cell area is run 8's (6,991.3 um2 against 6,820.5),
-  which a run with `--record` renews. Setup +19.9 ps, hold +3.9 ps, power 51.51 mW, and `clocks`,
-  `ir`, `drc`, `lvs`, `gatesim` and `mutants` pass. Until a run with `--record` has passed, run 8
-  (RTL of commit c67d205) is the last partition signed off (SIGNOFF PASS, 27 passed). RC correlation, stage margins, targets and scan shift have not been run
-  on run 17.
+  Its whole sign-off run with `--record` says SIGNOFF PASS prs_engine with 27 checks passed
+  (runs/prs_engine/signoff_run17.txt): setup +19.9 ps, hold +3.9 ps, power 51.51 mW, with `clocks`,
+  `ir`, `drc`, `lvs`, `gatesim` and `mutants` passing; the run before it failed only `record`, on
+  run 8's recorded cell area. RC correlation, stage margins, targets and scan shift have not been
+  run on run 17.
 - Top: not laid out on the current RTL. Its last layout, run 9i, is of the RTL of commit c67d205
   on run 8's partition, and its whole sign-off run said SIGNOFF OPEN with only `ir` open (tool
   rows); that database also holds about 4,257 HB4xp67 hold cells that the kit bars. Its figures
