@@ -53,8 +53,8 @@ Earlier rounds and trials (runs 5 to 16t) are recorded in runs/routing.rst and r
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, `func`, SS 0.63 V 100 C, 5% OCV, 30 ps | 1.000 ns met after routing | partition +15.2 ps; top +8.5 ps (sign-off, pass) | partition run 8, top run 9i |
-| Hold at SS and FF, 8 ps | met in both modes | partition +0.3 ps at FF; top +8.5 ps at SS, +4.2 ps at TT, +1.4 ps at FF in both modes (sign-off, pass) | partition run 8, top run 9i |
+| Core clock, `func`, SS 0.63 V 100 C, 5% OCV, 30 ps | 1.000 ns met after routing | partition +19.9 ps; top +8.5 ps (sign-off, pass) | partition run 17, top run 9i |
+| Hold at SS and FF, 8 ps | met in both modes | partition +3.9 ps; top +8.5 ps at SS, +4.2 ps at TT, +1.4 ps at FF in both modes (sign-off, pass) | partition run 17, top run 9i |
 | Scan shift 100 MHz | met in `shift` | setup and hold met in sign-off at both levels; all 40 chains of the pool shift correctly in simulation of both final netlists (runs/omuran_prs/scan_shift_run9i.txt) | partition run 8, top run 9i, tests/run_scan_shift.sh |
 | Header link 450 ps, vector link 500 ps | SDC budgets from the mean clock arrival | written; sign-off `sdc` and `constrained` pass at the partition and the top | partition run 8, top run 9i |
 | Throughput | 1,000 headers per 1,000 cycles | 1000 with five-step headers and with a random mix of one- to five-step headers; every phase of `test=mix` one header per cycle | top bench `test=workload` and `test=mix`, current RTL |
