@@ -438,5 +438,6 @@ and the configuration queue's reset, so they are listed here like the plan's fin
      - medium
      - A clock buffer of its own for each SRAM in the partition; ``make signoff`` measures every
        SRAM clock pin at each corner and mode against its model's range.
-     - the SRAM clock slew check on the partition's final layout
-     - open until the partition's next run
+     - the SRAM clock slew check on the partition's final layout: run 17 reads 43.2 to 45.8 ps at
+       SS (runs/checks.rst)
+     - closed

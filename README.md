@@ -40,8 +40,10 @@ and each partition SRAM has a clock buffer of its own.
   Its whole sign-off run with `--record` says SIGNOFF PASS prs_engine with 27 checks passed
   (runs/prs_engine/signoff_run17.txt): setup +19.9 ps, hold +3.9 ps, power 51.51 mW, with `clocks`,
   `ir`, `drc`, `lvs`, `gatesim` and `mutants` passing; the run before it failed only `record`, on
-  run 8's recorded cell area. RC correlation, stage margins, targets and scan shift have not been
-  run on run 17.
+  run 8's recorded cell area. The project's own checks on the same database pass (runs/prs_engine/own_checks_run17.txt):
+  utilization 54.81% of the free core, SLVT 0.2%, RC correlation of the global-route estimate
+  (median 1.092, 90.5% of nets over 20 um within 20%), stage margins, and scan shift through its
+  four chains.
 - Top: not laid out on the current RTL. Its last layout, run 9i, is of the RTL of commit c67d205
   on run 8's partition, and its whole sign-off run said SIGNOFF OPEN with only `ir` open (tool
   rows); that database also holds about 4,257 HB4xp67 hold cells that the kit bars. Its figures
@@ -55,23 +57,23 @@ Earlier rounds and trials (runs 5 to 16t) are recorded in runs/routing.rst and r
 |---|---|---|---|
 | Core clock, `func`, SS 0.63 V 100 C, 5% OCV, 30 ps | 1.000 ns met after routing | partition +19.9 ps; top +8.5 ps (sign-off, pass) | partition run 17, top run 9i |
 | Hold at SS and FF, 8 ps | met in both modes | partition +3.9 ps; top +8.5 ps at SS, +4.2 ps at TT, +1.4 ps at FF in both modes (sign-off, pass) | partition run 17, top run 9i |
-| Scan shift 100 MHz | met in `shift` | setup and hold met in sign-off at both levels; all 40 chains of the pool shift correctly in simulation of both final netlists (runs/omuran_prs/scan_shift_run9i.txt) | partition run 8, top run 9i, tests/run_scan_shift.sh |
-| Header link 450 ps, vector link 500 ps | SDC budgets from the mean clock arrival | written; sign-off `sdc` and `constrained` pass at the partition and the top | partition run 8, top run 9i |
+| Scan shift 100 MHz | met in `shift` | setup and hold met in sign-off at both levels; the partition's 4 chains shift correctly in simulation of its final netlist (run 17), all 40 chains of the pool in both final netlists of run 9i (runs/omuran_prs/scan_shift_run9i.txt) | partition run 17, top run 9i, tests/run_scan_shift.sh |
+| Header link 450 ps, vector link 500 ps | SDC budgets from the mean clock arrival | written; sign-off `sdc` and `constrained` pass at the partition and the top | partition run 17, top run 9i |
 | Throughput | 1,000 headers per 1,000 cycles | 1000 with five-step headers and with a random mix of one- to five-step headers; every phase of `test=mix` one header per cycle | top bench `test=workload` and `test=mix`, current RTL |
 | Latency, six-state header alone | at most 40 cycles | 37 on every partition | top bench `test=latency`, current RTL |
 | Clock insertion in a partition | at most 350 ps | 325.4 to 328.1 ps at SS (pass) | flat timing, run 9i with run 8's partition |
 | Clock insertion and skew of the pool | 600 ps, skew 100 ps | 612.1 ps and 138.3 ps at SS, 453.8 and 144.6 ps at FF (miss) | flat timing, run 9i with run 8's partition (runs/omuran_prs/flat_timing_run9i.txt) |
-| SLVT share | at most 28% of cells | partition 0.2% (110 of 51,666); top 0.5% (380 of 73,955) | partition run 8, top run 9i |
-| Partition utilization | 54% | 54.63% of the core less macros and halos, scan netlist (the die kept at its frozen size) | run 8 |
+| SLVT share | at most 28% of cells | partition 0.2% (81 of 49,463); top 0.5% (380 of 73,955) | partition run 17, top run 9i |
+| Partition utilization | 54% | 54.81% of the core less macros and halos, scan netlist (the die kept at its frozen size) | run 17 (scripts/check_targets.tcl) |
 | Channels between partitions | at most 12 um | 10.368 um | run 9d (scripts/check_targets.tcl) |
-| Static IR drop | 0.6% in a partition, 1.4% at the top | partition 0.42% (sign-off); top: sign-off 2.39% and 2.69% (runs 9a to 9i) with each partition's current at its centre (listed as the tool's), own analysis with the current spread over the partition's pins 0.72% and 0.71% (run 9a) | partition run 8, top runs 9a and 9i |
-| Pre-route RC against OpenRCX | median within 10%, 90% of nets over 20 um within 20% | global-route estimate: partition median 1.091, 90.6% (pass, run 8); top 1.036, 82.9% (miss, run 9d) | runs/tables.rst |
-| Stage margins | post-CTS WNS less margin within 20 ps of routed | partition: every stage passes, tree stage -15.4 ps (run 8); top: every stage passes, tree stage -2.2 ps (run 9d) | runs/tables.rst |
-| Partition size | ceiling 52,000 cells | 44,915 synthesized; 51,666 routed | run 8 |
+| Static IR drop | 0.6% in a partition, 1.4% at the top | partition 0.52% (sign-off); top: sign-off 2.39% and 2.69% (runs 9a to 9i) with each partition's current at its centre (listed as the tool's), own analysis with the current spread over the partition's pins 0.72% and 0.71% (run 9a) | partition run 17, top runs 9a and 9i |
+| Pre-route RC against OpenRCX | median within 10%, 90% of nets over 20 um within 20% | global-route estimate: partition median 1.092, 90.5% (pass, run 17); top 1.036, 82.9% (miss, run 9d) | runs/tables.rst, runs/prs_engine/own_checks_run17.txt |
+| Stage margins | post-CTS WNS less margin within 20 ps of routed | partition: every stage passes, tree stage -16.1 ps, global route -28.4 ps (run 17); top: every stage passes, tree stage -2.2 ps (run 9d) | runs/tables.rst |
+| Partition size | ceiling 52,000 cells | 45,376 synthesized; 49,463 routed | run 17 |
 | Top size | ceiling 30,000 cells (synthesis up to 1.5 times) | 46,882 synthesized; 73,955 routed | run 9i |
 | Outline | about 2:1, at most 227,009 um2 | 671.544 x 338.040 um (227,009 um2) | RTL freeze |
 | Coverage, mutants | 90% lines and branches; mutants killed | pass at both levels; four partition mutants and one top mutant (survivor 20) survive (runs/checks.rst) | sign-off RTL items, current RTL |
-| Power | (estimate; SRAMs by the requirements' figures) | partition 51.64 mW (run 8), top 471.8 mW with the eight partitions (run 9i) | sign-off `power` |
+| Power | (estimate; SRAMs by the requirements' figures) | partition 51.51 mW (run 17), top 471.8 mW with the eight partitions (run 9i) | sign-off `power` |
 
 The figures of the top are run 9i's (round 9g's routed ECO with the setup fix and hold touch-up of
 the flow of commit f279837, on the RTL of commit c67d205), except where another run is named; they
