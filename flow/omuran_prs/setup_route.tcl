@@ -61,3 +61,6 @@ set eco_fix_setup_margin 25
 # where run 9h had passed by 0.9 ps
 set eco_touch_hold_margin 3
 set eco_touch_setup_keep 30
+# The header registers' extra hold margin of the tree stage (setup_cts.tcl)
+# ends there: the routed ECO raises it by eco_input_hold_extra itself
+set input_hold_extra 0
