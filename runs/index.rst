@@ -37,9 +37,10 @@ Run  Commit      Level         Stage        WNS (ps)    TNS (ps)   Hold      Ove
 15t  3abfd60+    omuran_prs    placement    --          --         --        --        --   --              671.544 x 338.040
 16t  3abfd60+    omuran_prs    tree         +12.0       0          +1.5      --        --   --              671.544 x 338.040
 17   f6d7216     prs_engine    routed ECO   +18.4       0          +3.8      0         0    49,463          144.72 x 127.44
+18   cdc9e1e     omuran_prs    global rt.   +5.2        0          -66.6     0         --   --              671.544 x 338.040
 ===  ==========  ============  ===========  ==========  =========  ========  ========  ===  ==============  ==============
 
-Run 9a's top row is sign-off's, on run 8's partition (its tree stage at commit ed8fb02, the rest
+Run 18's row is the global-route stage's own estimate after its repair (hold over SS and FF), not sign-off's; the stage had not written its database when this row was recorded. Run 9a's top row is sign-off's, on run 8's partition (its tree stage at commit ed8fb02, the rest
 with the flow of 2c46381).
 Run 9d's top row is sign-off's (whole run at commit 4ef6349, ``omuran_prs/signoff_run9d.txt``), on run
 9a's detailed route with the ECO of the flow of bb3d67e. Run 11t is a trial of the partition's tree

@@ -44,12 +44,19 @@ and each partition SRAM has a clock buffer of its own.
   utilization 54.81% of the free core, SLVT 0.2%, RC correlation of the global-route estimate
   (median 1.092, 90.5% of nets over 20 um within 20%), stage margins, and scan shift through its
   four chains.
-- Top: not laid out on the current RTL. Its last layout, run 9i, is of the RTL of commit c67d205
-  on run 8's partition, and its whole sign-off run said SIGNOFF OPEN with only `ir` open (tool
-  rows); that database also holds about 4,257 HB4xp67 hold cells that the kit bars. Its figures
-  below are kept as the record of that RTL and flow, not of the current design. The top's run on
-  run 17's partition, with the ECO's hold repair limited to BUFx2, is the next work; the header
-  inputs need 40 to 65 ps of hold delay at FF, and a BUFx2 gives 13 to 19 ps.
+- Top: not yet laid out to the end on the current RTL. Run 18 lays it out from synthesis on run
+  17's partition (flow of commit cdc9e1e, runs/routing.rst, Run 18). Its placement holds each
+  partition's header-input registers in front of their pins; without that, the third column's stood
+  40 to 120 um west of their pins and the pin rows overflowed global routing. The tree stage
+  repaired hold with BUFx2 alone (11,711 buffers, header registers 20 ps over the margin): setup
+  +15.3 ps at SS, hold +2.4 ps at FF on placement parasitics. Global route ended with no overflow
+  after 24 congestion iterations; its repair took setup from -184.2 ps to +5.2 ps at SS, and left
+  hold at -66.6 ps in `func` (the repair's own figure over SS and FF, TNS -63,123 ps) for the routed ECO, since the top adds no hold buffers
+  at global route. Detailed route, the routed ECO, GDS and sign-off of run 18 have not run yet. The
+  last top layout that ran to the end, run 9i, is of the RTL of commit c67d205 on run 8's partition;
+  its whole sign-off run said SIGNOFF OPEN with only `ir` open (tool rows), and its database holds
+  about 4,257 HB4xp67 hold cells that the kit bars. The top's figures below are kept as the record
+  of that RTL and flow, not of the current design.
 
 Earlier rounds and trials (runs 5 to 16t) are recorded in runs/routing.rst and runs/index.rst.
 
