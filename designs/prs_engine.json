@@ -53,7 +53,8 @@
       "+test=reset +seed=6",
       "+test=random +seed=7",
       "+test=random +seed=8 +order=any",
-      "+test=random +seed=9"
+      "+test=random +seed=9",
+      "+test=fence +seed=10"
     ]
   },
   "spec": "doc/plan.rst",

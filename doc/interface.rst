@@ -322,7 +322,9 @@ Rules that the top keeps:
 - A configuration operation is sent only when the top's count of free queue entries of this
   partition is above zero (4 after reset); ``cr_cfg`` returns them. At most one operation per cycle.
   A write goes to all eight partitions in the same cycle.
-- A header is sent only once every write sent to this partition before it has returned its credit.
+- A configuration operation taken from the pool's input buffer before a header reaches this
+  partition's ``cfg_`` port at least one cycle before that header's beat 0 reaches ``hb_``: both leave
+  the top through the same number of registers, and the input buffer gives out one packet per cycle.
 - A tag is released at most once, only after its ``cmp_`` report, and no earlier than the second
   cycle after the cycle in which ``cmp_vec_valid`` or ``cmp_rsp_valid`` announced it. At most one
   ``rel_valid`` per cycle.
@@ -340,6 +342,13 @@ What the partition guarantees:
 - Configuration operations are served in arrival order. A read is served only when the response
   register is free. ``cr_cfg`` is 1 in the cycle after the operation's bank access, so a write has
   been applied when its credit is seen.
+- A header makes its first table read only after every write that reached ``cfg_`` no later than its
+  beat 0 reached ``hb_`` has been applied. At beat 0 those writes (in the ``cfg_`` input register and
+  the queue) are marked for the header's landing entry, and the entry is bound to a thread only once
+  none of them is left. A write that nothing delays and that reaches ``cfg_`` one cycle or more before
+  the header's beat 0 (as the top sends them) is applied before beat 1 arrives and costs the header no
+  cycle; one in the same cycle as beat 0 costs it one cycle; one that waits behind reads or for a busy
+  bank holds the header until it is applied.
 - A landing entry is freed in the second step of its header, in the cycle after the step's S0 store
   write, or at the end of a parse that ends in its first step. When two entries are freed in one
   cycle, ``cr_landing`` returns the second one cycle later.

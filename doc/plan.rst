@@ -77,7 +77,8 @@ The header store is two 64x256 SRAMs: the even SRAM holds 32-byte words 0 and 2,
 word ``w`` of its header lies at row ``{t, 000, w[1]}``. Word 4 and above read as zero.
 
 The landing buffer holds two headers (four beats, metadata and tag each). A header is bound to the free
-thread whose S0 comes first once beat 1 is in the landing buffer. While the thread holds its landing
+thread whose S0 comes first once beat 1 is in the landing buffer and its write fence is clear (see the
+configuration queue below). While the thread holds its landing
 entry, its S0 slot writes the store instead of reading it (words 0 and 1 in its first step, words 2 and 3
 in its second) and its window comes from the landing buffer. Loading therefore costs no step. The entry
 is freed, and returned on ``cr_landing``, in the S1 cycle of the thread's second store write, when the
@@ -107,6 +108,17 @@ cleared, which settles only the unknown state of power-up. The head's age counts
 at the head, also while a read waits for the response register, and it is aged from its 9th cycle there.
 ``cr_cfg`` is returned at the grant edge. Read data lands in the response register one edge later, which
 then reports on ``cmp_rsp``; the register is busy from the grant until the release.
+
+Each landing entry has a write fence in ``eng_cfg``. When a header's beat 0 enters the entry, every
+write in the ``cfg_`` input register and the queue is marked for that entry; marks move with their
+operations, and the entry's fence is clear (a register, one edge after the last marked write's grant)
+once no marked write is left. The top sends a configuration operation taken before a header one cycle
+or more ahead of the header's beat 0 on equal register stages, so every write taken before a header is
+applied before that header's first table read, in every partition. A write that nothing delays is
+granted in its first cycle at the head, before the header's beat 1 arrives, and the fence is clear when
+the entry becomes ready: the latency stays 37 cycles. A write behind reads that wait for the response
+register, or one that yields its bank to the threads, holds only the headers that arrived after it,
+and only in its own partition, until its grant.
 
 Egress
 ~~~~~~
@@ -145,8 +157,7 @@ prs_reorder       64 tags. Per tag: partition, port, done, next tag of its port.
                   only against an egress FIFO credit; the tag is freed at release.
 prs_cfg           Configuration decode. A write goes out with a queue credit from all eight
                   partitions, a read with a credit from its partition and a tag. While credits
-                  are short the packet waits at the ingress head. Per partition, a count of
-                  the credits still due before its last write is applied holds dispatch off.
+                  are short the packet waits at the ingress head.
 prs_egress        Vector link master: a FIFO of 10 entries whose head register drives ``vec_``;
                   a credit returns to ``prs_reorder`` when a vector leaves.
 ================  =======================================================================
@@ -224,7 +235,9 @@ the round-robin (Top), a partition's next header comes 8 cycles after its last, 
 one turn is free again two turns later, and thread and landing entry are both free at the
 partition's turn for any mix of headers that end within five steps. With the entry freed at S3 of the
 second step (14 to 17 cycles) and the most free threads preferred, mixes of one- to five-step headers
-lost one to three cycles in 2,000. The
+lost one to three cycles in 2,000. Writes to other tenants mixed in cost
+no cycle when nothing delays them: five-step headers with a write as every 8th or every 16th packet
+are taken at one packet per cycle (the top bench's ``test=latency``). The
 egress FIFO credit loop is 9 cycles (a credit used by the release at edge 30 serves the release at edge 39
 again), below its 10 entries, and at
 most about 40 tags are in flight of 64.
@@ -507,12 +520,20 @@ Changes since the freeze, each with its reason:
   Reason: in run 6 the top's constant chain input reached 452 OR gates of ``u_column0`` through
   the kept hierarchy, driven by one tie cell, which broke the slew limit on 601 pins. Those gates
   are now two-input; the tie that remains drives 17 inputs.
-- ``prs_cfg``, ``prs_dispatch``: a count per partition of the credits due until its last write is
-  applied, and no header to a partition while it is above zero. Reason: a broadcast write is applied
-  in each partition at its own time (behind reads that wait for their response register, or behind a
-  bank that the threads keep busy), and headers taken after the write were parsed with the old entry
-  where it had not yet been applied (the top bench's ``test=writes``: 18 of its 21 trials with reads
-  or writes ahead of the write failed).
+- ``eng_cfg``, ``eng_landing``: a write fence per landing entry (configuration queue, above): a
+  header is bound only once every write queued at its beat 0 has been applied. ``prs_cfg`` and
+  ``prs_dispatch`` no longer count the credits due until a partition's last write is applied, nor hold
+  dispatch on that count. Reason: a broadcast write is applied in each partition at its own time
+  (behind reads that wait for their response register, or behind a bank that the threads keep busy),
+  and headers taken after the write were parsed with the old entry where it had not yet been applied
+  (the top bench's ``test=writes``: 18 of its 21 trials with reads or writes ahead of the write
+  failed). The count in the top, the first mend, held every header after every write until the
+  write's credit had come back, a fixed round trip even where nothing delayed the write: a lone
+  six-step header taken one cycle after a write to another tenant took 42 cycles, over the limit of
+  40, and one taken two cycles after it 41 (the top bench's ``test=latency``), and 2,000 packets of
+  five-step headers with a write as every 8th packet were taken in 3,245 cycles (2,620 with a write as
+  every 16th). With the fences these read 37 cycles for every gap of 1 to 8 cycles on every partition,
+  and 2,000 cycles in both rate phases.
 - ``eng_cfg``: the configuration queue drains in reset instead of clearing. Reason: a reset cleared
   every partition's queue at the same edge, so a write that some partitions had applied and others
   still held in their queues stayed in some copies of the tables only (``test=writes``, reset trials:

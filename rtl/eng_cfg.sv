@@ -6,6 +6,10 @@
 // there until its tag is released. In reset the queue drains instead of clearing: the head
 // goes to its bank in every reset cycle, so a broadcast write that reached the queues is
 // applied in every partition, and reads are dropped.
+// Write fences: when a header's beat 0 enters landing entry e, every write then queued
+// (the input register included) is marked for e. The entry may be bound only once no marked
+// write is left, so a header's table reads follow every write that reached the partition's
+// cfg_ port no later than its beat 0 reached the hb_ port.
 module eng_cfg
   import eng_pkg::*;
 (
@@ -28,6 +32,10 @@ module eng_cfg
   output logic [ROW_W-1:0]    head_row,
   output logic [ENTRY_W-1:0]  head_data,
   input  logic                head_grant,
+
+  // Write fences, one per landing entry
+  input  logic [LANDING_ENTRIES-1:0] fence_set,
+  output logic [LANDING_ENTRIES-1:0] fence_clear,
 
   // Response bank read data
   output logic [1:0]          response_bank,
@@ -62,6 +70,12 @@ module eng_cfg
   logic [CFG_DEPTH-1:0] queue_valid;
   logic [CFG_DEPTH-1:0] valid_next;
   logic [CFG_DEPTH-1:0] shifted_valid;
+
+  logic [LANDING_ENTRIES-1:0] fence      [CFG_DEPTH];
+  logic [LANDING_ENTRIES-1:0] fence_kept [CFG_DEPTH];
+  logic [LANDING_ENTRIES-1:0] fence_next [CFG_DEPTH];
+  logic [CFG_DEPTH-1:0]       write_next;
+  logic [LANDING_ENTRIES-1:0] fence_left;
 
   logic [3:0]           age;
   logic                 rsp_pending;
@@ -100,6 +114,47 @@ module eng_cfg
         queue_next[i] = arriving;
         valid_next[i] = 1'b1;
       end
+    end
+  end
+
+  // Write fences: marks shift with their operations; a beat 0 marks every write queued after
+  // this edge for its entry. Invalid slots hold no mark. Whole slots are read here, since
+  // Icarus Verilog stops on a field select of an unpacked array element.
+  function automatic logic slot_write(input operation_t slot);
+    return slot.write;
+  endfunction
+
+  always_comb begin
+    fence_left = '0;
+    for (int i = 0; i < CFG_DEPTH; i++) begin
+      if (head_grant && i < CFG_DEPTH - 1) begin
+        fence_kept[i] = fence[i + 1];
+      end else if (head_grant) begin
+        fence_kept[i] = '0;
+      end else begin
+        fence_kept[i] = fence[i];
+      end
+      write_next[i] = valid_next[i] && slot_write(queue_next[i]);
+      if (valid_next[i]) begin
+        fence_next[i] = (fence_kept[i] & ~fence_set) | (fence_set & {LANDING_ENTRIES{write_next[i]}});
+      end else begin
+        fence_next[i] = '0;
+      end
+      fence_left = fence_left | fence_next[i];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      for (int i = 0; i < CFG_DEPTH; i++) begin
+        fence[i] <= '0;
+      end
+      fence_clear <= '1;
+    end else begin
+      for (int i = 0; i < CFG_DEPTH; i++) begin
+        fence[i] <= fence_next[i];
+      end
+      fence_clear <= ~fence_left;
     end
   end
 

@@ -1,5 +1,6 @@
 // Landing buffer: the hb_ input register and two header entries of four beats each.
-// A header takes a free entry at beat 0 and becomes ready for binding once beat 1 is in.
+// A header takes a free entry at beat 0 and becomes ready for binding once beat 1 is in and
+// every write queued in eng_cfg at its beat 0 has gone to its bank (the entry's write fence).
 // The thread that binds it copies the beats into the header store in its first two steps
 // and takes its window from here meanwhile; it frees the entry afterwards. The entry that a
 // thread can bind in the next cycle is given one cycle ahead, for the S0 context register.
@@ -27,6 +28,10 @@ module eng_landing
   input  logic                binding,
   output logic [META_W-1:0]   bind_meta,
   output logic [TAG_W-1:0]    bind_tag,
+
+  // Write fences: set at beat 0, clear once the writes queued then are applied
+  output logic [LANDING_ENTRIES-1:0] fence_set,
+  input  logic [LANDING_ENTRIES-1:0] fence_clear,
 
   // S0 thread's entry
   input  logic                s0_entry,
@@ -162,8 +167,16 @@ module eng_landing
     end
   end
 
+  // Write fence of the entry that beat 0 enters
+  always_comb begin
+    fence_set = '0;
+    if (hb_valid_q && hb_beat_q == 2'd0) begin
+      fence_set[new_entry] = 1'b1;
+    end
+  end
+
   // Next binding, oldest first
-  assign bindable = ready_next & ~bound_next;
+  assign bindable = ready_next & ~bound_next & fence_clear;
   assign next_ready = bindable != '0 && !reset;
   assign next_entry = (bindable[0] && bindable[1]) ? ~younger_next : bindable[1];
   assign next_tenant = meta[next_entry][META_TENANT_LSB +: 6];

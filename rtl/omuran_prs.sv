@@ -79,7 +79,6 @@ module omuran_prs
   logic [NUM_ENG-1:0][1:0]           cr_thread;
   logic [NUM_ENG-1:0]                cr_landing;
   logic [NUM_ENG-1:0]                cr_cfg;
-  logic [NUM_ENG-1:0]                write_pending;
   logic [NUM_ENG-1:0]                eng_cfg_valid;
   logic [NUM_ENG-1:0]                cmp_vec_valid;
   logic [NUM_ENG-1:0][TAG_W-1:0]     cmp_vec_tag;
@@ -146,7 +145,6 @@ module omuran_prs
     .packet_take    (packet_take_header),
     .cr_thread      (cr_thread),
     .cr_landing     (cr_landing),
-    .write_pending  (write_pending),
     .tag_in_valid   (tag_in_valid),
     .tag_in         (tag_in),
     .tag_valid      (tag_valid),
@@ -170,7 +168,6 @@ module omuran_prs
     .tag          (tag),
     .tag_take     (tag_take_cfg),
     .cr_cfg       (cr_cfg),
-    .write_pending (write_pending),
     .cfg_valid    (cfg_valid),
     .cfg_write    (cfg_write),
     .cfg_bank     (cfg_bank),

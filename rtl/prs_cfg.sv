@@ -2,9 +2,8 @@
 // A write waits at the skid head until every partition's configuration queue has a free entry, a read
 // until its partition's queue has one and a tag is free; a packet without an operation is dropped.
 // For a read, cfg_data carries the packet's metadata, which the partition returns with the entry.
-// For each partition we count the credits still due before the last write sent there has been
-// applied; prs_dispatch sends that partition no header until the count is zero, so a header
-// taken after a write reads the written entry wherever it goes.
+// A write leaves in the same cycle for all eight partitions, on the same number of registers as a
+// header's beat 0; each partition orders its header reads after the writes that reached it first.
 module prs_cfg
   import prs_pkg::*;
 (
@@ -25,9 +24,6 @@ module prs_cfg
   // Queue credits from the partitions
   input  logic [NUM_ENG-1:0] cr_cfg,
 
-  // Partitions with a write not yet applied
-  output logic [NUM_ENG-1:0] write_pending,
-
   // Configuration operation, to the columns
   output logic [NUM_ENG-1:0] cfg_valid,
   output logic               cfg_write,
@@ -42,7 +38,6 @@ module prs_cfg
   logic                             local_rst_n;
   logic [NUM_ENG-1:0][CREDIT_W-1:0] credit;
   logic [NUM_ENG-1:0][CREDIT_W-1:0] credit_next;
-  logic [NUM_ENG-1:0][CREDIT_W-1:0] write_wait;
   logic [NUM_ENG-1:0]               credit_ok;
   logic [NUM_ENG-1:0]               read_target;
   logic [1:0]                       operation;
@@ -91,28 +86,6 @@ module prs_cfg
       end
     end else begin
       credit <= credit_next;
-    end
-  end
-
-  // Credits due until the last write is applied; a credit leaves the partition one cycle
-  // after its bank took the write
-  always_ff @(posedge clk) begin
-    if (!local_rst_n) begin
-      write_wait <= '0;
-    end else begin
-      for (int p = 0; p < NUM_ENG; p++) begin
-        if (write_fire) begin
-          write_wait[p] <= CREDIT_W'(CFG_QUEUE) - credit_next[p];
-        end else if (cr_cfg[p] && write_wait[p] != '0) begin
-          write_wait[p] <= write_wait[p] - CREDIT_W'(1);
-        end
-      end
-    end
-  end
-
-  always_comb begin
-    for (int p = 0; p < NUM_ENG; p++) begin
-      write_pending[p] = write_wait[p] != '0;
     end
   end
 

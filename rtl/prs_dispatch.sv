@@ -1,6 +1,6 @@
 // Partition choice and the header lanes.
-// A header at the skid head goes to an eligible partition, one with a free thread, a free landing entry,
-// no write still to apply and no beat 0 in the last three cycles, in round-robin order. With every
+// A header at the skid head goes to an eligible partition, one with a free thread, a free landing entry and
+// no beat 0 in the last three cycles, in round-robin order. With every
 // partition eligible the order is a fixed rotation, so each partition takes one header in eight cycles
 // at full load, which its two landing entries and four threads sustain. Beat 0 leaves on lane 0 with
 // the partition, tag and metadata, and beat k follows on lane k, k cycles later. Free tags come from prs_reorder into a small queue, which also gives
@@ -20,9 +20,6 @@ module prs_dispatch
   // Credits from the partitions
   input  logic [NUM_ENG-1:0][1:0]           cr_thread,
   input  logic [NUM_ENG-1:0]                cr_landing,
-
-  // Partitions with a write not yet applied
-  input  logic [NUM_ENG-1:0]                write_pending,
 
   // Free tags
   input  logic                              tag_in_valid,
@@ -74,7 +71,7 @@ module prs_dispatch
       for (int k = 0; k < BEATS - 1; k++) begin
         busy[p] = busy[p] | (lane_valid[k] & (lane_partition[k] == PARTITION_W'(p)));
       end
-      eligible[p] = (thread_count[p] != '0) & (landing_count[p] != '0) & !busy[p] & !write_pending[p];
+      eligible[p] = (thread_count[p] != '0) & (landing_count[p] != '0) & !busy[p];
     end
   end
 

@@ -164,6 +164,8 @@ module prs_engine
   logic [ROW_W-1:0]    head_row;
   logic [ENTRY_W-1:0]  head_data;
   logic                head_grant;
+  logic [LANDING_ENTRIES-1:0] fence_set;
+  logic [LANDING_ENTRIES-1:0] fence_clear;
   logic [1:0]          response_bank;
   logic [ENTRY_W-1:0]  response_data;
   logic                rsp_valid;
@@ -300,6 +302,8 @@ module prs_engine
     .next_length   (next_length),
     .binding       (binding),
     .bind_meta     (bind_meta),
+    .fence_set     (fence_set),
+    .fence_clear   (fence_clear),
     .bind_tag      (bind_tag),
     .s0_entry      (s0_entry),
     .store_second  (store_second),
@@ -442,6 +446,8 @@ module prs_engine
     .head_row      (head_row),
     .head_data     (head_data),
     .head_grant    (head_grant),
+    .fence_set     (fence_set),
+    .fence_clear   (fence_clear),
     .response_bank (response_bank),
     .response_data (response_data),
     .rsp_valid     (rsp_valid),

@@ -4,6 +4,9 @@
 // +seed=N, +period_ns=P (clock period in ns, default 1.0). The writes run also takes
 // +part=headers|reset (one part only), +part_errors=N and +write_reset_edge=N (see run_writes).
 // A run passes when its last line is BENCH PASS.
+// Functions called from many places carry Verilator's no_inline_task, so that they stay functions of
+// their own: inlined at every call, they filled the main process's coroutine with so many lambdas
+// that the C++ compiler gave two of them one name and the build stopped.
 
 module omuran_prs_tb;
 
@@ -211,38 +214,46 @@ module omuran_prs_tb;
   logic [63:0] table_image [TENANTS][ENTRIES];
   int program_kind [TENANTS];
 
-  // Random numbers (xorshift, one stream per run)
-  longint unsigned random_state = 64'h9E37_79B9_7F4A_7C15;
+  // Random numbers (xorshift, one stream per run). The stream is a class, whose functions are
+  // called as functions: Verilator inlines a module's functions at every call, and inlined at
+  // each of the bench's calls they filled its main process with so many lambdas that the C++
+  // compiler gave two of them one name and the build stopped.
+  class random_stream;
+    static longint unsigned state = 64'h9E37_79B9_7F4A_7C15;
+
+    static function int unsigned word();
+      state = state ^ (state << 13);
+      state = state ^ (state >> 7);
+      state = state ^ (state << 17);
+      return state[31:0] ^ state[63:32];
+    endfunction
+
+    static function int range(int low, int high);
+      int unsigned span;
+      span = int'(high - low + 1);
+      return low + int'(word() % span);
+    endfunction
+
+    static function bit chance(int percent);
+      return (word() % 100) < percent;
+    endfunction
+
+    static function logic [1023:0] data();
+      logic [1023:0] bits;
+      for (int i = 0; i < 32; i++) begin
+        bits[32 * i +: 32] = word();
+      end
+      return bits;
+    endfunction
+
+    static function logic [63:0] word64();
+      logic [31:0] upper;
+      upper = word();
+      return {upper, word()};
+    endfunction
+  endclass
+
   longint unsigned sequence_number = 0;
-
-  function automatic int unsigned random_word();
-    random_state = random_state ^ (random_state << 13);
-    random_state = random_state ^ (random_state >> 7);
-    random_state = random_state ^ (random_state << 17);
-    return random_state[31:0] ^ random_state[63:32];
-  endfunction
-
-  function automatic int random_range(int low, int high);
-    int unsigned span;
-    span = int'(high - low + 1);
-    return low + int'(random_word() % span);
-  endfunction
-
-  function automatic bit random_chance(int percent);
-    return (random_word() % 100) < percent;
-  endfunction
-
-  function automatic logic [1023:0] random_data();
-    logic [1023:0] data;
-    for (int i = 0; i < 32; i++) begin
-      data[32 * i +: 32] = random_word();
-    end
-    return data;
-  endfunction
-
-  function automatic logic [63:0] random_word64();
-    return {random_word(), random_word()};
-  endfunction
 
   // Messages
 
@@ -300,7 +311,7 @@ module omuran_prs_tb;
     // Sequence number: the packet count times an odd constant, distinct for every packet and with
     // all 32 bits in use, since the metadata comes back unchanged bit for bit
     meta = meta_word(port, tenant, configuration, length, sequence_number[31:0] * 32'h9E37_79B1);
-    reserved = 5'(random_word());
+    reserved = 5'(random_stream::word());
     meta[15:11] = reserved;
     sequence_number++;
     return meta;
@@ -308,26 +319,26 @@ module omuran_prs_tb;
 
   function automatic int random_length();
     int choice;
-    choice = random_range(0, 99);
+    choice = random_stream::range(0, 99);
     if (choice < 10) begin
       return 128;
     end
     if (choice < 75) begin
-      return random_range(64, 1518);
+      return random_stream::range(64, 1518);
     end
-    return random_range(129, 9216);
+    return random_stream::range(129, 9216);
   endfunction
 
   function automatic packet_t write_packet(int port, int bank, int row, logic [63:0] value);
     packet_t packet;
     logic [1023:0] ignored;
-    ignored = random_data();
+    ignored = random_stream::data();
     ignored[1:0] = 2'b00;
     ignored[3:2] = 2'b00;
     ignored[15:8] = 8'h00;
     ignored[127:64] = 64'h0;
     packet.data = cfg_write_packet(bank, row, value) | ignored;
-    packet.meta = make_meta(port, random_range(0, TENANTS - 1), 1'b1, random_range(0, 1518));
+    packet.meta = make_meta(port, random_stream::range(0, TENANTS - 1), 1'b1, random_stream::range(0, 1518));
     packet.gap = 0;
     packet.bound = 0;
     return packet;
@@ -336,13 +347,13 @@ module omuran_prs_tb;
   function automatic packet_t read_packet(int port, int bank, int row, int partition, int bound);
     packet_t packet;
     logic [1023:0] ignored;
-    ignored = random_data();
+    ignored = random_stream::data();
     ignored[1:0] = 2'b00;
     ignored[3:2] = 2'b00;
     ignored[15:8] = 8'h00;
     ignored[18:16] = 3'b000;
     packet.data = cfg_read_packet(bank, row, partition) | ignored;
-    packet.meta = make_meta(port, random_range(0, TENANTS - 1), 1'b1, random_range(0, 1518));
+    packet.meta = make_meta(port, random_stream::range(0, TENANTS - 1), 1'b1, random_stream::range(0, 1518));
     packet.gap = 0;
     packet.bound = bound;
     return packet;
@@ -350,9 +361,9 @@ module omuran_prs_tb;
 
   function automatic packet_t noop_packet(int port, bit [1:0] operation);
     packet_t packet;
-    packet.data = random_data();
+    packet.data = random_stream::data();
     packet.data[1:0] = operation;
-    packet.meta = make_meta(port, random_range(0, TENANTS - 1), 1'b1, random_range(0, 1518));
+    packet.meta = make_meta(port, random_stream::range(0, TENANTS - 1), 1'b1, random_stream::range(0, 1518));
     packet.gap = 0;
     packet.bound = 0;
     return packet;
@@ -381,7 +392,7 @@ module omuran_prs_tb;
         break;
       end
       position = offset + int'(word[48:44]);
-      choice = random_range(0, 2);
+      choice = random_stream::range(0, 2);
       key = (choice == 0) ? word[15:0] : word[31:16];
       if (choice < 2 && position < 127) begin
         data[8 * position +: 8] = key[15:8];
@@ -421,13 +432,13 @@ module omuran_prs_tb;
   function automatic packet_t make_header(int port, int tenant, int length);
     packet_t packet;
     int header_words;
-    packet.data = random_data();
+    packet.data = random_stream::data();
     if (program_kind[tenant] == PROGRAM_LAYERED) begin
       packet.data = steer_header(tenant, packet.data);
     end
     if (program_kind[tenant] == PROGRAM_EXAMPLE) begin
-      header_words = random_chance(70) ? 5 : random_range(5, 15);
-      packet.data = shape_example(packet.data, header_words, random_chance(70), random_chance(85));
+      header_words = random_stream::chance(70) ? 5 : random_stream::range(5, 15);
+      packet.data = shape_example(packet.data, header_words, random_stream::chance(70), random_stream::chance(85));
     end
     packet.meta = make_meta(port, tenant, 1'b0, length);
     packet.gap = 0;
@@ -438,7 +449,7 @@ module omuran_prs_tb;
   // Table programs (all sixteen entries of a tenant)
 
   function automatic int random_key();
-    return int'(random_word() & 32'hFFFF);
+    return int'(random_stream::word() & 32'hFFFF);
   endfunction
 
   // Transition entry from whole numbers
@@ -454,9 +465,9 @@ module omuran_prs_tb;
   function automatic logic [63:0] random_extract_entry();
     logic [15:0] fields [4];
     for (int f = 0; f < 4; f++) begin
-      fields[f] = extract_field(random_range(0, 31), random_range(0, 3),
-                                random_chance(20) ? random_range(40, 47) : random_range(0, 47));
-      fields[f][15:13] = 3'(random_word());
+      fields[f] = extract_field(random_stream::range(0, 31), random_stream::range(0, 3),
+                                random_stream::chance(20) ? random_stream::range(40, 47) : random_stream::range(0, 47));
+      fields[f][15:13] = 3'(random_stream::word());
     end
     return extract_entry(fields[0], fields[1], fields[2], fields[3]);
   endfunction
@@ -481,7 +492,7 @@ module omuran_prs_tb;
     logic [15:0] arm1_key;
     fill_extracts(tenant);
     for (int layer = 0; layer < 5; layer++) begin
-      length = (layer < 4) ? random_range(4, 14) : random_range(0, 63);
+      length = (layer < 4) ? random_stream::range(4, 14) : random_stream::range(0, 63);
       next[0] = (layer < 4) ? first[layer + 1] : 0;
       next[1] = (layer < 4) ? second[layer + 1] : 0;
       for (int k = 0; k < 2; k++) begin
@@ -489,18 +500,18 @@ module omuran_prs_tb;
         if (k == 1 && second[layer] == first[layer]) begin
           continue;
         end
-        key_byte = random_chance(30);
+        key_byte = random_stream::chance(30);
         if (layer < 4) begin
-          key_offset = random_range(0, length - (key_byte ? 1 : 2));
+          key_offset = random_stream::range(0, length - (key_byte ? 1 : 2));
         end else begin
-          key_offset = random_range(0, 31);
+          key_offset = random_stream::range(0, 31);
         end
         arm0_key = 16'(random_key());
         arm1_key = arm0_key ^ 16'h8181;
         table_image[tenant][state] = transition(
-            int'(arm0_key), next[random_range(0, 1)], int'(arm1_key), next[random_range(0, 1)],
-            next[random_range(0, 1)], key_offset, key_byte, 1'b0, length,
-            extract_choice[random_range(0, 3)], random_chance(90));
+            int'(arm0_key), next[random_stream::range(0, 1)], int'(arm1_key), next[random_stream::range(0, 1)],
+            next[random_stream::range(0, 1)], key_offset, key_byte, 1'b0, length,
+            extract_choice[random_stream::range(0, 3)], random_stream::chance(90));
       end
     end
     program_kind[tenant] = PROGRAM_LAYERED;
@@ -515,8 +526,8 @@ module omuran_prs_tb;
     for (int step = 0; step < steps; step++) begin
       next_state = (step == steps - 1) ? 0 : states[step + 1];
       table_image[tenant][states[step]] = transition(
-          random_key(), next_state, random_key(), next_state, next_state, random_range(0, 30),
-          random_chance(50), 1'b0, 4, extract_choice[step % 4], 1'b1);
+          random_key(), next_state, random_key(), next_state, next_state, random_stream::range(0, 30),
+          random_stream::chance(50), 1'b0, 4, extract_choice[step % 4], 1'b1);
     end
     program_kind[tenant] = PROGRAM_CHAIN;
   endfunction
@@ -536,8 +547,8 @@ module omuran_prs_tb;
     int extract_choice [4] = '{2, 6, 10, 14};
     fill_extracts(tenant);
     table_image[tenant][0] = transition(random_key(), 0, random_key(), 0, 0,
-                                              random_range(0, 30), 1'b0, 1'b0, 14,
-                                              extract_choice[random_range(0, 3)], 1'b1);
+                                              random_stream::range(0, 30), 1'b0, 1'b0, 14,
+                                              extract_choice[random_stream::range(0, 3)], 1'b1);
     program_kind[tenant] = PROGRAM_ONE_STEP;
   endfunction
 
@@ -547,23 +558,23 @@ module omuran_prs_tb;
   function automatic void length_field_program(int tenant, int field_byte, bit high, int first_src,
                                                int second_src);
     fill_extracts(tenant);
-    table_image[tenant][0] = transition(random_key(), 1, random_key(), 1, 1, random_range(0, 30),
+    table_image[tenant][0] = transition(random_key(), 1, random_key(), 1, 1, random_stream::range(0, 30),
                                         1'b0, 1'b1, int'(length_field(field_byte, high)), 2, 1'b1);
-    table_image[tenant][1] = transition(random_key(), 0, random_key(), 0, 0, random_range(0, 30),
+    table_image[tenant][1] = transition(random_key(), 0, random_key(), 0, 0, random_stream::range(0, 30),
                                         1'b0, 1'b0, 4, 6, 1'b1);
     table_image[tenant][6] = extract_entry(extract_field(first_src, 3, 0),
                                            extract_field(second_src, 3, 4),
-                                           extract_field(random_range(0, 28), 3, 8),
-                                           extract_field(random_range(0, 28), 3, 12));
+                                           extract_field(random_stream::range(0, 28), 3, 8),
+                                           extract_field(random_stream::range(0, 28), 3, 12));
     program_kind[tenant] = PROGRAM_CHAIN;
   endfunction
 
   // Sixteen steps at one offset with every read in bank 0: states 0 and 4, extract entry 8
   function automatic void bank_zero_loop_program(int tenant);
     fill_extracts(tenant);
-    table_image[tenant][0] = transition(random_key(), 4, random_key(), 4, 4, random_range(0, 30),
+    table_image[tenant][0] = transition(random_key(), 4, random_key(), 4, 4, random_stream::range(0, 30),
                                         1'b0, 1'b0, 0, 8, 1'b1);
-    table_image[tenant][4] = transition(random_key(), 4, random_key(), 4, 4, random_range(0, 30),
+    table_image[tenant][4] = transition(random_key(), 4, random_key(), 4, 4, random_stream::range(0, 30),
                                         1'b1, 1'b0, 0, 8, 1'b1);
     program_kind[tenant] = PROGRAM_LOOP;
   endfunction
@@ -571,11 +582,11 @@ module omuran_prs_tb;
   // Sixteen steps with every read after the first in bank 1: states 1 and 5, extract entry 9
   function automatic void bank_one_loop_program(int tenant);
     fill_extracts(tenant);
-    table_image[tenant][0] = transition(random_key(), 1, random_key(), 1, 1, random_range(0, 30),
+    table_image[tenant][0] = transition(random_key(), 1, random_key(), 1, 1, random_stream::range(0, 30),
                                         1'b0, 1'b0, 0, 9, 1'b1);
-    table_image[tenant][1] = transition(random_key(), 5, random_key(), 5, 5, random_range(0, 30),
+    table_image[tenant][1] = transition(random_key(), 5, random_key(), 5, 5, random_stream::range(0, 30),
                                         1'b1, 1'b0, 0, 9, 1'b1);
-    table_image[tenant][5] = transition(random_key(), 1, random_key(), 1, 1, random_range(0, 30),
+    table_image[tenant][5] = transition(random_key(), 1, random_key(), 1, 1, random_stream::range(0, 30),
                                         1'b1, 1'b0, 0, 9, 1'b1);
     program_kind[tenant] = PROGRAM_LOOP;
   endfunction
@@ -595,13 +606,13 @@ module omuran_prs_tb;
     logic [15:0] arm1_key;
     fill_extracts(tenant);
     for (int step = 0; step < STEPS_MAX; step++) begin
-      length = random_range(4, 14);
+      length = random_stream::range(4, 14);
       arm0_key = 16'(random_key());
       arm1_key = arm0_key ^ 16'h8181;
       next_state = (step < STEPS_MAX - 1) ? states[step + 1] : 0;
       table_image[tenant][states[step]] = transition(
-          int'(arm0_key), 0, int'(arm1_key), next_state, next_state, random_range(0, length - 2),
-          1'b0, 1'b0, length, extract_choice[random_range(0, 3)], 1'b1);
+          int'(arm0_key), 0, int'(arm1_key), next_state, next_state, random_stream::range(0, length - 2),
+          1'b0, 1'b0, length, extract_choice[random_stream::range(0, 3)], 1'b1);
     end
     program_kind[tenant] = PROGRAM_STEPS;
   endfunction
@@ -634,12 +645,12 @@ module omuran_prs_tb;
     int steps;
     int next_state;
     fill_extracts(tenant);
-    steps = random_range(3, 6);
+    steps = random_stream::range(3, 6);
     for (int step = 0; step < steps; step++) begin
       next_state = (step == steps - 1) ? 0 : states[step + 1];
       table_image[tenant][states[step]] = transition(
-          random_key(), next_state, random_key(), next_state, next_state, random_range(0, 30),
-          random_chance(50), 1'b0, random_range(2, 8), states[random_range(0, 7)], 1'b1);
+          random_key(), next_state, random_key(), next_state, next_state, random_stream::range(0, 30),
+          random_stream::chance(50), 1'b0, random_stream::range(2, 8), states[random_stream::range(0, 7)], 1'b1);
     end
     program_kind[tenant] = PROGRAM_CONFLICT;
   endfunction
@@ -648,10 +659,10 @@ module omuran_prs_tb;
   function automatic void random_program(int tenant);
     logic [63:0] word;
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      word = random_word64();
+      word = random_stream::word64();
       word[63:62] = 2'b00;
-      if (random_chance(50) && !word[50]) begin
-        word[56:51] = 6'(random_range(0, 12));
+      if (random_stream::chance(50) && !word[50]) begin
+        word[56:51] = 6'(random_stream::range(0, 12));
       end
       table_image[tenant][entry] = word;
     end
@@ -686,7 +697,7 @@ module omuran_prs_tb;
       PROGRAM_EXAMPLE: example_program(tenant);
       PROGRAM_LOOP: loop_program(tenant);
       PROGRAM_ONE_STEP: one_step_program(tenant);
-      default: chain_program(tenant, random_range(1, 8));
+      default: chain_program(tenant, random_stream::range(1, 8));
     endcase
   endfunction
 
@@ -694,7 +705,7 @@ module omuran_prs_tb;
   function automatic void program_tenant(int tenant, bit urgent);
     packet_t packet;
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      packet = write_packet(random_range(0, PORTS - 1), entry_bank(entry),
+      packet = write_packet(random_stream::range(0, PORTS - 1), entry_bank(entry),
                             entry_row(tenant, entry), table_image[tenant][entry]);
       if (urgent) begin
         priority_queue.push_back(packet);
@@ -1015,14 +1026,14 @@ module omuran_prs_tb;
       return 1'b0;
     end
     case (ready_mode)
-      READY_RANDOM: return random_chance(75);
+      READY_RANDOM: return random_stream::chance(75);
       READY_STALLS: begin
         if (ready_run <= 0) begin
           ready_level = !ready_level;
           if (ready_level) begin
-            ready_run = random_range(1, 8);
+            ready_run = random_stream::range(1, 8);
           end else begin
-            ready_run = random_chance(15) ? random_range(21, 40) : random_range(1, 20);
+            ready_run = random_stream::chance(15) ? random_stream::range(21, 40) : random_stream::range(1, 20);
           end
         end
         ready_run--;
@@ -1160,7 +1171,7 @@ module omuran_prs_tb;
   task automatic barrier(int tenant);
     wait_sent();
     for (int partition = 0; partition < PARTITIONS; partition++) begin
-      priority_queue.push_back(tenant_read(random_range(0, PORTS - 1), tenant, 0, partition, 0));
+      priority_queue.push_back(tenant_read(random_stream::range(0, PORTS - 1), tenant, 0, partition, 0));
     end
     wait_sent();
     wait_reads();
@@ -1221,8 +1232,8 @@ module omuran_prs_tb;
     ready_mode = READY_ALWAYS;
     measure_enable = 1'b1;
     for (int i = 0; i < 2200; i++) begin
-      send_queue.push_back(make_header(random_range(0, PORTS - 1),
-                                       tenants[random_range(0, tenants.size() - 1)],
+      send_queue.push_back(make_header(random_stream::range(0, PORTS - 1),
+                                       tenants[random_stream::range(0, tenants.size() - 1)],
                                        random_length()));
     end
     wait_sent();
@@ -1281,9 +1292,9 @@ module omuran_prs_tb;
     measure_enable = 1'b1;
     headers_before = headers_accepted;
     for (int i = 0; i < MIX_WORKLOAD_HEADERS; i++) begin
-      send_queue.push_back(steps_header(random_range(0, PORTS - 1),
-                                        MIX_FIRST_TENANT + random_range(0, MIX_TENANTS - 1),
-                                        random_range(1, STEPS_MAX)));
+      send_queue.push_back(steps_header(random_stream::range(0, PORTS - 1),
+                                        MIX_FIRST_TENANT + random_stream::range(0, MIX_TENANTS - 1),
+                                        random_stream::range(1, STEPS_MAX)));
     end
     wait_sent();
     measure_enable = 1'b0;
@@ -1294,18 +1305,114 @@ module omuran_prs_tb;
     wait_answered();
   endtask
 
-  // Run 2: a six-step header alone, once per partition
+  // Part of run 2: a six-step header alone, taken 1 to 8 cycles after a write to an entry of a
+  // tenant without headers, once for each partition and gap (interface specification, Throughput
+  // and latency: 37 cycles whatever partition the header goes to, never more than 40; a write that
+  // nothing delays is no contention). In an idle pool the round-robin sends header n to u_eng
+  // n mod 8. Then a rate figure with writes mixed in: five-step headers back to back with a
+  // write to another tenant as every 8th and every 16th packet (reported, not judged).
+  localparam int AFTER_WRITE_TENANT = 40;
+  localparam int AFTER_WRITE_GAPS = 8;
+
+  task automatic write_rate_phase(int every, int count);
+    int headers_before;
+    int entry;
+    longint first;
+    longint last;
+    wait_answered();
+    wait_cycles(8);
+    headers_before = headers_accepted;
+    for (int i = 0; i < count; i++) begin
+      if (i % every == every - 1) begin
+        entry = random_stream::range(0, ENTRIES - 1);
+        table_image[AFTER_WRITE_TENANT][entry] = random_stream::word64();
+        send_queue.push_back(write_packet(random_stream::range(0, PORTS - 1), entry_bank(entry),
+                                          entry_row(AFTER_WRITE_TENANT, entry),
+                                          table_image[AFTER_WRITE_TENANT][entry]));
+      end else begin
+        send_queue.push_back(steps_header(random_stream::range(0, PORTS - 1),
+                                          MIX_FIRST_TENANT + random_stream::range(0, MIX_TENANTS - 1),
+                                          STEPS_MAX));
+      end
+    end
+    trial_takes.delete();
+    record_takes = 1'b1;
+    wait_sent();
+    record_takes = 1'b0;
+    first = trial_takes[0];
+    last = trial_takes[trial_takes.size() - 1];
+    note($sformatf("LATENCY rate with writes: %0d packets, five-step headers with a write as every %0dth, taken in %0d cycles",
+                   trial_takes.size(), every, last - first + 1));
+    wait_answered();
+  endtask
+
+  task automatic latency_after_writes();
+    int tenants [$] = '{AFTER_WRITE_TENANT};
+    packet_t write;
+    packet_t packet;
+    int entry;
+    int worst;
+    int partition;
+    string line;
+    for (int e = 0; e < ENTRIES; e++) begin
+      table_image[AFTER_WRITE_TENANT][e] = random_stream::word64();
+    end
+    program_and_wait(tenants);
+    ready_mode = READY_ALWAYS;
+    worst = 0;
+    for (int gap = 1; gap <= AFTER_WRITE_GAPS; gap++) begin
+      line = "";
+      for (int header = 0; header < PARTITIONS; header++) begin
+        partition = header;
+        wait_answered();
+        wait_cycles(8);
+        entry = random_stream::range(0, ENTRIES - 1);
+        table_image[AFTER_WRITE_TENANT][entry] = random_stream::word64();
+        write = write_packet(random_stream::range(0, PORTS - 1), entry_bank(entry),
+                             entry_row(AFTER_WRITE_TENANT, entry),
+                             table_image[AFTER_WRITE_TENANT][entry]);
+        packet = make_header(random_stream::range(0, PORTS - 1), 12, random_stream::range(64, 1518));
+        expect_model(packet, KIND_PARSED, 6, "six-step chain after a write");
+        // The gap counts the edges from the write's transfer to the offer of the header
+        packet.gap = gap - 1;
+        send_queue.push_back(write);
+        send_queue.push_back(packet);
+        wait_sent();
+        wait_answered();
+        if (take_cycle_last - take_cycle_previous != longint'(gap)) begin
+          fail($sformatf("write latency: header taken %0d cycles after the write, not %0d",
+                         take_cycle_last - take_cycle_previous, gap));
+        end
+        line = {line, $sformatf(" %0d", latency_last)};
+        if (latency_last != LATENCY_SPEC) begin
+          fail($sformatf("write latency: six-step header taken %0d cycles after a write (u_eng%0d by round-robin): %0d cycles, specification %0d, limit %0d",
+                         gap, partition, latency_last, LATENCY_SPEC, LATENCY_LIMIT));
+        end
+        if (latency_last > worst) begin
+          worst = latency_last;
+        end
+      end
+      note($sformatf("LATENCY header taken %0d cycles after a write, u_eng0 to u_eng7:%s",
+                     gap, line));
+    end
+    note($sformatf("LATENCY after a write max %0d cycles", worst));
+    program_mix_tenants();
+    write_rate_phase(8, 2000);
+    write_rate_phase(16, 2000);
+  endtask
+
+  // Run 2: a six-step header alone, once per partition, then after writes (above)
   task automatic run_latency();
     int tenants [$] = '{12};
     packet_t packet;
     int worst;
-    cycle_limit = 4000;
+    cycle_limit = 30000;
     chain_program(12, 6);
     program_and_wait(tenants);
     ready_mode = READY_ALWAYS;
     worst = 0;
     for (int partition = 0; partition < PARTITIONS; partition++) begin
-      packet = make_header(partition, 12, random_range(64, 1518));
+      packet = make_header(partition, 12, random_stream::range(64, 1518));
       expect_model(packet, KIND_PARSED, 6, "six-step chain");
       send_queue.push_back(packet);
       wait_sent();
@@ -1325,6 +1432,7 @@ module omuran_prs_tb;
       wait_cycles(4);
     end
     note($sformatf("LATENCY max %0d cycles", worst));
+    latency_after_writes();
   endtask
 
   // Run 3: configuration writes and reads at full load of headers, then each partition's
@@ -1347,8 +1455,8 @@ module omuran_prs_tb;
 
     // Writes to spare tenants, reads of all partitions, among headers at full load
     for (int i = 0; i < 2000; i++) begin
-      send_queue.push_back(make_header(random_range(0, PORTS - 1),
-                                       traffic[random_range(0, traffic.size() - 1)],
+      send_queue.push_back(make_header(random_stream::range(0, PORTS - 1),
+                                       traffic[random_stream::range(0, traffic.size() - 1)],
                                        random_length()));
     end
     wait_cycles(100);
@@ -1356,24 +1464,24 @@ module omuran_prs_tb;
     foreach (spare[s]) begin
       for (int e = 0; e < ENTRIES; e++) begin
         keep_loaded(traffic, 200, 1'b0);
-        if (random_chance(20)) begin
-          offer_config(write_packet(random_range(0, PORTS - 1), entry_bank(e),
-                                    entry_row(spare[s], e), random_word64()), 2, 8);
-          offer_config(tenant_read(random_range(0, PORTS - 1), spare[s], e,
+        if (random_stream::chance(20)) begin
+          offer_config(write_packet(random_stream::range(0, PORTS - 1), entry_bank(e),
+                                    entry_row(spare[s], e), random_stream::word64()), 2, 8);
+          offer_config(tenant_read(random_stream::range(0, PORTS - 1), spare[s], e,
                                    read_index % PARTITIONS, 0), 0, 0);
           read_index++;
         end
-        offer_config(write_packet(random_range(0, PORTS - 1), entry_bank(e),
+        offer_config(write_packet(random_stream::range(0, PORTS - 1), entry_bank(e),
                                   entry_row(spare[s], e), table_image[spare[s]][e]), 2, 8);
-        if (random_chance(40)) begin
-          offer_config(tenant_read(random_range(0, PORTS - 1), spare[s], e,
+        if (random_stream::chance(40)) begin
+          offer_config(tenant_read(random_stream::range(0, PORTS - 1), spare[s], e,
                                    read_index % PARTITIONS, 0), 0, 4);
           read_index++;
         end
-        if (random_chance(30)) begin
-          tenant = traffic[random_range(0, traffic.size() - 1)];
-          entry = random_range(0, ENTRIES - 1);
-          offer_config(tenant_read(random_range(0, PORTS - 1), tenant, entry,
+        if (random_stream::chance(30)) begin
+          tenant = traffic[random_stream::range(0, traffic.size() - 1)];
+          entry = random_stream::range(0, ENTRIES - 1);
+          offer_config(tenant_read(random_stream::range(0, PORTS - 1), tenant, entry,
                                    read_index % PARTITIONS, 0), 2, 8);
           read_index++;
         end
@@ -1384,7 +1492,7 @@ module omuran_prs_tb;
     for (int e = 0; e < ENTRIES; e++) begin
       keep_loaded(traffic, 200, 1'b0);
       for (int partition = 0; partition < PARTITIONS; partition++) begin
-        offer_config(tenant_read(random_range(0, PORTS - 1), spare[0], e, partition, 0), 1, 4);
+        offer_config(tenant_read(random_stream::range(0, PORTS - 1), spare[0], e, partition, 0), 1, 4);
       end
     end
     if (send_queue.size() == 0) begin
@@ -1398,13 +1506,13 @@ module omuran_prs_tb;
     wait_answered();
     barrier(spare[spare.size() - 1]);
     for (int i = 0; i < 600; i++) begin
-      send_queue.push_back(make_header(random_range(0, PORTS - 1),
-                                       spare[random_range(0, spare.size() - 1)],
+      send_queue.push_back(make_header(random_stream::range(0, PORTS - 1),
+                                       spare[random_stream::range(0, spare.size() - 1)],
                                        random_length()));
     end
     for (int i = 0; i < 40; i++) begin
-      offer_config(tenant_read(random_range(0, PORTS - 1), spare[random_range(0, spare.size() - 1)],
-                               random_range(0, ENTRIES - 1), i % PARTITIONS, 0), 4, 12);
+      offer_config(tenant_read(random_stream::range(0, PORTS - 1), spare[random_stream::range(0, spare.size() - 1)],
+                               random_stream::range(0, ENTRIES - 1), i % PARTITIONS, 0), 4, 12);
     end
     wait_sent();
 
@@ -1449,9 +1557,9 @@ module omuran_prs_tb;
     longint start;
     wait_answered();
     wait_cycles(8);
-    port = random_range(0, PORTS - 1);
-    entry = random_range(0, ENTRIES - 1);
-    old_value = random_word64();
+    port = random_stream::range(0, PORTS - 1);
+    entry = random_stream::range(0, ENTRIES - 1);
+    old_value = random_stream::word64();
     new_value = ~old_value;
     send_queue.push_back(write_packet(port, entry_bank(entry), entry_row(QUEUE_TENANT, entry),
                                       old_value));
@@ -1533,8 +1641,8 @@ module omuran_prs_tb;
     int last_port;
     last_port = spare_port ? PORTS - 2 : PORTS - 1;
     while (send_queue.size() < minimum) begin
-      send_queue.push_back(make_header(random_range(0, last_port),
-                                       tenants[random_range(0, tenants.size() - 1)],
+      send_queue.push_back(make_header(random_stream::range(0, last_port),
+                                       tenants[random_stream::range(0, tenants.size() - 1)],
                                        random_length()));
     end
   endfunction
@@ -1544,7 +1652,7 @@ module omuran_prs_tb;
     while (priority_queue.size() != 0) begin
       @(posedge clk);
     end
-    wait_cycles(random_range(spacing_low, spacing_high));
+    wait_cycles(random_stream::range(spacing_low, spacing_high));
     priority_queue.push_back(packet);
   endtask
 
@@ -1588,13 +1696,13 @@ module omuran_prs_tb;
 
     // Shared banks at full load
     for (int i = 0; i < 700; i++) begin
-      send_queue.push_back(make_header(random_range(0, PORTS - 2),
-                                       all_tenants[random_range(0, 5)], random_length()));
+      send_queue.push_back(make_header(random_stream::range(0, PORTS - 2),
+                                       all_tenants[random_stream::range(0, 5)], random_length()));
     end
     // Extract bank 2 read in every cycle
     for (int i = 0; i < 1000; i++) begin
-      send_queue.push_back(make_header(random_range(0, PORTS - 2),
-                                       extract_tenants[random_range(0, 1)], random_length()));
+      send_queue.push_back(make_header(random_stream::range(0, PORTS - 2),
+                                       extract_tenants[random_stream::range(0, 1)], random_length()));
     end
     while (send_queue.size() > 950) begin
       @(posedge clk);
@@ -1605,9 +1713,9 @@ module omuran_prs_tb;
     for (int burst = 0; burst < 8; burst++) begin
       keep_loaded(extract_tenants, 300, 1'b1);
       for (int w = 0; w < 6; w++) begin
-        tenant = idle_tenants[random_range(0, idle_tenants.size() - 1)];
-        entry = extract_entries[random_range(0, 3)];
-        table_image[tenant][entry] = random_word64();
+        tenant = idle_tenants[random_stream::range(0, idle_tenants.size() - 1)];
+        entry = extract_entries[random_stream::range(0, 3)];
+        table_image[tenant][entry] = random_stream::word64();
         send_queue.insert(3 * w, write_packet(config_port, entry_bank(entry),
                                               entry_row(tenant, entry),
                                               table_image[tenant][entry]));
@@ -1619,7 +1727,7 @@ module omuran_prs_tb;
         @(posedge clk);
       end
       wait_reads();
-      wait_cycles(random_range(3, 15));
+      wait_cycles(random_stream::range(3, 15));
     end
     if (send_queue.size() < 100) begin
       fail("conflict: headers ran out before the bursts ended");
@@ -1643,14 +1751,14 @@ module omuran_prs_tb;
     // every cycle of every partition, so each write to bank 0 (of an idle tenant) waits 8 cycles
     // and then goes first, while the thread in S0 repeats its step
     for (int i = 0; i < 2 * PARTITIONS * PARTITION_THREADS; i++) begin
-      send_queue.push_back(make_header(random_range(0, PORTS - 2), BANK_ZERO_TENANT,
+      send_queue.push_back(make_header(random_stream::range(0, PORTS - 2), BANK_ZERO_TENANT,
                                        random_length()));
     end
     wait_cycles(60);
     for (int w = 0; w < PARTITIONS; w++) begin
       tenant = idle_tenants[w];
       entry = 4 * (w % 4);
-      table_image[tenant][entry] = random_word64();
+      table_image[tenant][entry] = random_stream::word64();
       priority_queue.push_back(write_packet(config_port, entry_bank(entry),
                                             entry_row(tenant, entry), table_image[tenant][entry]));
     end
@@ -1679,16 +1787,16 @@ module omuran_prs_tb;
     program_and_wait(tenants);
     ready_mode = READY_STALLS;
     for (int i = 0; i < 700; i++) begin
-      send_queue.push_back(make_header(random_range(0, PORTS - 1),
-                                       tenants[random_range(0, tenants.size() - 1)],
+      send_queue.push_back(make_header(random_stream::range(0, PORTS - 1),
+                                       tenants[random_stream::range(0, tenants.size() - 1)],
                                        random_length()));
     end
     while (send_queue.size() > 50) begin
-      wait_cycles(random_range(20, 60));
-      priority_queue.push_back(tenant_read(random_range(0, PORTS - 1),
-                                           tenants[random_range(0, tenants.size() - 1)],
-                                           random_range(0, ENTRIES - 1),
-                                           random_range(0, PARTITIONS - 1), 0));
+      wait_cycles(random_stream::range(20, 60));
+      priority_queue.push_back(tenant_read(random_stream::range(0, PORTS - 1),
+                                           tenants[random_stream::range(0, tenants.size() - 1)],
+                                           random_stream::range(0, ENTRIES - 1),
+                                           random_stream::range(0, PARTITIONS - 1), 0));
     end
     wait_sent();
     if (!stall_seen) begin
@@ -1709,8 +1817,8 @@ module omuran_prs_tb;
     program_and_wait(tenants);
     ready_mode = READY_RANDOM;
     for (int i = 0; i < 3000; i++) begin
-      send_queue.push_back(make_header(random_range(0, PORTS - 1),
-                                       tenants[random_range(0, tenants.size() - 1)],
+      send_queue.push_back(make_header(random_stream::range(0, PORTS - 1),
+                                       tenants[random_stream::range(0, tenants.size() - 1)],
                                        random_length()));
     end
 
@@ -1728,7 +1836,7 @@ module omuran_prs_tb;
 
     // A read in flight
     count_before = reads_accepted;
-    priority_queue.push_back(tenant_read(random_range(0, PORTS - 1), 5, 0, 3, 0));
+    priority_queue.push_back(tenant_read(random_stream::range(0, PORTS - 1), 5, 0, 3, 0));
     while (reads_accepted == count_before) begin
       @(posedge clk);
     end
@@ -1801,9 +1909,9 @@ module omuran_prs_tb;
         what = "read";
       end
       for (int gap = 1; gap <= ORDER_GAP_MAX; gap++) begin
-        first = make_header(ORDER_PAIR_PORT, tenant, random_range(64, 1518));
+        first = make_header(ORDER_PAIR_PORT, tenant, random_stream::range(64, 1518));
         if (form == 0) begin
-          second = make_header(ORDER_PAIR_PORT, tenant, random_range(64, 1518));
+          second = make_header(ORDER_PAIR_PORT, tenant, random_stream::range(64, 1518));
         end else begin
           second = tenant_read(ORDER_PAIR_PORT, tenant, 0, gap % PARTITIONS, 0);
         end
@@ -1911,7 +2019,7 @@ module omuran_prs_tb;
     stall_seen = 1'b0;
     send_queue.push_back(make_header(9, sixteen_steps, 1000));
     for (int i = 0; i < 300; i++) begin
-      send_queue.push_back(make_header(9, one_step, random_range(64, 1518)));
+      send_queue.push_back(make_header(9, one_step, random_stream::range(64, 1518)));
     end
     count_before = headers_accepted;
     while (!stall_seen && send_queue.size() != 0) begin
@@ -1941,7 +2049,7 @@ module omuran_prs_tb;
     packet_t packet;
     for (int nibble = 0; nibble < 16; nibble++) begin
       for (int i = 0; i < PARTITIONS; i++) begin
-        packet = make_header(random_range(0, PORTS - 1), tenant, random_range(128, 1518));
+        packet = make_header(random_stream::range(0, PORTS - 1), tenant, random_stream::range(128, 1518));
         if (high) begin
           packet.data[8 * field_byte + 4 +: 4] = 4'(nibble);
         end else begin
@@ -2039,7 +2147,7 @@ module omuran_prs_tb;
 
     // Lengths, garbage past the end
     foreach (lengths[i]) begin
-      packet = make_header(random_range(0, PORTS - 1), 5, lengths[i]);
+      packet = make_header(random_stream::range(0, PORTS - 1), 5, lengths[i]);
       packet.data = shape_example(packet.data, 5, 1'b1, 1'b1);
       if (lengths[i] <= 12) begin
         expect_model(packet, KIND_PARSED, 1, $sformatf("example, length %0d", lengths[i]));
@@ -2051,19 +2159,19 @@ module omuran_prs_tb;
         expect_model(packet, KIND_PARSED, 3, $sformatf("example, length %0d", lengths[i]));
       end
       send_queue.push_back(packet);
-      send_queue.push_back(make_header(random_range(0, PORTS - 1), 36, lengths[i]));
-      send_queue.push_back(make_header(random_range(0, PORTS - 1), 35, lengths[i]));
-      send_queue.push_back(make_header(random_range(0, PORTS - 1), 37, lengths[i]));
+      send_queue.push_back(make_header(random_stream::range(0, PORTS - 1), 36, lengths[i]));
+      send_queue.push_back(make_header(random_stream::range(0, PORTS - 1), 35, lengths[i]));
+      send_queue.push_back(make_header(random_stream::range(0, PORTS - 1), 37, lengths[i]));
       expect_model(send_queue[send_queue.size() - 3], KIND_PARSED, 1, "all-zero tenant");
     end
 
     // 64-byte packets whose IPv4 header claims 60 bytes
     for (int i = 0; i < 6; i++) begin
-      packet = make_header(random_range(0, PORTS - 1), 5, 64);
+      packet = make_header(random_stream::range(0, PORTS - 1), 5, 64);
       packet.data = shape_example(packet.data, 15, 1'b1, 1'b1);
       expect_model(packet, KIND_ERROR, 2, "IPv4 of 60 bytes in 64 (next offset 74)");
       send_queue.push_back(packet);
-      packet = make_header(random_range(0, PORTS - 1), 5, 64);
+      packet = make_header(random_stream::range(0, PORTS - 1), 5, 64);
       packet.data = shape_example(packet.data, 15, 1'b0, 1'b1);
       expect_model(packet, KIND_PARSED, 2, "IPv4 of 60 bytes in 64, not UDP (accept)");
       send_queue.push_back(packet);
@@ -2071,7 +2179,7 @@ module omuran_prs_tb;
 
     // Looping program: sixteen steps, kind 1
     for (int i = 0; i < 6; i++) begin
-      packet = make_header(random_range(0, PORTS - 1), 33, random_length());
+      packet = make_header(random_stream::range(0, PORTS - 1), 33, random_length());
       expect_model(packet, KIND_ERROR, 16, "looping program");
       send_queue.push_back(packet);
     end
@@ -2095,10 +2203,10 @@ module omuran_prs_tb;
 
     // No-operation packets among headers: nothing comes out
     for (int i = 0; i < 24; i++) begin
-      send_queue.push_back(noop_packet(random_range(0, PORTS - 1), (i % 2 == 1) ? 2'd3 : 2'd0));
-      send_queue.push_back(make_header(random_range(0, PORTS - 1),
-                                       tenants[random_range(0, tenants.size() - 1)],
-                                       random_range(0, 300)));
+      send_queue.push_back(noop_packet(random_stream::range(0, PORTS - 1), (i % 2 == 1) ? 2'd3 : 2'd0));
+      send_queue.push_back(make_header(random_stream::range(0, PORTS - 1),
+                                       tenants[random_stream::range(0, tenants.size() - 1)],
+                                       random_stream::range(0, 300)));
     end
     wait_sent();
     if (noops_accepted != 24) begin
@@ -2119,13 +2227,13 @@ module omuran_prs_tb;
     int rewrite [$];
     cycle_limit = 16000;
     while (tenants.size() < 12) begin
-      candidate = random_range(0, TENANTS - 1);
+      candidate = random_stream::range(0, TENANTS - 1);
       if (tenants.find_first_index(item) with (item == candidate).size() == 0) begin
         tenants.push_back(candidate);
       end
     end
     foreach (tenants[i]) begin
-      make_program(tenants[i], random_range(0, PROGRAM_KINDS - 1));
+      make_program(tenants[i], random_stream::range(0, PROGRAM_KINDS - 1));
       if (i < 6) begin
         active.push_back(tenants[i]);
       end else begin
@@ -2135,38 +2243,38 @@ module omuran_prs_tb;
     program_and_wait(tenants);
 
     for (int phase = 0; phase < 3; phase++) begin
-      ready_mode = random_range(0, 2);
+      ready_mode = random_stream::range(0, 2);
       note($sformatf("RANDOM phase %0d, ready mode %0d, active tenants %p", phase, ready_mode,
                      active));
       foreach (standby[i]) begin
-        make_program(standby[i], random_range(0, PROGRAM_KINDS - 1));
+        make_program(standby[i], random_stream::range(0, PROGRAM_KINDS - 1));
         for (int e = 0; e < ENTRIES; e++) begin
           rewrite.push_back(standby[i] * ENTRIES + e);
         end
       end
       for (int i = 0; i < 400; i++) begin
-        send_queue.push_back(make_header(random_range(0, PORTS - 1),
-                                         active[random_range(0, active.size() - 1)],
-                                         random_chance(30) ? random_range(0, 200) :
+        send_queue.push_back(make_header(random_stream::range(0, PORTS - 1),
+                                         active[random_stream::range(0, active.size() - 1)],
+                                         random_stream::chance(30) ? random_stream::range(0, 200) :
                                                              random_length()));
-        send_queue[send_queue.size() - 1].gap = random_chance(70) ? 0 : random_range(1, 4);
+        send_queue[send_queue.size() - 1].gap = random_stream::chance(70) ? 0 : random_stream::range(1, 4);
       end
       while (send_queue.size() > 40) begin
-        operation = random_range(0, 9);
+        operation = random_stream::range(0, 9);
         if (operation < 5 && rewrite.size() != 0) begin
           candidate = rewrite.pop_front();
           tenant = candidate / ENTRIES;
           entry = candidate % ENTRIES;
-          offer_config(write_packet(random_range(0, PORTS - 1), entry_bank(entry),
+          offer_config(write_packet(random_stream::range(0, PORTS - 1), entry_bank(entry),
                                     entry_row(tenant, entry), table_image[tenant][entry]),
                        0, 8);
         end else if (operation < 9) begin
-          tenant = tenants[random_range(0, tenants.size() - 1)];
-          entry = random_range(0, ENTRIES - 1);
-          offer_config(tenant_read(random_range(0, PORTS - 1), tenant, entry,
-                                   random_range(0, PARTITIONS - 1), 0), 0, 8);
+          tenant = tenants[random_stream::range(0, tenants.size() - 1)];
+          entry = random_stream::range(0, ENTRIES - 1);
+          offer_config(tenant_read(random_stream::range(0, PORTS - 1), tenant, entry,
+                                   random_stream::range(0, PARTITIONS - 1), 0), 0, 8);
         end else begin
-          offer_config(noop_packet(random_range(0, PORTS - 1), random_chance(50) ? 2'd0 : 2'd3),
+          offer_config(noop_packet(random_stream::range(0, PORTS - 1), random_stream::chance(50) ? 2'd0 : 2'd3),
                        0, 8);
         end
       end
@@ -2174,7 +2282,7 @@ module omuran_prs_tb;
         candidate = rewrite.pop_front();
         tenant = candidate / ENTRIES;
         entry = candidate % ENTRIES;
-        priority_queue.push_back(write_packet(random_range(0, PORTS - 1), entry_bank(entry),
+        priority_queue.push_back(write_packet(random_stream::range(0, PORTS - 1), entry_bank(entry),
                                               entry_row(tenant, entry),
                                               table_image[tenant][entry]));
       end
@@ -2208,10 +2316,10 @@ module omuran_prs_tb;
 
   // Extract entry of four four-byte fields into vector bytes base to base + 15
   function automatic logic [63:0] moved_extract(int base);
-    return extract_entry(extract_field(random_range(0, 28), 3, base),
-                         extract_field(random_range(0, 28), 3, base + 4),
-                         extract_field(random_range(0, 28), 3, base + 8),
-                         extract_field(random_range(0, 28), 3, base + 12));
+    return extract_entry(extract_field(random_stream::range(0, 28), 3, base),
+                         extract_field(random_stream::range(0, 28), 3, base + 4),
+                         extract_field(random_stream::range(0, 28), 3, base + 8),
+                         extract_field(random_stream::range(0, 28), 3, base + 12));
   endfunction
 
   // Loop headers of a bank-loop tenant, spread over the partitions by round-robin. Two or more
@@ -2219,8 +2327,8 @@ module omuran_prs_tb;
   // bank in every cycle; one alone leaves the bank free in half the cycles.
   task automatic load_bank(int tenant, int count);
     for (int i = 0; i < count; i++) begin
-      send_queue.push_back(make_header(random_range(0, PORTS - 1), tenant,
-                                       random_range(64, 1518)));
+      send_queue.push_back(make_header(random_stream::range(0, PORTS - 1), tenant,
+                                       random_stream::range(64, 1518)));
     end
     wait_sent();
     wait_cycles(16);
@@ -2253,27 +2361,27 @@ module omuran_prs_tb;
     if (writes_ahead > 0) begin
       for (int i = 0; i < writes_ahead; i++) begin
         entry = 4 * (i % 4);
-        table_image[SPARE_TENANT][entry] = random_word64();
-        send_queue.push_back(write_packet(random_range(0, PORTS - 1), entry_bank(entry),
+        table_image[SPARE_TENANT][entry] = random_stream::word64();
+        send_queue.push_back(write_packet(random_stream::range(0, PORTS - 1), entry_bank(entry),
                                           entry_row(SPARE_TENANT, entry),
                                           table_image[SPARE_TENANT][entry]));
       end
       ahead = writes_ahead;
     end else begin
       for (int i = 0; i < READS_AHEAD; i++) begin
-        send_queue.push_back(tenant_read(random_range(0, PORTS - 1), READ_TENANT,
-                                         random_range(0, ENTRIES - 1), partition, 0));
+        send_queue.push_back(tenant_read(random_stream::range(0, PORTS - 1), READ_TENANT,
+                                         random_stream::range(0, ENTRIES - 1), partition, 0));
       end
       ahead = READS_AHEAD;
     end
     table_image[WRITE_TENANT][WRITE_ENTRY] = moved_extract((trial % 2 == 0) ? 24 : 0);
-    write = write_packet(random_range(0, PORTS - 1), entry_bank(WRITE_ENTRY),
+    write = write_packet(random_stream::range(0, PORTS - 1), entry_bank(WRITE_ENTRY),
                          entry_row(WRITE_TENANT, WRITE_ENTRY),
                          table_image[WRITE_TENANT][WRITE_ENTRY]);
     send_queue.push_back(write);
     for (int i = 0; i < WRITE_HEADERS; i++) begin
-      send_queue.push_back(make_header(random_range(0, PORTS - 1), WRITE_TENANT,
-                                       random_range(64, 1518)));
+      send_queue.push_back(make_header(random_stream::range(0, PORTS - 1), WRITE_TENANT,
+                                       random_stream::range(64, 1518)));
     end
     wait_sent();
     record_takes = 1'b0;
@@ -2393,11 +2501,11 @@ module omuran_prs_tb;
     wait_answered();
     wait_cycles(8);
     ready_mode = READY_ALWAYS;
-    port = random_range(0, PORTS - 1);
+    port = random_stream::range(0, PORTS - 1);
 
     // The old value in every partition
-    old_value = random_word64();
-    new_value = random_word64();
+    old_value = random_stream::word64();
+    new_value = random_stream::word64();
     if (new_value == old_value) begin
       new_value = ~old_value;
     end
@@ -2426,10 +2534,10 @@ module omuran_prs_tb;
     trial_takes.delete();
     record_takes = 1'b1;
     for (int i = 0; i < ahead; i++) begin
-      send_queue.push_back(tenant_read(random_range(0, PORTS - 1), READ_TENANT,
-                                       random_range(0, ENTRIES - 1), partition, 0));
+      send_queue.push_back(tenant_read(random_stream::range(0, PORTS - 1), READ_TENANT,
+                                       random_stream::range(0, ENTRIES - 1), partition, 0));
     end
-    write = write_packet(random_range(0, PORTS - 1), entry_bank(RESET_ENTRY),
+    write = write_packet(random_stream::range(0, PORTS - 1), entry_bank(RESET_ENTRY),
                          entry_row(WRITE_TENANT, RESET_ENTRY), new_value);
     watch_meta = write.meta;
     watch_cycle = -1;
@@ -2569,9 +2677,9 @@ module omuran_prs_tb;
 
   function automatic int mix_steps(int pattern, int index);
     case (pattern)
-      MIX_BURSTS: return (index % 64 < 48) ? random_range(1, STEPS_MAX) : STEPS_MAX;
-      MIX_DEEP: return random_chance(80) ? STEPS_MAX : 1;
-      default: return random_range(1, STEPS_MAX);
+      MIX_BURSTS: return (index % 64 < 48) ? random_stream::range(1, STEPS_MAX) : STEPS_MAX;
+      MIX_DEEP: return random_stream::chance(80) ? STEPS_MAX : 1;
+      default: return random_stream::range(1, STEPS_MAX);
     endcase
   endfunction
 
@@ -2590,8 +2698,8 @@ module omuran_prs_tb;
     for (int i = 0; i < count; i++) begin
       steps = mix_steps(pattern, i);
       step_count[steps]++;
-      send_queue.push_back(steps_header((port < 0) ? random_range(0, PORTS - 1) : port,
-                                        MIX_FIRST_TENANT + random_range(0, MIX_TENANTS - 1),
+      send_queue.push_back(steps_header((port < 0) ? random_stream::range(0, PORTS - 1) : port,
+                                        MIX_FIRST_TENANT + random_stream::range(0, MIX_TENANTS - 1),
                                         steps));
     end
     headers_before = headers_accepted;
@@ -2619,7 +2727,7 @@ module omuran_prs_tb;
     program_mix_tenants();
     ready_mode = READY_ALWAYS;
     mix_phase("random ports", 2000, MIX_UNIFORM, -1);
-    mix_phase("one port", 2000, MIX_UNIFORM, random_range(0, PORTS - 1));
+    mix_phase("one port", 2000, MIX_UNIFORM, random_stream::range(0, PORTS - 1));
     mix_phase("16 five-step after every 48", 4000, MIX_BURSTS, -1);
     mix_phase("80% five-step, 20% one-step", 3000, MIX_DEEP, -1);
   endtask
@@ -2633,9 +2741,9 @@ module omuran_prs_tb;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
-    random_state = random_state ^ (longint'(seed) * 64'h2545_F491_4F6C_DD1D);
-    if (random_state == 0) begin
-      random_state = 64'h1;
+    random_stream::state = random_stream::state ^ (longint'(seed) * 64'h2545_F491_4F6C_DD1D);
+    if (random_stream::state == 0) begin
+      random_stream::state = 64'h1;
     end
     model = new();
     foreach (confirmed_cycle[p]) begin

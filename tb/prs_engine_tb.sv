@@ -10,7 +10,9 @@
 // together, a release from a thread in the cycle of its move to a freed slot), config (address walk, read back, order, response register, reads among waiting vectors,
 // a read behind three writes), conflict (bank conflicts, bounded and aged configuration waits), errors
 // (16 steps, offsets past the end, short packets), reset (minimum-length reset in traffic, a header in
-// the first cycle after), random (random tables, traffic, rewrites and release holds).
+// the first cycle after), random (random tables, traffic, rewrites and release holds), fence (a header's
+// table reads after every write that reached cfg_ no later than its beat 0: writes behind held reads,
+// for a busy bank, behind other writes).
 //
 // Timing convention: the bench works at the falling edge. In cycle n (after rising edge n) it reads the
 // outputs loaded at edge n and drives the inputs that the partition samples at edge n+1.
@@ -145,6 +147,8 @@ module prs_engine_tb;
     bit [63:0] meta;
     bit [1:0] kind;
     string label;
+    // Fence run: the vector is judged by the test, not by check_return
+    bit judged;
   } tag_record_t;
 
   // A header waiting to be sent
@@ -153,6 +157,8 @@ module prs_engine_tb;
     bit [63:0] meta;
     int earliest;
     string label;
+    // Fence run: sent while writes to its tenant are still on their way
+    bit fence;
   } header_request_t;
 
   // A configuration operation waiting to be sent
@@ -165,6 +171,8 @@ module prs_engine_tb;
     int row;
     bit [63:0] value;
     int earliest;
+    // Fence run: the write W that the test's header must follow
+    bit fence;
   } cfg_request_t;
 
   // A configuration operation sent, waiting for its cr_cfg
@@ -176,6 +184,7 @@ module prs_engine_tb;
     bit aged_read;
     int bank;
     int row;
+    bit fence;
   } cfg_pending_t;
 
   // A release in a test's order: the tag, and cycles after the previous scripted release
@@ -193,6 +202,8 @@ module prs_engine_tb;
     bit [1:0] kind;
     int send_cycle;
     string label;
+    // Fence run: the vector is kept for the test
+    bit judged;
   } return_t;
 
   // Bench state
@@ -276,6 +287,17 @@ module prs_engine_tb;
   // Latency of labelled headers
   int latency_cmp [string];
   int latency_rv [string];
+
+  // Fence run: cycles in which W and the judged header's beat 0 were driven, cycle of W's cr_cfg,
+  // and the judged headers' returned vectors by label
+  int fence_write_cycle = -1;
+  int fence_header_cycle = -1;
+  int fence_credit_cycle = -1;
+  bit [383:0] judged_vector [string];
+
+  // The header sent in this cycle, parsed after this cycle's configuration operation
+  int parse_tag = -1;
+  header_request_t parse_request;
 
   // Basic helpers
 
@@ -404,7 +426,13 @@ module prs_engine_tb;
       tag_table[t].busy = 1'b0;
       tag_table[t].done = 1'b0;
       tag_table[t].is_read = 1'b0;
+      tag_table[t].judged = 1'b0;
     end
+    fence_write_cycle = -1;
+    fence_header_cycle = -1;
+    fence_credit_cycle = -1;
+    judged_vector.delete();
+    parse_tag = -1;
     for (int p = 0; p < PORTS; p++) begin
       port_queue[p].delete();
       release_hold[p] = 1'b0;
@@ -536,6 +564,9 @@ module prs_engine_tb;
           end
         end
         previous_cfg_credit = cycle;
+        if (head.fence) begin
+          fence_credit_cycle = cycle;
+        end
         if (head.write && !head.same_value) begin
           tenant_writes[head.row >> 2]--;
         end
@@ -610,7 +641,14 @@ module prs_engine_tb;
         item = return_queue.pop_front();
         total_returns++;
         latency_rv[item.label] = cycle - item.send_cycle;
-        if (rv_data !== item.vector || rv_meta !== item.meta || rv_kind !== item.kind) begin
+        if (item.judged) begin
+          // The fence test judges the vector; metadata and kind are checked here
+          judged_vector[item.label] = rv_data;
+          if (rv_meta !== item.meta || rv_kind !== item.kind) begin
+            error($sformatf("tag %0d (%s): rv kind %0d meta %0h, expected kind %0d meta %0h",
+                            item.tag, item.label, rv_kind, rv_meta, item.kind, item.meta));
+          end
+        end else if (rv_data !== item.vector || rv_meta !== item.meta || rv_kind !== item.kind) begin
           error($sformatf("tag %0d (%s): rv kind %0d meta %0h, expected kind %0d meta %0h",
                           item.tag, item.label, rv_kind, rv_meta, item.kind, item.meta));
           for (int b = 0; b < 48; b++) begin
@@ -675,9 +713,6 @@ module prs_engine_tb;
     header_request_t request;
     int tag;
     int tenant;
-    bit [383:0] vector;
-    bit [1:0] kind;
-    int steps;
 
     // Beats 1 to 3 follow beat 0
     if (sending) begin
@@ -700,7 +735,8 @@ module prs_engine_tb;
       return;
     end
     tenant = meta_tenant(request.meta);
-    if (!tenant_ready(tenant)) begin
+    // A fence header does not wait for writes to its tenant: the partition orders its reads after them
+    if (!request.fence && !tenant_ready(tenant)) begin
       return;
     end
     tag = allocate_tag();
@@ -709,25 +745,26 @@ module prs_engine_tb;
     end
     void'(header_queue.pop_front());
 
-    model.parse(request.data, request.meta, vector, kind, steps);
+    // Vector, kind and steps follow in parse_header
     tag_table[tag].busy = 1'b1;
     tag_table[tag].is_read = 1'b0;
     tag_table[tag].done = 1'b0;
     tag_table[tag].send_cycle = cycle;
     tag_table[tag].port = meta_port(request.meta);
     tag_table[tag].tenant = tenant;
-    tag_table[tag].steps = steps;
-    tag_table[tag].vector = vector;
     tag_table[tag].meta = request.meta;
-    tag_table[tag].kind = kind;
     tag_table[tag].label = request.label;
+    tag_table[tag].judged = request.fence;
     port_queue[meta_port(request.meta)].push_back(tag);
     thread_credits--;
     landing_credits--;
     headers_sent++;
     total_headers++;
-    kind_count[kind]++;
-    step_count[steps]++;
+    parse_tag = tag;
+    parse_request = request;
+    if (request.fence) begin
+      fence_header_cycle = cycle;
+    end
 
     hb_valid = 1'b1;
     hb_beat = 2'd0;
@@ -741,6 +778,26 @@ module prs_engine_tb;
     last_header_tag = tag;
     last_header_cycle = cycle;
     header_gap = HEADER_SPACING + source.random_range(0, header_gap_max);
+  endfunction
+
+  // The expected vector of the header sent in this cycle, from the tables after this cycle's
+  // configuration operation: a write that reaches the cfg_ port in the cycle in which beat 0 reaches
+  // hb_ comes before the header (interface specification, Ports of prs_engine, what the partition
+  // guarantees). Other runs send no header while writes to its tenant are on their way.
+  function automatic void parse_header();
+    bit [383:0] vector;
+    bit [1:0] kind;
+    int steps;
+    if (parse_tag < 0) begin
+      return;
+    end
+    model.parse(parse_request.data, parse_request.meta, vector, kind, steps);
+    tag_table[parse_tag].steps = steps;
+    tag_table[parse_tag].vector = vector;
+    tag_table[parse_tag].kind = kind;
+    kind_count[kind]++;
+    step_count[steps]++;
+    parse_tag = -1;
   endfunction
 
   function automatic void drive_cfg();
@@ -786,6 +843,9 @@ module prs_engine_tb;
       entry_known[request.bank][request.row] = 1'b1;
       writes_sent++;
       total_writes++;
+      if (request.fence) begin
+        fence_write_cycle = cycle;
+      end
     end else begin
       // Read: the entry as the writes before it left it
       cfg_tag = 6'(tag);
@@ -800,6 +860,7 @@ module prs_engine_tb;
       tag_table[tag].meta = request.value;
       tag_table[tag].kind = KIND_READ;
       tag_table[tag].label = $sformatf("read bank %0d row %0d", request.bank, request.row);
+      tag_table[tag].judged = 1'b0;
       port_queue[meta_port(request.value)].push_back(tag);
       reads_sent++;
       total_reads++;
@@ -811,6 +872,7 @@ module prs_engine_tb;
     pending.aged_read = request.aged_read;
     pending.bank = request.bank;
     pending.row = request.row;
+    pending.fence = request.fence;
     cfg_pending.push_back(pending);
   endfunction
 
@@ -872,6 +934,7 @@ module prs_engine_tb;
     item.kind = tag_table[chosen].kind;
     item.send_cycle = tag_table[chosen].send_cycle;
     item.label = tag_table[chosen].label;
+    item.judged = tag_table[chosen].judged;
     return_queue.push_back(item);
 
     port = tag_table[chosen].port;
@@ -909,6 +972,7 @@ module prs_engine_tb;
     end
     drive_header();
     drive_cfg();
+    parse_header();
     drive_release();
   endfunction
 
@@ -985,8 +1049,15 @@ module prs_engine_tb;
     request.meta = meta;
     request.earliest = earliest;
     request.label = label;
+    request.fence = 1'b0;
     header_queue.push_back(request);
     tenant_headers[meta_tenant(meta)]++;
+  endtask
+
+  // Fence run: a header sent in a given cycle while writes to its tenant are still on their way
+  task automatic send_fence_header(bit [1023:0] data, bit [63:0] meta, string label, int earliest);
+    send_header_at(data, meta, label, earliest);
+    header_queue[header_queue.size() - 1].fence = 1'b1;
   endtask
 
   task automatic send_write(int bank, int row, bit [63:0] value);
@@ -999,8 +1070,16 @@ module prs_engine_tb;
     request.row = row;
     request.value = value;
     request.earliest = 0;
+    request.fence = 1'b0;
     cfg_queue.push_back(request);
     tenant_writes[row >> 2]++;
+  endtask
+
+  // Fence run: the write W, sent in a given cycle
+  task automatic send_fence_write(int bank, int row, bit [63:0] value, int earliest);
+    send_write(bank, row, value);
+    cfg_queue[cfg_queue.size() - 1].earliest = earliest;
+    cfg_queue[cfg_queue.size() - 1].fence = 1'b1;
   endtask
 
   // A write of the value the entry holds: safe while the tenant's headers are parsed
@@ -1014,6 +1093,7 @@ module prs_engine_tb;
     request.row = row;
     request.value = model.read_entry(bank, row);
     request.earliest = 0;
+    request.fence = 1'b0;
     cfg_queue.push_back(request);
   endtask
 
@@ -1027,6 +1107,7 @@ module prs_engine_tb;
     request.row = row;
     request.value = meta;
     request.earliest = 0;
+    request.fence = 1'b0;
     cfg_queue.push_back(request);
   endtask
 
@@ -1843,6 +1924,241 @@ module prs_engine_tb;
                    discarded, reads_dropped));
   endtask
 
+  // Write fences: a header's table reads follow every write that reached the cfg_ port no later than
+  // its beat 0 reached the hb_ port (interface specification, Ports of prs_engine, what the partition
+  // guarantees). Tenant TENANT_FENCE parses in one step: entry 0 (bank 0) accepts and extracts from
+  // entry 5 (bank 1). The last write of each case, W, gives entry 5 new fields; the header's beat 0
+  // reaches hb_ k cycles after W reached cfg_ (k = 0: in the same cycle) while W still waits in the
+  // partition, behind reads whose responses are held or for a bank that other threads keep busy.
+  // Its vector must show W's entry. No header is sent before W in a case: those are not judged.
+  localparam int TENANT_FENCE = 14;
+  localparam int TENANT_BUSY = 15;
+  localparam int FENCE_READ_PORT = 14;
+  localparam int FENCE_ROW = 4 * TENANT_FENCE + 1;
+
+  // Fields of four bytes from random window bytes to random vector bytes
+  function automatic bit [63:0] fence_fields();
+    return extract_entry(extract_field(source.random_range(0, 28), 3, source.random_range(0, 44)),
+                         extract_field(source.random_range(0, 28), 3, source.random_range(0, 44)),
+                         extract_field(source.random_range(0, 28), 3, source.random_range(0, 44)),
+                         extract_field(source.random_range(0, 28), 3, source.random_range(0, 44)));
+  endfunction
+
+  // One step, accept, extracts from entry 5 (bank 1)
+  function automatic void program_fence(output bit [63:0] entries [16]);
+    foreach (entries[e]) begin
+      entries[e] = 64'd0;
+    end
+    entries[0] = transition_entry(16'h0000, 4'd0, 16'h0000, 4'd0, 4'd0, 0, 1'b0, 1'b0, 6'd8, 4'd5,
+                                  1'b1);
+    entries[5] = fence_fields();
+  endfunction
+
+  // Loop in bank 1: state 0 (bank 0) goes to state 1 (bank 1), which repeats one byte per step until
+  // window byte 0 is 0xaa; every step extracts from entry 5 (bank 1). A thread in the loop reads bank 1
+  // at S0 and at S2 of its step; three of them in three of the barrel's four phases use bank 1 in every
+  // cycle, and the fourth thread stays free for the judged header.
+  function automatic void program_busy(output bit [63:0] entries [16]);
+    foreach (entries[e]) begin
+      entries[e] = 64'd0;
+    end
+    entries[0] = transition_entry(16'h0000, 4'd1, 16'h0000, 4'd1, 4'd1, 0, 1'b1, 1'b0, 6'd1, 4'd5,
+                                  1'b1);
+    entries[1] = transition_entry(16'haa00, 4'd0, 16'h5500, 4'd1, 4'd1, 0, 1'b1, 1'b0, 6'd1, 4'd5,
+                                  1'b1);
+    entries[5] = extract_entry(extract_field(0, 1, 0), extract_field(1, 2, 1),
+                               extract_field(3, 3, 3), extract_field(0, 1, 7));
+  endfunction
+
+  // The header's vector with entry 5 of the fence tenant holding a value; the model is left as it was
+  function automatic bit [383:0] fence_vector(bit [1023:0] data, bit [63:0] meta, bit [63:0] value);
+    bit [63:0] saved;
+    bit [383:0] vector;
+    bit [1:0] kind;
+    int steps;
+    saved = model.read_entry(1, FENCE_ROW);
+    model.write_entry(1, FENCE_ROW, value);
+    model.parse(data, meta, vector, kind, steps);
+    model.write_entry(1, FENCE_ROW, saved);
+    return vector;
+  endfunction
+
+  // One case: reads_ahead reads before the writes (the first one's response held in the response
+  // register until hold cycles after beat 0), writes to entry 5 (W the last), three threads looping
+  // in bank 1 if busy, and the header k cycles after W.
+  task automatic fence_case(string step, int reads_ahead, int writes, bit busy, int k, int hold);
+    string label;
+    bit [1023:0] packet;
+    bit [63:0] meta;
+    bit [63:0] values [$];
+    bit [383:0] vectors [$];
+    bit [383:0] returned;
+    int operations;
+    int write_cycle;
+    int header_tag;
+    int seen;
+    int credit_after;
+    string result;
+
+    label = $sformatf("fence, %s, header %0d cycles after W", step, k);
+    packet = source.random_packet();
+    meta = source.header_meta(k % 4, TENANT_FENCE, 128);
+
+    // The vectors with entry 5 as it is and after each write: all different
+    vectors.push_back(fence_vector(packet, meta, model.read_entry(1, FENCE_ROW)));
+    for (int i = 0; i < writes; i++) begin
+      bit [63:0] value;
+      bit [383:0] vector;
+      bit fresh;
+      fresh = 1'b0;
+      for (int attempt = 0; attempt < 20 && !fresh; attempt++) begin
+        value = fence_fields();
+        vector = fence_vector(packet, meta, value);
+        fresh = 1'b1;
+        foreach (vectors[v]) begin
+          if (vectors[v] == vector) begin
+            fresh = 1'b0;
+          end
+        end
+      end
+      if (!fresh) begin
+        error($sformatf("bench: %s: no write value that changes the vector", label));
+      end
+      values.push_back(value);
+      vectors.push_back(vector);
+    end
+
+    // Three threads looping in bank 1, a thread and both landing entries free
+    if (busy) begin
+      for (int i = 0; i < THREADS - 1; i++) begin
+        send_header(source.loop_packet(0), source.header_meta(5 + i, TENANT_BUSY, 128),
+                    "fence, bank 1 busy");
+      end
+      while (header_queue.size() > 0 || sending) begin
+        tick();
+      end
+      wait_cycles(12);
+      while (landing_credits < LANDINGS) begin
+        tick();
+      end
+      if (thread_credits != 1 || done_headers_unreleased() != 0) begin
+        error($sformatf("bench: %s: %0d threads free and %0d vectors finished, expected 1 and 0",
+                        label, thread_credits, done_headers_unreleased()));
+      end
+    end
+
+    // Reads ahead: the first one's response waits unreleased in the response register
+    if (reads_ahead > 0) begin
+      release_hold[FENCE_READ_PORT] = 1'b1;
+      send_read(0, entry_row(TENANT_FENCE, 0), source.read_meta(FENCE_READ_PORT));
+      while (cfg_queue.size() > 0 || cfg_pending.size() > 0) begin
+        tick();
+      end
+      wait_cycles(4);
+      for (int i = 1; i < reads_ahead; i++) begin
+        send_read(0, entry_row(TENANT_FENCE, 0), source.read_meta(FENCE_READ_PORT));
+      end
+    end
+
+    // The operations in consecutive cycles, W last in write_cycle, beat 0 k cycles later
+    operations = writes;
+    if (reads_ahead > 1) begin
+      operations += reads_ahead - 1;
+    end
+    write_cycle = cycle + operations;
+    for (int i = 0; i < writes - 1; i++) begin
+      send_write(1, FENCE_ROW, values[i]);
+    end
+    send_fence_write(1, FENCE_ROW, values[writes - 1], write_cycle);
+    fence_write_cycle = -1;
+    fence_header_cycle = -1;
+    fence_credit_cycle = -1;
+    send_fence_header(packet, meta, label, write_cycle + k);
+    while (fence_header_cycle < 0) begin
+      tick();
+    end
+    header_tag = last_header_tag;
+    if (fence_write_cycle != write_cycle || fence_header_cycle != write_cycle + k) begin
+      error($sformatf("bench: %s: W sent in cycle %0d and beat 0 in cycle %0d, planned %0d and %0d",
+                      label, fence_write_cycle, fence_header_cycle, write_cycle, write_cycle + k));
+    end
+    if (tag_table[header_tag].vector != vectors[writes]) begin
+      error($sformatf("bench: %s: the model's vector is not W's", label));
+    end
+
+    // Responses released after the hold, then everything drains
+    if (reads_ahead > 0) begin
+      while (cycle < fence_header_cycle + hold) begin
+        tick();
+      end
+      release_hold[FENCE_READ_PORT] = 1'b0;
+    end
+    wait_quiet(label);
+
+    // W's cr_cfg comes in the cycle after its bank access; 3 or more cycles after beat 0 was driven,
+    // W was still in the partition when beat 0 entered its landing entry
+    credit_after = fence_credit_cycle - fence_header_cycle;
+    if (credit_after < 3) begin
+      error($sformatf("bench: %s: W's cr_cfg %0d cycles after beat 0, W did not wait", label,
+                      credit_after));
+    end
+    if (!judged_vector.exists(label)) begin
+      error($sformatf("%s: no vector returned", label));
+      return;
+    end
+    returned = judged_vector[label];
+    seen = -1;
+    foreach (vectors[v]) begin
+      if (returned == vectors[v]) begin
+        seen = v;
+      end
+    end
+    if (seen == writes) begin
+      result = "W's entry";
+    end else if (seen == 0) begin
+      result = "the old entry";
+    end else if (seen > 0) begin
+      result = $sformatf("the entry of write %0d of %0d", seen, writes);
+    end else begin
+      result = "no entry written";
+    end
+    result = $sformatf("%s: vector with %s (W's cr_cfg %0d cycles after beat 0)", label, result,
+                       credit_after);
+    if (seen == writes) begin
+      note(result);
+    end else begin
+      error(result);
+    end
+  endtask
+
+  task automatic test_fence();
+    bit [63:0] entries [16];
+    program_fence(entries);
+    load_tenant(TENANT_FENCE, entries);
+    program_busy(entries);
+    load_tenant(TENANT_BUSY, entries);
+    wait_quiet("load fence tables");
+
+    // W behind a read that waits for the response register, which holds the read before it; both
+    // responses are released 40 cycles after beat 0
+    for (int k = 0; k <= 6; k++) begin
+      fence_case("behind 2 reads, responses held", 2, 1, 1'b0, k, 40);
+    end
+    // W alone, waiting for bank 1, which three looping threads use in every cycle. W goes first once
+    // it has waited 8 cycles at the queue head (interface specification, Where requests meet), so it
+    // is still waiting at beat 0 only for headers a few cycles after it
+    for (int k = 0; k <= 4; k++) begin
+      fence_case("bank 1 busy", 0, 1, 1'b1, k, 0);
+    end
+    // Writes ahead of W to the same entry, each with its own vector: the header waits for the last
+    for (int k = 0; k <= 2; k++) begin
+      fence_case("3 writes, W last, behind 2 reads, responses held", 2, 3, 1'b0, k, 40);
+    end
+    for (int k = 0; k <= 2; k++) begin
+      fence_case("4 writes, W last, bank 1 busy", 0, 4, 1'b1, k, 0);
+    end
+  endtask
+
   // End of the run
 
   task automatic finish_run();
@@ -1930,6 +2246,7 @@ module prs_engine_tb;
       "errors": test_errors();
       "random": test_random();
       "reset": test_reset();
+      "fence": test_fence();
       default: error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -28,8 +28,9 @@ declare -A runs=(
   [random1]="+test=random +seed=7"
   [random2]="+test=random +seed=8 +order=any"
   [random3]="+test=random +seed=9"
+  [fence]="+test=fence +seed=10"
 )
-order="basic egress config conflict errors reset random1 random2 random3"
+order="basic egress config conflict errors reset random1 random2 random3 fence"
 
 if [ "$name" = list ]; then
   for run in $order; do
