@@ -176,6 +176,16 @@ under the new draw's numbers; mutant 95 is gone with the queue entries' reset. T
 on run 8's RTL and was not repeated on the new one; the argument of each row still holds when read
 against the changed RTL.
 
+On the RTL of the write fences (commit d257c2d), the draw kept a fifth survivor, 25: in extract unit
+0, the copy of ``size_q != 2'd0`` that marks vector byte 11 has ``size_q[0]`` stuck at 0, so a one-byte
+field of unit 0 at destination 11 loses its byte. No run gave unit 0 a one-byte field at that
+destination (the directed tables put them at byte 0, the random runs at 8 to 15 other bytes). The
+``basic`` run now ends with twelve headers of six tenants whose fields are one byte each, so that
+both units write every vector byte 0 to 47 from a non-zero header byte; with the mutant it reads
+``vector byte 11: 00, expected 01``, and ``signoff run signoff/prs_engine.toml --only mutants``
+then catches 28 of 30 over all modules and 18 of 20 in control logic, with survivors 4, 7, 92 and 98
+as before.
+
 Sign-off's mutant check passes at the partition (run 8: 28 of 30 caught over all modules, 17 of 20
 in control logic), and five drawn mutants survive, the same five as in run 7. A probe outside the
 repository built each mutant the way the check does and hashed the trace of every output port in

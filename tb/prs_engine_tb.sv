@@ -5,7 +5,7 @@
 // and +period_ns=P (clock period in ns, default 1.0). The last line is BENCH PASS or BENCH FAIL.
 //
 // Tests: basic (depths 1-8, latency of lone headers, the specification's example, bursts, fields
-// overlapping on every vector byte), egress
+// overlapping on every vector byte, one-byte fields at every vector byte), egress
 // (slots full, the oldest released from its thread, releases held, slot and thread releases close
 // together, a release from a thread in the cycle of its move to a freed slot), config (address walk, read back, order, response register, reads among waiting vectors,
 // a read behind three writes), conflict (bank conflicts, bounded and aged configuration waits), errors
@@ -1139,6 +1139,7 @@ module prs_engine_tb;
   localparam int TENANT_LONG = 11;
   localparam int TENANT_OVERLAP_LOW = 12;
   localparam int TENANT_OVERLAP_HIGH = 13;
+  localparam int TENANT_BYTES = 14;
   localparam int TENANT_SCRATCH = 40;
 
   task automatic load_directed_tenants();
@@ -1233,6 +1234,22 @@ module prs_engine_tb;
                   "overlap bytes 24-47");
     end
     wait_quiet("overlapping fields");
+
+    // One-byte fields of fields 0 and 1 at every vector byte, each byte covered by no other field of
+    // its header and copied from a header byte that is not zero (interface specification, Parsing):
+    // six tenants, the first at vector bytes 0-15, each next one 8 bytes further
+    begin
+      bit [63:0] entries [16];
+      for (int k = 0; k < 6; k++) begin
+        source.program_bytes(entries, 8 * k);
+        load_tenant(TENANT_BYTES + k, entries);
+      end
+    end
+    for (int i = 0; i < 12; i++) begin
+      send_header(source.nonzero_packet(), source.header_meta(i % 4, TENANT_BYTES + i % 6, 128),
+                  "one-byte fields");
+    end
+    wait_quiet("one-byte fields");
   endtask
 
   // Until this many finished vectors wait unreleased, within a bound

@@ -164,6 +164,22 @@ package prs_engine_tb_pkg;
       end
     endfunction
 
+    // Eight steps of 4 bytes (states 0 to 7, extract entries 8 to 15) with one-byte fields. In step s,
+    // field 0 copies window byte s to vector byte first_byte+s and field 1 copies window byte 8+s to
+    // vector byte first_byte+8+s (mod 48); fields 2 and 3 are empty. No other field of the header
+    // covers these 16 bytes, so each shows the byte of its own field.
+    function void program_bytes(output bit [63:0] entries [16], input int first_byte);
+      for (int s = 0; s < 8; s++) begin
+        bit [3:0] next;
+        next = (s == 7) ? 4'd0 : 4'(s + 1);
+        entries[s] = transition_entry(16'h0000, next, 16'h0000, next, next, 0, 1'b0, 1'b0, 6'd4,
+                                      4'(8 + s), 1'b1);
+        entries[8 + s] = extract_entry(extract_field(s, 1, first_byte + s),
+                                       extract_field(8 + s, 1, (first_byte + 8 + s) % 48),
+                                       16'h0000, 16'h0000);
+      end
+    endfunction
+
     function void program_zero(output bit [63:0] entries [16]);
       foreach (entries[e]) begin
         entries[e] = 64'd0;
@@ -223,6 +239,18 @@ package prs_engine_tb_pkg;
       bit [1023:0] data;
       for (int i = 0; i < 128; i++) begin
         data[8 * i +: 8] = random_byte();
+      end
+      return data;
+    endfunction
+
+    // Random bytes, none of them zero: a vector byte that its field fails to write stays zero
+    function bit [1023:0] nonzero_packet();
+      bit [1023:0] data;
+      data = random_packet();
+      for (int i = 0; i < 128; i++) begin
+        if (data[8 * i +: 8] == 8'h00) begin
+          data[8 * i +: 8] = 8'(random_range(1, 255));
+        end
       end
       return data;
     endfunction

@@ -18,19 +18,27 @@ coloured by unit.
 
 ## Status
 
-The partition is signed off at the current RTL (run 17); the top is not. The RTL changed after run 9i (commit c41cdd1): a
-header taken after a table write now waits until every partition it may go to has applied the
-write, a write in flight at a reset is applied in all eight partitions or in none, and the pool
-keeps one header per cycle for any mix of headers that end within five steps (doc/plan.rst, RTL
-freeze). The flow changed with it (commit f6d7216): every hold repair keeps to the set-up's hold
-list, which the kit allows (the top's routed ECO had used HB1xp67 to HB4xp67, which the kit bars),
-and each partition SRAM has a clock buffer of its own.
+Neither level is signed off at the current RTL. The RTL changed after run 9i twice. Commit c41cdd1:
+a write in flight at a reset is applied in all eight partitions or in none, and the pool keeps one
+header per cycle for any mix of headers that end within five steps. Commit d257c2d: a header taken
+after a table write is parsed with the new entry in every partition because each partition orders
+its table reads for a header after the writes queued when the header arrived (a write fence per
+landing entry); the top no longer holds headers back after a write, which had cost a lone six-step
+header up to five cycles (42 cycles, over the limit of 40). The flow changed at commit f6d7216:
+every hold repair keeps to the set-up's hold list, which the kit allows (the top's routed ECO had
+used HB1xp67 to HB4xp67, which the kit bars), and each partition SRAM has a clock buffer of its own.
 
-- Function: both benches pass on the current RTL, with the new top runs `test=writes` and
-  `test=mix`; the workload run reads 1,000 headers per 1,000 cycles in its five-step phase and in
-  its mixed phase, and a lone six-step header takes 37 cycles on every partition. Sign-off's RTL
-  items (`lock`, `design`, `bench`, `coverage`, `mutants`) pass at both levels.
-- Partition: run 17 lays the partition out again from synthesis with the changed RTL and flow.
+- Function: both benches pass on the current RTL. The top bench's `test=writes` and `test=mix`
+  pass; `test=latency` gives 37 cycles for a lone six-step header on every partition, alone and
+  taken 1 to 8 cycles after a write to another tenant, and takes five-step headers with a write as
+  every 8th or 16th packet at one packet per cycle; the workload run reads 1,000 headers per 1,000
+  cycles in its five-step phase and in its mixed phase. The partition bench's new run `fence` checks
+  the write fence at the partition's ports. Sign-off's RTL items on the current RTL: see the CI line
+  below.
+- Partition on the current RTL: run 19 lays it out from synthesis (runs/routing.rst, Run 19); its
+  figures are in that record as far as the run has come. The rows below that name run 17 are of the
+  RTL of commit c41cdd1.
+- Partition, run 17 (RTL of commit c41cdd1): laid out again from synthesis with the changed RTL and flow.
   From synthesis to GDS and views with the flow of commit f6d7216 (45,376 cells synthesized, scan
   netlist 54.8% of the free core, 49,463 cells routed, detailed route 120 minutes and the routed
   ECO's full re-route 136 minutes at 8 threads beside other runs). The flow's final report on
@@ -44,7 +52,7 @@ and each partition SRAM has a clock buffer of its own.
   utilization 54.81% of the free core, SLVT 0.2%, RC correlation of the global-route estimate
   (median 1.092, 90.5% of nets over 20 um within 20%), stage margins, and scan shift through its
   four chains.
-- Top: not yet laid out to the end on the current RTL. Run 18 lays it out from synthesis on run
+- Top: not laid out on the current RTL. Run 18 laid it out, on the RTL of commit c41cdd1, from synthesis on run
   17's partition (flow of commit cdc9e1e, runs/routing.rst, Run 18). Its placement holds each
   partition's header-input registers in front of their pins; without that, the third column's stood
   40 to 120 um west of their pins and the pin rows overflowed global routing. The tree stage
@@ -52,7 +60,8 @@ and each partition SRAM has a clock buffer of its own.
   +15.3 ps at SS, hold +2.4 ps at FF on placement parasitics. Global route ended with no overflow
   after 24 congestion iterations; its repair took setup from -184.2 ps to +5.2 ps at SS, and left
   hold at -66.6 ps in `func` (the repair's own figure over SS and FF, TNS -63,123 ps) for the routed ECO, since the top adds no hold buffers
-  at global route. Detailed route, the routed ECO, GDS and sign-off of run 18 have not run yet. The
+  at global route. Run 18 stopped there, since its build was lost with the machine it ran on and the
+  RTL has changed since. The
   last top layout that ran to the end, run 9i, is of the RTL of commit c67d205 on run 8's partition;
   its whole sign-off run said SIGNOFF OPEN with only `ir` open (tool rows), and its database holds
   about 4,257 HB4xp67 hold cells that the kit bars. The top's figures below are kept as the record
@@ -67,7 +76,7 @@ Earlier rounds and trials (runs 5 to 16t) are recorded in runs/routing.rst and r
 | Scan shift 100 MHz | met in `shift` | setup and hold met in sign-off at both levels; the partition's 4 chains shift correctly in simulation of its final netlist (run 17), all 40 chains of the pool in both final netlists of run 9i (runs/omuran_prs/scan_shift_run9i.txt) | partition run 17, top run 9i, tests/run_scan_shift.sh |
 | Header link 450 ps, vector link 500 ps | SDC budgets from the mean clock arrival | written; sign-off `sdc` and `constrained` pass at the partition and the top | partition run 17, top run 9i |
 | Throughput | 1,000 headers per 1,000 cycles | 1000 with five-step headers and with a random mix of one- to five-step headers; every phase of `test=mix` one header per cycle | top bench `test=workload` and `test=mix`, current RTL |
-| Latency, six-state header alone | at most 40 cycles | 37 on every partition | top bench `test=latency`, current RTL |
+| Latency, six-state header alone | at most 40 cycles | 37 on every partition, alone and taken 1 to 8 cycles after a write to another tenant | top bench `test=latency`, current RTL |
 | Clock insertion in a partition | at most 350 ps | 325.4 to 328.1 ps at SS (pass) | flat timing, run 9i with run 8's partition |
 | Clock insertion and skew of the pool | 600 ps, skew 100 ps | 612.1 ps and 138.3 ps at SS, 453.8 and 144.6 ps at FF (miss) | flat timing, run 9i with run 8's partition (runs/omuran_prs/flat_timing_run9i.txt) |
 | SLVT share | at most 28% of cells | partition 0.2% (81 of 49,463); top 0.5% (380 of 73,955) | partition run 17, top run 9i |
