@@ -400,9 +400,10 @@ and the configuration queue's reset, so they are listed here like the plan's fin
        and 3 have been released, so headers that reach ``u_eng0`` meanwhile are parsed with the
        old entry. Writes ahead of W on a bank that the threads keep busy do the same.
      - high
-     - ``prs_cfg`` counts, per partition, the credits due until its last write is applied;
-       ``prs_dispatch`` sends no header to a partition while that count is above zero.
-     - top bench ``test=writes`` (header cases)
+     - Each partition keeps a write fence per landing entry: the writes queued when a header's
+       beat 0 arrives are marked for its entry, which is bound only once they are applied
+       (commit d257c2d; the first change, a hold on dispatch in the top, is replaced, DR-28).
+     - top bench ``test=writes`` (header cases); partition bench ``fence``
      - closed: bench check on the RTL of this change
    * - DR-24
      - The case of DR-23 with ``vec_ready`` at 0 and ``rst_n`` at 0 for 4 cycles 2 to 4 cycles after
@@ -441,3 +442,15 @@ and the configuration queue's reset, so they are listed here like the plan's fin
      - the SRAM clock slew check on the partition's final layout: run 17 reads 43.2 to 45.8 ps at
        SS (runs/checks.rst)
      - closed
+   * - DR-28
+     - The first change for DR-23 held every header after every write until the write's credit
+       had returned to the top. A lone six-step header taken one cycle after a write to another
+       tenant took 42 cycles (limit 40), two cycles after it 41; five-step headers with a write as
+       every 8th packet were taken at 2,000 packets in 3,245 cycles.
+     - high
+     - The hold in ``prs_cfg`` and ``prs_dispatch`` is removed; the partitions' write fences
+       (DR-23) order the reads, and a write that nothing delays is applied before the header's
+       beat 1 arrives.
+     - top bench ``test=latency`` (a six-step header 1 to 8 cycles after a write, every partition:
+       37 cycles; with writes as every 8th and 16th packet, 2,000 packets in 2,000 cycles)
+     - closed: bench check on the RTL of commit d257c2d

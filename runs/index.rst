@@ -38,6 +38,7 @@ Run  Commit      Level         Stage        WNS (ps)    TNS (ps)   Hold      Ove
 16t  3abfd60+    omuran_prs    tree         +12.0       0          +1.5      --        --   --              671.544 x 338.040
 17   f6d7216     prs_engine    routed ECO   +18.4       0          +3.8      0         0    49,463          144.72 x 127.44
 18   cdc9e1e     omuran_prs    global rt.   +5.2        0          -66.6     0         --   --              671.544 x 338.040
+19   d257c2d     prs_engine    routed ECO   +16.1       0          +4.0      0         0    50,754          144.72 x 127.44
 ===  ==========  ============  ===========  ==========  =========  ========  ========  ===  ==============  ==============
 
 Run 18's row is the global-route stage's own estimate after its repair (hold over SS and FF), not sign-off's; the stage had not written its database when this row was recorded. Run 9a's top row is sign-off's, on run 8's partition (its tree stage at commit ed8fb02, the rest
@@ -54,6 +55,11 @@ set-up's hold list, a clock buffer for each SRAM), from synthesis, in the main b
 the flow's final report after the routed ECO on OpenRCX parasitics (setup at SS, hold at FF), not
 sign-off's, whose whole run had not ended when it was recorded (routing.rst, Run 17;
 ``prs_engine/route_run17.txt`` and ``prs_engine/sram_clock_slew_run17.txt``).
+
+Run 19 is the partition on the RTL of commit d257c2d (the write fences), with the flow of the same
+commit, from synthesis at 14 threads; its row is sign-off's (whole run, ``prs_engine/signoff_run19.txt``:
+SIGNOFF PASS, 27 passed). Excerpts: ``prs_engine/route_run19.txt``, ``own_checks_run19.txt`` and
+``final.png`` (routing.rst, Run 19). Run 18 (the top on run 17's partition) ended at global route.
 
 Run 12's row is sign-off's (whole run, ``prs_engine/signoff_run12.txt``: SIGNOFF PASS, 28 passed), on
 the partition rebuilt from run 8's placement with the SRAM clock options on, in a build of its own;
@@ -128,8 +134,8 @@ Area is the die.
   ``paths_run9c.txt`` (sign-off's worst paths), ``flat_timing_run9c.txt`` and ``scan_shift_run9c.txt``; its tables are in :doc:`tables`.
 - Report excerpts of run 8, partition (round 8c): ``prs_engine/signoff.txt``, ``release.txt`` (the same
   databases under the release bars: SIGNOFF PASS), ``paths.txt``,
-  ``route.txt`` and ``final.png``; its ``ir_vdd.png``, ``ir_vss.png`` and ``congestion.png`` are
-  still run 7's.
+  and ``route.txt`` (its ``final.png`` is in the history at commit e33083d; ``final.png`` is now run
+  19's); its ``ir_vdd.png``, ``ir_vss.png`` and ``congestion.png`` are still run 7's.
 - Report excerpts of run 7: ``prs_engine/`` and ``omuran_prs/`` (``route.txt``, ``flat_timing.txt``,
   ``congestion.png``, ``pool.png``) are in the history at commit 2c46381, except
   ``omuran_prs/signoff_run7*.txt``. Run 6's are in the history at commit 6058994.

@@ -15,15 +15,15 @@ omuran_prs,setup_slack_ns,0.008543
 omuran_prs,synth_cells,46882
 omuran_prs,timed_endpoints,66516
 omuran_prs,wire_length_um,1.55199e+06
-prs_engine,cell_area_um2,6820.47
+prs_engine,cell_area_um2,6886.83
 prs_engine,core_area_um2,18150.4
 prs_engine,die_area_um2,18443.1
 prs_engine,excepted_endpoints,0
 prs_engine,exceptions,2
-prs_engine,hold_slack_ns,0.003881
+prs_engine,hold_slack_ns,0.003977
 prs_engine,period_ns,1
-prs_engine,power_mw,51.5112
-prs_engine,setup_slack_ns,0.019939
-prs_engine,synth_cells,45370
-prs_engine,timed_endpoints,34788
-prs_engine,wire_length_um,402051
+prs_engine,power_mw,51.5376
+prs_engine,setup_slack_ns,0.016061
+prs_engine,synth_cells,45315
+prs_engine,timed_endpoints,34828
+prs_engine,wire_length_um,394520

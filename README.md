@@ -18,7 +18,7 @@ coloured by unit.
 
 ## Status
 
-Neither level is signed off at the current RTL. The RTL changed after run 9i twice. Commit c41cdd1:
+The partition is signed off at the current RTL (run 19); the top is not. The RTL changed after run 9i twice. Commit c41cdd1:
 a write in flight at a reset is applied in all eight partitions or in none, and the pool keeps one
 header per cycle for any mix of headers that end within five steps. Commit d257c2d: a header taken
 after a table write is parsed with the new entry in every partition because each partition orders
@@ -33,12 +33,19 @@ used HB1xp67 to HB4xp67, which the kit bars), and each partition SRAM has a cloc
   taken 1 to 8 cycles after a write to another tenant, and takes five-step headers with a write as
   every 8th or 16th packet at one packet per cycle; the workload run reads 1,000 headers per 1,000
   cycles in its five-step phase and in its mixed phase. The partition bench's new run `fence` checks
-  the write fence at the partition's ports. Sign-off's RTL items on the current RTL: see the CI line
-  below.
-- Partition on the current RTL: run 19 lays it out from synthesis (runs/routing.rst, Run 19); its
-  figures are in that record as far as the run has come. The rows below that name run 17 are of the
-  RTL of commit c41cdd1.
-- Partition, run 17 (RTL of commit c41cdd1): laid out again from synthesis with the changed RTL and flow.
+  the write fence at the partition's ports. Sign-off's RTL items (`lock`, `design`, `bench`,
+  `coverage`, `mutants`) pass at both levels on the current RTL (`make check` at commit e33083d, and
+  the partition's whole sign-off run).
+- Partition, run 19 (RTL and flow of commit d257c2d): laid out from synthesis at 14 threads
+  (45,321 cells synthesized, 50,754 routed; detailed route 35 minutes, the routed ECO's full
+  re-route 45 minutes). The flow's final report reads setup +14.5 ps at SS and hold +3.8 ps at FF
+  (runs/prs_engine/route_run19.txt). Its whole sign-off run with `--record` says SIGNOFF PASS
+  prs_engine with 27 checks passed (runs/prs_engine/signoff_run19.txt): setup +16.1 ps, hold
+  +4.0 ps, power 51.54 mW, IR drop 0.52%. The project's own checks pass on the same database
+  (runs/prs_engine/own_checks_run19.txt): utilization 54.59% of the free core, SLVT 0.2%, RC
+  correlation (median 1.096, 90.3%), stage margins, scan shift through its four chains, and every
+  SRAM clock pin within its model's range (45.2 ps at SS at worst, limit 227 ps).
+- Partition, run 17 (RTL of commit c41cdd1, the record of that RTL): laid out again from synthesis with the changed RTL and flow.
   From synthesis to GDS and views with the flow of commit f6d7216 (45,376 cells synthesized, scan
   netlist 54.8% of the free core, 49,463 cells routed, detailed route 120 minutes and the routed
   ECO's full re-route 136 minutes at 8 threads beside other runs). The flow's final report on
@@ -71,32 +78,32 @@ Earlier rounds and trials (runs 5 to 16t) are recorded in runs/routing.rst and r
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, `func`, SS 0.63 V 100 C, 5% OCV, 30 ps | 1.000 ns met after routing | partition +19.9 ps; top +8.5 ps (sign-off, pass) | partition run 17, top run 9i |
-| Hold at SS and FF, 8 ps | met in both modes | partition +3.9 ps; top +8.5 ps at SS, +4.2 ps at TT, +1.4 ps at FF in both modes (sign-off, pass) | partition run 17, top run 9i |
-| Scan shift 100 MHz | met in `shift` | setup and hold met in sign-off at both levels; the partition's 4 chains shift correctly in simulation of its final netlist (run 17), all 40 chains of the pool in both final netlists of run 9i (runs/omuran_prs/scan_shift_run9i.txt) | partition run 17, top run 9i, tests/run_scan_shift.sh |
-| Header link 450 ps, vector link 500 ps | SDC budgets from the mean clock arrival | written; sign-off `sdc` and `constrained` pass at the partition and the top | partition run 17, top run 9i |
+| Core clock, `func`, SS 0.63 V 100 C, 5% OCV, 30 ps | 1.000 ns met after routing | partition +16.1 ps; top +8.5 ps (sign-off, pass) | partition run 19, top run 9i |
+| Hold at SS and FF, 8 ps | met in both modes | partition +4.0 ps; top +8.5 ps at SS, +4.2 ps at TT, +1.4 ps at FF in both modes (sign-off, pass) | partition run 19, top run 9i |
+| Scan shift 100 MHz | met in `shift` | setup and hold met in sign-off at both levels; the partition's 4 chains shift correctly in simulation of its final netlist (run 19), all 40 chains of the pool in both final netlists of run 9i (runs/omuran_prs/scan_shift_run9i.txt) | partition run 19, top run 9i, tests/run_scan_shift.sh |
+| Header link 450 ps, vector link 500 ps | SDC budgets from the mean clock arrival | written; sign-off `sdc` and `constrained` pass at the partition and the top | partition run 19, top run 9i |
 | Throughput | 1,000 headers per 1,000 cycles | 1000 with five-step headers and with a random mix of one- to five-step headers; every phase of `test=mix` one header per cycle | top bench `test=workload` and `test=mix`, current RTL |
 | Latency, six-state header alone | at most 40 cycles | 37 on every partition, alone and taken 1 to 8 cycles after a write to another tenant | top bench `test=latency`, current RTL |
 | Clock insertion in a partition | at most 350 ps | 325.4 to 328.1 ps at SS (pass) | flat timing, run 9i with run 8's partition |
 | Clock insertion and skew of the pool | 600 ps, skew 100 ps | 612.1 ps and 138.3 ps at SS, 453.8 and 144.6 ps at FF (miss) | flat timing, run 9i with run 8's partition (runs/omuran_prs/flat_timing_run9i.txt) |
-| SLVT share | at most 28% of cells | partition 0.2% (81 of 49,463); top 0.5% (380 of 73,955) | partition run 17, top run 9i |
-| Partition utilization | 54% | 54.81% of the core less macros and halos, scan netlist (the die kept at its frozen size) | run 17 (scripts/check_targets.tcl) |
+| SLVT share | at most 28% of cells | partition 0.2% (87 of 50,754); top 0.5% (380 of 73,955) | partition run 19, top run 9i |
+| Partition utilization | 54% | 54.59% of the core less macros and halos, scan netlist (the die kept at its frozen size) | run 19 (scripts/check_targets.tcl) |
 | Channels between partitions | at most 12 um | 10.368 um | run 9d (scripts/check_targets.tcl) |
-| Static IR drop | 0.6% in a partition, 1.4% at the top | partition 0.52% (sign-off); top: sign-off 2.39% and 2.69% (runs 9a to 9i) with each partition's current at its centre (listed as the tool's), own analysis with the current spread over the partition's pins 0.72% and 0.71% (run 9a) | partition run 17, top runs 9a and 9i |
-| Pre-route RC against OpenRCX | median within 10%, 90% of nets over 20 um within 20% | global-route estimate: partition median 1.092, 90.5% (pass, run 17); top 1.036, 82.9% (miss, run 9d) | runs/tables.rst, runs/prs_engine/own_checks_run17.txt |
-| Stage margins | post-CTS WNS less margin within 20 ps of routed | partition: every stage passes, tree stage -16.1 ps, global route -28.4 ps (run 17); top: every stage passes, tree stage -2.2 ps (run 9d) | runs/tables.rst |
-| Partition size | ceiling 52,000 cells | 45,376 synthesized; 49,463 routed | run 17 |
+| Static IR drop | 0.6% in a partition, 1.4% at the top | partition 0.52% (sign-off, run 19); top: sign-off 2.39% and 2.69% (runs 9a to 9i) with each partition's current at its centre (listed as the tool's), own analysis with the current spread over the partition's pins 0.72% and 0.71% (run 9a) | partition run 19, top runs 9a and 9i |
+| Pre-route RC against OpenRCX | median within 10%, 90% of nets over 20 um within 20% | global-route estimate: partition median 1.096, 90.3% (pass, run 19); top 1.036, 82.9% (miss, run 9d) | runs/tables.rst, runs/prs_engine/own_checks_run19.txt |
+| Stage margins | post-CTS WNS less margin within 20 ps of routed | partition: every stage passes, tree stage -5.9 ps, global route -18.7 ps (run 19); top: every stage passes, tree stage -2.2 ps (run 9d) | runs/tables.rst |
+| Partition size | ceiling 52,000 cells | 45,321 synthesized; 50,754 routed | run 19 |
 | Top size | ceiling 30,000 cells (synthesis up to 1.5 times) | 46,882 synthesized; 73,955 routed | run 9i |
 | Outline | about 2:1, at most 227,009 um2 | 671.544 x 338.040 um (227,009 um2) | RTL freeze |
-| Coverage, mutants | 90% lines and branches; mutants killed | pass at both levels; four partition mutants and one top mutant (survivor 20) survive (runs/checks.rst) | sign-off RTL items, current RTL |
-| Power | (estimate; SRAMs by the requirements' figures) | partition 51.51 mW (run 17), top 471.8 mW with the eight partitions (run 9i) | sign-off `power` |
+| Coverage, mutants | 90% lines and branches; mutants killed | pass at both levels; four partition mutants (4, 7, 92, 98) and one top mutant (survivor 20) survive (runs/checks.rst) | sign-off RTL items, current RTL |
+| Power | (estimate; SRAMs by the requirements' figures) | partition 51.54 mW (run 19), top 471.8 mW with the eight partitions (run 9i) | sign-off `power` |
 
 The figures of the top are run 9i's (round 9g's routed ECO with the setup fix and hold touch-up of
 the flow of commit f279837, on the RTL of commit c67d205), except where another run is named; they
-are not figures of the current RTL.
+are not figures of the current RTL. The partition's are run 19's, on the current RTL.
 
 Closed: the specification and interface, with the rules for headers after a write and writes at a
-reset; the review table's findings that a bench run closes, DR-23 to DR-25 among them; the full RTL
+reset; the review table's findings that a bench run closes, DR-23 to DR-25 and DR-28 among them; the full RTL
 at both levels with its changes since the freeze (doc/plan.rst, RTL freeze); both benches, the
 reference model, the protocol models, the four-state reset check, constraints of both modes; the
 flow with hold repair on the set-up's own hold list and the set-up's check of every block file
@@ -104,7 +111,8 @@ against the kit; the SRAM clock slew check; the hand-off views with their read-b
 the integration notes (doc/integration.rst).
 
 Open, each with its figure in `signoff/pending` and the review table: the top laid out and signed off
-on the current RTL and run 17's partition (DR-26, with the hold repair on BUFx2 alone); the top's IR
+on the current RTL and run 19's partition (DR-26, with the hold repair on BUFx2 alone; a top run on
+run 19's views had reached placement when this was written); the top's IR
 item, listed as the tool's with the own figure standing in (runs 9a to 9i); the pool's clock budget
 (DR-15, CR-2) and flat timing (run 9i: insertion 612.1 ps, skew 138.3 ps, hold -6.2 ps at FF on
 paths into a partition); RC correlation at the top (82.9%, three attempts); the partition's clock
