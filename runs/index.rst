@@ -39,7 +39,7 @@ Run  Commit      Level         Stage        WNS (ps)    TNS (ps)   Hold      Ove
 17   f6d7216     prs_engine    routed ECO   +18.4       0          +3.8      0         0    49,463          144.72 x 127.44
 18   cdc9e1e     omuran_prs    global rt.   +5.2        0          -66.6     0         --   --              671.544 x 338.040
 19   d257c2d     prs_engine    routed ECO   +16.1       0          +4.0      0         0    50,754          144.72 x 127.44
-20   d257c2d     omuran_prs    tree         +10.6       0          -9.5      0         --   74,457          671.544 x 338.040
+20   d257c2d     omuran_prs    global rt.   -40.3       -1,978.9   -69.6     0         --   74,762          671.544 x 338.040
 ===  ==========  ============  ===========  ==========  =========  ========  ========  ===  ==============  ==============
 
 Run 18's row is the global-route stage's own estimate after its repair (hold over SS and FF), not sign-off's; the stage had not written its database when this row was recorded. Run 9a's top row is sign-off's, on run 8's partition (its tree stage at commit ed8fb02, the rest
@@ -61,9 +61,9 @@ Run 19 is the partition on the RTL of commit d257c2d (the write fences), with th
 commit, from synthesis at 14 threads; its row is sign-off's (whole run, ``prs_engine/signoff_run19.txt``:
 SIGNOFF PASS, 27 passed). Excerpts: ``prs_engine/route_run19.txt``, ``own_checks_run19.txt`` and
 ``final.png`` (routing.rst, Run 19). Run 18 (the top on run 17's partition) ended at global route.
-Run 20 is the top on run 19's partition; its row is the tree stage's own report (setup at SS, hold
-at FF, placement parasitics) with the overflow of its global route, whose repair had not ended when
-it was recorded (routing.rst, Run 20; ``omuran_prs/route_run20.txt``).
+Run 20 is the top on run 19's partition; its row is the global-route stage's own report after its
+repair (setup at SS, hold at FF, global-route parasitics) (routing.rst, Run 20;
+``omuran_prs/route_run20.txt`` and ``hold_drop_run20.txt``).
 
 Run 12's row is sign-off's (whole run, ``prs_engine/signoff_run12.txt``: SIGNOFF PASS, 28 passed), on
 the partition rebuilt from run 8's placement with the SRAM clock options on, in a build of its own;

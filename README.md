@@ -62,9 +62,11 @@ used HB1xp67 to HB4xp67, which the kit bars), and each partition SRAM has a cloc
 - Top: not laid out to the end on the current RTL. Run 20 lays it out on run 19's partition
   (runs/routing.rst, Run 20): placement and the tree stage ran (setup +10.6 ps at SS, hold -9.5 ps
   at FF on placement parasitics, 11,651 BUFx2 hold buffers, 74,457 cells), and global route ended
-  with no overflow after 13 congestion iterations, with setup -95.4 ps at SS and hold -80.3 ps at FF
-  before its repair; the repair, detailed route, routed ECO, GDS and sign-off had not run when this
-  was written. Run 18 laid it out, on the RTL of commit c41cdd1, from synthesis on run
+  with no overflow after 13 congestion iterations. After its repair, on the global-route estimate:
+  setup -40.3 ps at SS (the held header registers of the fourth column), hold -69.6 ps at FF. The
+  hold drop from the tree stage is on the clock side: the capture clock arrives 63 ps later on
+  average under the global-route estimate (scripts/hold_drop.tcl). Detailed route was running, and
+  the routed ECO, GDS and sign-off had not run, when this was written. Run 18 laid it out, on the RTL of commit c41cdd1, from synthesis on run
   17's partition (flow of commit cdc9e1e, runs/routing.rst, Run 18). Its placement holds each
   partition's header-input registers in front of their pins; without that, the third column's stood
   40 to 120 um west of their pins and the pin rows overflowed global routing. The tree stage
@@ -116,8 +118,8 @@ against the kit; the SRAM clock slew check; the hand-off views with their read-b
 the integration notes (doc/integration.rst).
 
 Open, each with its figure in `signoff/pending` and the review table: the top laid out and signed off
-on the current RTL and run 19's partition (DR-26, with the hold repair on BUFx2 alone; run 20 had reached the repair of its global-route
-stage when this was written); the top's IR
+on the current RTL and run 19's partition (DR-26, with the hold repair on BUFx2 alone; run 20 had reached detailed route when this was
+written); the top's IR
 item, listed as the tool's with the own figure standing in (runs 9a to 9i); the pool's clock budget
 (DR-15, CR-2) and flat timing (run 9i: insertion 612.1 ps, skew 138.3 ps, hold -6.2 ps at FF on
 paths into a partition); RC correlation at the top (82.9%, three attempts); the partition's clock
